@@ -1,0 +1,296 @@
+Odawara-PDCCH microarchitecture
+===============================
+
+This note fixes the units, the signals between them and the pipeline
+timing. The function of every value is in the specification; names of
+values here are the specification's.
+
+Conventions
+-----------
+
+* Every unit but the APB register file runs on ``core_clk``. Each unit
+  gets ``clk`` and ``rst_n``, the synchronized core reset, active low,
+  which it uses synchronously. No flip-flop in the core has an
+  asynchronous reset, because the kit's scan flops have none.
+* Clock gates are ``pdcch_clock_gate`` instances (ports ``clk``,
+  ``enable``, ``test_enable``, ``gated_clk``) around ``ICGx1_ASAP7_75t_L``.
+  Every gate's enable includes ``!rst_n``, so gated registers are cleared
+  by the reset. ``test_enable`` is ``scan_en``.
+* SRAMs are ``pdcch_sram_256x64`` instances (ports ``clk``, ``ce``,
+  ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``) around
+  ``fakeram_256x64``. ``rdata`` is valid in the cycle after a read
+  (``ce`` high, ``we`` low) and only then.
+* Synchronizers are ``pdcch_sync`` (two flops, parameter ``WIDTH``) and
+  ``pdcch_reset_sync`` (two flops with asynchronous clear, active-low
+  output that asserts at once and releases after two edges).
+* The configuration snapshot is the packed struct ``pdcch_cfg_t`` of
+  package ``pdcch_pkg`` (``rtl/pdcch_pkg.sv``), with the fields of the
+  specification's configuration table in that order, MSB first.
+
+Pipeline
+--------
+
+Edges are counted from edge 0, at which a REG buffer SRAM captures an
+RE's read address. Pass ``p`` (0 to 3) of an RE follows one edge after
+pass ``p - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge of pass 0
+     - unit
+     - work
+   * - R
+     - 0
+     - REG buffer
+     - SRAM captures the read address; the REG's terms are loaded
+   * - P1
+     - 1
+     - precompute
+     - SRAM data, bank select, products ``conj(h) y``, first reduction levels
+   * - P2
+     - 2
+     - precompute
+     - middle reduction levels of the four-antenna sums
+   * - P3
+     - 3
+     - precompute
+     - last reduction and carry-propagate adds: ``zs``, ``zi``
+   * - P4
+     - 4
+     - precompute
+     - ``ZI``, ``ZQ`` and ``TI_c``, ``TQ_c`` rounded and clamped
+   * - P5
+     - 5 + p
+     - precompute
+     - broadcast registers of pass ``p``
+   * - M1
+     - 6 + p
+     - array
+     - lane selects and first sums
+   * - M2
+     - 7 + p
+     - array
+     - interferer and cross terms
+   * - M3
+     - 8 + p
+     - array
+     - four metrics per lane, clamped to 18 bits
+   * - T1
+     - 9 + p
+     - array
+     - 4:1 all-pairs group nodes, QPSK tap
+   * - T2
+     - 10 + p
+     - array
+     - all-pairs node over the groups, 16QAM tap and roots
+   * - C1
+     - 11 + p
+     - classifier
+     - running minimum per class, class likelihood
+   * - C2
+     - 12 + p
+     - classifier
+     - LLRs into the LL write register
+   * - write
+     - 16 (pass 3)
+     - classifier
+     - LL SRAM captures the RE's word
+
+The stages P1 to T2 form the stage-balance set. Logic may move between
+them, but the T2 register of pass 3 must be loaded at edge 13, and the
+LL write must come at edge 17 at the latest.
+
+Slot sideband
+~~~~~~~~~~~~~
+
+Every RE slot travels with a sideband, ``pdcch_slot_t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``is_re``
+     - 1
+     - a data RE was read; 0 for a marker slot with no RE
+   * - ``last``
+     - 1
+     - the CCE ends after this slot
+   * - ``abort``
+     - 1
+     - the CCE was aborted (with ``last``)
+   * - ``reg_first``
+     - 1
+     - first RE of a REG: the REG's terms change here
+   * - ``tag``
+     - 4
+     - descriptor tag of the CCE
+   * - ``ll_slot``
+     - 5
+     - LL place of the CCE, 0 to 17
+   * - ``index``
+     - 6
+     - data RE number ``r`` in the CCE
+
+A complete CCE ends with ``last`` on its RE 53. An aborted CCE ends with
+a marker slot (``is_re`` 0, ``last`` and ``abort`` 1) behind the REs that
+were already read. A marker slot occupies one RE slot of four cycles.
+
+Unit signals
+------------
+
+Input stage (``pdcch_input``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RE port: ``re_valid``, ``re_ready`` (registered; the top gates it with
+  the reset), ``re_data[127:0]``, ``re_tag[15:0]``.
+* Contexts: ``ctx_cfg[2]`` (``pdcch_cfg_t``), ``ctx_loaded[1:0]``.
+* Descriptor queue (inside the input stage, 16 entries, tags 0 to 15
+  in order): ``desc_alloc`` with ``desc_alloc_tag`` at ``cce_first``.
+  Three read ports ``desc_rd_tag_X[3:0] -> desc_rd_cfg_X`` (X = ``est``,
+  ``arr``, ``cls``) combinational from the entries. ``desc_free`` (from
+  the classifier, frees the oldest tag). ``desc_count`` limits allocation.
+* REG buffer writes: ``rb_wr_valid``, ``rb_wr_data[127:0]``,
+  ``rb_wr_ready`` (a free place and the bank not read in this cycle).
+* DMRS stream to the estimator: ``dm_valid``, ``dm_ready``, ``dm_data``,
+  ``dm_info`` (``pdcch_dmrs_info_t``: ``tag``, ``reg_seq[7:0]``,
+  ``reg_in_cce[2:0]``, ``k[1:0]``, ``crb[8:0]``, ``symbol[3:0]``,
+  ``abort``, ``rb_ptr[8:0]``, ``reg_seq_next[7:0]``). An abort item has
+  no RE: it carries the REG buffer write pointer after the CCE's last
+  written RE and the next REG sequence number.
+* CCE starts: the REG buffer is told of every CCE start
+  (``cce_start``, ``cce_start_tag``, ``cce_start_ptr[8:0]``,
+  ``cce_start_reg_seq[7:0]``).
+* Status: ``dropped_re`` pulse.
+
+``reg_seq`` counts every REG that the input stage starts, modulo 256,
+and names the REG's place in the estimate store.
+
+DMRS estimator (``pdcch_dmrs_estimator``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* DMRS stream in, as above, with a queue that absorbs REs while the
+  Gold bits of their REG are computed.
+* ``desc_rd_tag_est`` and ``desc_rd_cfg_est``.
+* Bundle status to the REG buffer, in bundle order: ``bs_valid``,
+  ``bs_tag``, ``bs_abort``, ``bs_first_reg_seq``, ``bs_regs`` (L), and
+  for an abort ``bs_rb_ptr``, ``bs_reg_seq_next``. A bundle's status is
+  given after its estimate words are written. An aborted CCE gives one
+  status with ``bs_abort`` for the bundle that was open, and none for
+  later bundles of that CCE.
+* Estimate store read port: ``ce_rd_req``, ``ce_rd_addr[7:0]``,
+  ``ce_rd_gnt`` (same cycle; low while the estimator writes),
+  ``ce_rd_data[191:0]`` valid in the cycle after a grant.
+* Status: ``fallback`` pulse.
+
+REG buffer and scheduler (``pdcch_reg_buffer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* SRAMs RB0 to RB3; 512 data REs; bank = RE address bit 0.
+* Takes CCEs in order. For each bundle with a good status it reads the
+  REG's estimate word and hands it to the precompute
+  (``ch_load``, ``ch_word[191:0]``, ``ch_ready`` from the precompute),
+  then reads the REG's nine REs, one every four cycles. For an aborted
+  status it releases the CCE's remaining REs and issues a marker slot.
+* Allocates the CCE's LL place from 18 (``ll_alloc``) before its first
+  slot; ``ll_free`` from the classifier returns one.
+* To the precompute: ``rd_slot_valid``, ``rd_slot`` (``pdcch_slot_t``),
+  registered at edge 0, and ``rd_data[127:0]``, the SRAM output of the
+  bank read, valid in the cycle after edge 0.
+
+Metric precompute (``pdcch_precompute``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``ch_load``/``ch_word``/``ch_ready``: takes a REG's estimate and forms
+  ``E``, ``W_c``, ``alpha_c``, ``beta_c`` and the estimate registers for
+  P1 ahead of the REG's first RE (``reg_first`` in the slot).
+  ``ch_ready`` is high when a new REG's terms can be taken.
+* Broadcast registers to the array, one pass a cycle (``bcast``, a
+  ``pdcch_bcast_t``).
+
+Joint metric array (``pdcch_metric_array``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Takes the broadcast registers, and reads ``class_enable`` of the
+  slot's CCE over ``desc_rd_tag_arr`` and ``desc_rd_cfg_arr`` to gate
+  the lanes of pruned classes.
+* Gives, at T2, one result a pass (``result``, a ``pdcch_result_t``):
+  ``mt_valid``, ``mt_pass[1:0]``, ``mt_slot``, ``mt_min[4][18]`` (the
+  pass's class minimum for each serving symbol, in the order (+1,+1),
+  (+1,-1), (-1,+1), (-1,-1)), and in pass 0 also ``mt_absent[4][18]``.
+  A pruned class's passes give any value, with ``mt_valid`` high.
+
+Classifier (``pdcch_classifier``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* C1 and C2 from the array results, the LL word written at edge 16 for
+  the RE's pass 3.
+* Likelihood sums, decision and margin at the slot with ``last``.
+* Output queue of 18 entries: decided CCEs (class, margin, LL place)
+  and aborted CCEs (error). Output stream, ``cls_error``, ``ll_free``,
+  ``desc_free``.
+* Status: ``cce_decided`` and ``cce_aborted`` pulses.
+
+APB register file (``pdcch_apb_regs``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* On ``apb_clk`` with its own synchronized reset. Staged contexts,
+  holding register, request, and the status snapshot.
+* The core side (``pdcch_cfg_sync``, on ``core_clk``) samples the
+  request, loads ``ctx_cfg`` and ``ctx_loaded`` and acknowledges; it
+  also keeps the status counters and sends their snapshot back.
+
+Broadcast bus
+-------------
+
+The precompute loads one broadcast set a cycle, for pass ``p`` of the RE
+at edge ``5 + p``. It is the packed struct ``pdcch_bcast_t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - value for the pass's class ``c``
+   * - ``valid``, ``pass``, ``slot``
+     - 1, 2, slot
+     - pass 0 to 3 of the slot
+   * - ``ekw[j]``, j = 0 .. 9
+     - 21 each, unsigned
+     - ``E + k_j W_c`` for ``k_j`` in 0, 2, 10, 18, 26, 34, 50, 58, 74, 98
+   * - ``ti[n]``, ``tq[n]``, n = 0 .. 3
+     - 17 each, signed
+     - ``(2n + 1) TI_c`` and ``(2n + 1) TQ_c``
+   * - ``al[n]``, ``be[n]``, n = 0 .. 3
+     - 17 each, signed
+     - ``(2n + 1) alpha_c`` and ``(2n + 1) beta_c``
+   * - ``gp``, ``gm``
+     - 17 each, signed
+     - ``ZI + ZQ`` and ``ZI - ZQ``
+
+The class of a pass is fixed: pass 0 carries QPSK (and the absent class
+through ``ekw[0]``, ``gp`` and ``gm``), pass 1 16QAM, passes 2 and 3
+64QAM. A lane with point ``(a, b)`` and ``k = a^2 + b^2`` forms
+
+* ``F = ekw[k] - a TI - b TQ``
+* ``Y1 = a alpha + b beta - gp``, ``Y2 = a beta - b alpha - gm``
+* ``m(+1,+1) = F + Y1``, ``m(-1,-1) = F - Y1``, ``m(+1,-1) = F + Y2``,
+  ``m(-1,+1) = F - Y2``, each clamped to 18 bits
+
+which equals the specification's metric. The absent lane takes
+``a = b = 0`` and ``k = 0``.
+
+The register set is one in RTL. Placement clones it, one copy for each
+group of lanes, so that no copy drives more than 24 loads.
+
+Estimate load
+-------------
+
+``ch_load`` is a one-cycle pulse with ``ch_word`` while ``ch_ready`` is
+high. The REG's first RE (``reg_first``) may be read no earlier than
+``CH_LOAD_CYCLES`` (8) cycles after the pulse. ``ch_ready`` falls at the
+pulse and rises when the REG whose terms were loaded has had its first
+RE read, so one REG's terms can be loaded while the previous REG streams.
