@@ -1,0 +1,150 @@
+Odawara-PDCCH design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it, each working concrete cases through it. A second review of the plan
+added three cases (R1 to R3). Every finding below held for the plan and
+was fixed there. The last column names the bench run (``+test=NAME``),
+the unit test or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A configuration copied at a CCE boundary splits CCE ``k``: its last
+       REs reach the LL store after CCE ``k+1`` has entered, and APB
+       writes straddle the boundary.
+     - serious
+     - Commit register, snapshot at ``cce_first`` carried in the CCE's
+       descriptor.
+     - ``contexts`` run: contexts changed between CCEs under output
+       stalls, each CCE checked with its own configuration.
+   * - O2
+     - DMRS counted from CRB 0 is wrong for CORESET 0 starting at CRB 10
+       and for a neighbor on another grid.
+     - serious
+     - A reference RB per cell in each context.
+     - Estimator unit test; model cases with a CORESET 0 reference and a
+       neighbor offset.
+   * - O3
+     - With REs back to back, the Gold bits of a REG are late for its
+       first DMRS RE.
+     - serious
+     - DMRS REs wait in a queue in the estimator; ``re_ready`` falls when
+       it is full.
+     - ``workload`` run (no gaps); estimator unit test with back-to-back
+       REs, a three-symbol CORESET and a slot change.
+   * - O4
+     - A gated lane holds the previous RE's metrics, which win the 16QAM
+       minimum of the next RE.
+     - serious
+     - Each class takes its minimum from a tree node that covers exactly
+       its lanes; every gate's enable includes the reset.
+     - Array unit test with a strong RE followed by a weak one; RTL
+       assertion that no used minimum reads an unclocked lane.
+   * - O5
+     - An output read wins an LL bank and the RE's write slips into the
+       next RE's fields.
+     - minor
+     - LL writes win over reads on every bank; reads wait.
+     - ``stall`` run with sustained output during writes; classifier
+       assertion that no write is delayed.
+   * - L1
+     - A toggle handshake loses or fakes an update when one side alone is
+       reset.
+     - serious
+     - Four-phase level handshake, a loaded flag per context in the core,
+       ``re_ready`` low until the named context is loaded.
+     - ``core_reset`` and ``reset_crossing`` runs; APB unit test.
+   * - L2
+     - A CCE cut short never completes its bundle, so the REG buffer
+       fills and ``re_ready`` stays low.
+     - serious
+     - The abort travels with the CCE; the estimator closes the bundle,
+       the REG buffer releases the REs, the classifier frees the LL place
+       and pulses ``cls_error``.
+     - ``errors`` run: a cut at each REG position for each bundle size.
+   * - L3
+     - 64QAM pruned from reset leaves lanes 16 to 31 unknown.
+     - serious
+     - Reset in every clock gate's enable.
+     - Four-state simulation with 64QAM pruned.
+   * - L4
+     - A transfer completes on the edge after the reset asserts.
+     - serious
+     - ``re_ready``, ``llr_valid``, ``cls_valid`` and ``apb_pready`` pass
+       one gate of the synchronized reset, which asserts at once.
+     - ``reset_phase`` checks in the reset runs: no handshake completes
+       while a reset is asserted.
+   * - L5
+     - A near-singular fit (N = 18, c = 17 + j) overflows the estimate.
+     - minor
+     - Determinant floor with a serving-only fallback, and saturation.
+     - ``errors`` run with singular and near-singular cases.
+   * - L6
+     - A class mask with no class leaves no winner.
+     - minor
+     - The APB write is refused with ``apb_pslverr``.
+     - ``apb`` run.
+   * - B1
+     - The four-antenna product sums do not fit two stages.
+     - serious
+     - Five precompute stages, LL write at edge 16.
+     - Placed timing per stage (runs/).
+   * - B2
+     - Tree levels split 2, 2, 1 leave a short stage.
+     - serious
+     - Two levels of all-pairs nodes.
+     - Stage-balance report.
+   * - B3
+     - The per-stage budget ignored the scan flop and the derated clock.
+     - serious
+     - Budget rebuilt from Liberty, stronger broadcast flops, three lane
+       stages.
+     - Placed timing at SS (runs/).
+   * - B4
+     - 32 lanes need about 115,000 placed cells against 85,000.
+     - serious
+     - Cheaper exact arithmetic first (shared serving terms, shared
+       products), then the trial count decides.
+     - Trial synthesis count per unit (runs/).
+   * - B5
+     - Pin channels of about 2 um between SRAMs get no taps.
+     - serious
+     - Back-to-back pairs with every pin side facing rows at least 14 um
+       wide.
+     - Floorplan check and the early sign-off run on the placed design.
+   * - B6
+     - SRAM read data drive about 48 Booth selectors.
+     - minor
+     - The fanout target covers flip-flops; SRAM outputs are buffered.
+     - Fanout script, which states its scope.
+   * - R1
+     - With the output stalled, an aborted CCE's ``cls_error`` comes
+       before the decided CCEs queued ahead of it, so the decoder takes
+       the next CCE for the dropped one.
+     - serious
+     - An aborted CCE keeps an output queue entry and an LL place until
+       its turn; ``cls_error`` pulses between the previous CCE's last beat
+       and the next CCE's first.
+     - ``errors`` run under output stall.
+   * - R2
+     - An abort overtakes REs already in the metric pipeline, and the
+       classifier counts them into the next CCE.
+     - serious
+     - A marker slot follows the REs read for an aborted CCE; the
+       classifier closes the CCE only at that marker.
+     - ``errors`` run with bundles of 2 cut at each REG.
+   * - R3
+     - A commit while the previous commit is crossing has no defined
+       outcome, and a write to the context being sent can tear it.
+     - serious
+     - Such writes and commits are refused with ``apb_pslverr``;
+       ``STATUS.busy`` can be polled.
+     - ``apb`` run; APB unit test.
