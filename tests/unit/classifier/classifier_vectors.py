@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+"""Vectors for the classifier testbench: array results in, LL words and output stream expected."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+
+from model import pdcch_model as pm  # noqa: E402
+
+METRIC_LOW = -(1 << 17)
+METRIC_HIGH = (1 << 17) - 1
+DESC_ENTRIES = 16
+LL_PLACES = 18
+
+
+def metric_value(rng, base, spread):
+    return pm.clamp_s(base + rng.randint(-spread, spread), 18)
+
+
+def random_config(rng, style):
+    cfg = pm.default_config()
+    cfg["nid_serving"] = rng.randrange(1 << 16)
+    cfg["nid_neighbor"] = rng.randrange(1 << 16)
+    cfg["slot"] = rng.randrange(1 << 8)
+    cfg["bundle"] = rng.randrange(3)
+    cfg["det_floor"] = rng.randrange(1 << 9)
+    cfg["llr_scale"] = rng.choice([0, 1, 16, 64, 128, 255, rng.randrange(256)])
+    cfg["penalty"] = [rng.choice([0, 4095, rng.randrange(4096)]) for _ in range(4)]
+    if style == "single":
+        cfg["class_enable"] = 1 << rng.randrange(4)
+    elif rng.random() < 0.5:
+        cfg["class_enable"] = 15
+    else:
+        cfg["class_enable"] = rng.randrange(1, 16)
+    if style == "extreme":
+        cfg["llr_scale"] = rng.choice([255, 254, 128])
+    return cfg
+
+
+def random_re(rng, style, bases, spread):
+    """Class minima M[c][s] and the two 64QAM pass halves."""
+    if style == "extreme":
+        def pick(c):
+            return rng.choice([METRIC_LOW, METRIC_LOW + 1, METRIC_HIGH, METRIC_HIGH - 1,
+                               0, -1, 1, rng.randint(METRIC_LOW, METRIC_HIGH)])
+    else:
+        def pick(c):
+            return metric_value(rng, bases[c], spread)
+    minima = [[pick(c) for _ in range(4)] for c in range(3)]
+    half_a = [pick(3) for _ in range(4)]
+    half_b = [pick(3) for _ in range(4)]
+    if style == "tie":
+        minima[2] = list(minima[1])
+        half_a = list(minima[1])
+        half_b = list(minima[1])
+    minima.append([min(x, y) for x, y in zip(half_a, half_b)])
+    return minima, half_a, half_b
+
+
+def build(seed, cces, abort_share, gap_share):
+    rng = random.Random(seed)
+    slots = []
+    configs = []
+    writes = []
+    outputs = []
+    for cce in range(cces):
+        style = rng.choice(["normal", "normal", "extreme", "tie", "single", "close", "close",
+                            "close"])
+        cfg = random_config(rng, style)
+        if style == "tie":
+            cfg["penalty"][2] = cfg["penalty"][1]
+            cfg["penalty"][3] = cfg["penalty"][1]
+        configs.append(cfg)
+        tag = cce % DESC_ENTRIES
+        ll_slot = cce % LL_PLACES
+        aborted = rng.random() < abort_share
+        count = rng.randrange(pm.DATA_PER_CCE) if aborted else pm.DATA_PER_CCE
+        if style == "close":
+            # Sums a few thousand apart give margins between 0 and 255.
+            base = rng.randint(-40000, 40000)
+            bases = [base + rng.randint(0, 90) for _ in range(4)]
+            spread = rng.choice([0, 20, 200])
+            cfg["penalty"] = [rng.randrange(64) for _ in range(4)]
+        else:
+            bases = [rng.randint(-90000, 90000) for _ in range(4)]
+            spread = rng.choice([0, 50, 2000, 30000])
+        lambdas = [0, 0, 0, 0]
+        words = []
+        for index in range(count):
+            minima, half_a, half_b = random_re(rng, style, bases, spread)
+            word = pm.llr_word(minima, cfg["llr_scale"])
+            words.append(word)
+            for c in range(4):
+                lambdas[c] += pm.likelihood(minima[c], cfg["penalty"][c])
+            last = int(index == pm.DATA_PER_CCE - 1)
+            slot = pm.pack_slot(is_re=1, last=last, abort=0, reg_first=int(index % 9 == 0),
+                                tag=tag, ll_slot=ll_slot, index=index)
+            gap = 0 if rng.random() >= gap_share else rng.choice([1, 2, 3, 7, 40])
+            passes = [minima[1], minima[2], half_a, half_b]
+            slots.append((gap, cce, slot, passes, minima[0]))
+            writes.append((ll_slot, index, word))
+        if aborted:
+            slot = pm.pack_slot(is_re=0, last=1, abort=1, reg_first=0, tag=tag,
+                                ll_slot=ll_slot, index=count % 64)
+            junk = [[rng.randint(METRIC_LOW, METRIC_HIGH) for _ in range(4)] for _ in range(5)]
+            slots.append((0, cce, slot, junk[:4], junk[4]))
+            outputs.append(("error",))
+        else:
+            win, margin = pm.decide(lambdas, cfg["class_enable"])
+            beats = [(word >> (16 * win)) & 0xFFFF for word in words]
+            outputs.append(("cce", win, margin, beats))
+    return slots, configs, writes, outputs
+
+
+def to_field(value, bits, width):
+    return "%0*x" % (width, pm.to_unsigned(value, bits))
+
+
+def write_files(out_dir, slots, configs, writes, outputs):
+    os.makedirs(out_dir, exist_ok=True)
+    with open(os.path.join(out_dir, "slots.hex"), "w") as f:
+        f.write("// generated by classifier_vectors.py\n")
+        for gap, cce, slot, passes, absent in slots:
+            line = "%02x%04x%05x" % (gap, cce, slot)
+            for values in passes + [absent]:
+                for value in reversed(values):
+                    line += to_field(value, 18, 5)
+            f.write(line + "\n")
+    with open(os.path.join(out_dir, "configs.hex"), "w") as f:
+        f.write("// generated by classifier_vectors.py\n")
+        for cfg in configs:
+            f.write("%033x\n" % pm.pack_config(cfg))
+    with open(os.path.join(out_dir, "writes.hex"), "w") as f:
+        f.write("// generated by classifier_vectors.py\n")
+        for ll_slot, index, word in writes:
+            f.write("%02x%02x%016x\n" % (ll_slot, index, word))
+    with open(os.path.join(out_dir, "outputs.hex"), "w") as f:
+        f.write("// generated by classifier_vectors.py\n")
+        for item in outputs:
+            if item[0] == "error":
+                f.write("%08x\n" % (2 << 28))
+            else:
+                _, win, margin, beats = item
+                f.write("%08x\n" % (1 << 28 | win << 26 | margin << 18))
+                for beat in beats:
+                    f.write("%08x\n" % (3 << 28 | beat))
+        f.write("%08x\n" % 0xF0000000)
+    with open(os.path.join(out_dir, "counts.hex"), "w") as f:
+        f.write("// generated by classifier_vectors.py\n")
+        decided = sum(1 for item in outputs if item[0] == "cce")
+        f.write("%08x\n%08x\n%08x\n%08x\n" % (len(slots), len(configs), len(writes), decided))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cces", type=int, default=60)
+    parser.add_argument("--abort-share", type=float, default=0.15)
+    parser.add_argument("--gap-share", type=float, default=0.05)
+    parser.add_argument("--corrupt", action="store_true",
+                        help="flip one bit of one LL word and of one beat, so the run must fail")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    slots, configs, writes, outputs = build(args.seed, args.cces, args.abort_share,
+                                            args.gap_share)
+    if args.corrupt:
+        ll_slot, index, word = writes[len(writes) // 2]
+        writes[len(writes) // 2] = (ll_slot, index, word ^ (1 << 37))
+        decided = [n for n, item in enumerate(outputs) if item[0] == "cce"]
+        item = outputs[decided[-1]]
+        outputs[decided[-1]] = item[:3] + ([item[3][0] ^ 0x100] + item[3][1:],)
+    write_files(args.out, slots, configs, writes, outputs)
+    decided = [item for item in outputs if item[0] == "cce"]
+    middle = sum(1 for item in decided if 0 < item[2] < 255)
+    print("%d slots, %d CCEs, %d decided (%d with margins between 0 and 255), %d LL words, "
+          "%d LLRs saturated" % (len(slots), len(configs), len(decided), middle, len(writes),
+                                 pm.clamp_hits["llr"]))
+
+
+if __name__ == "__main__":
+    main()
