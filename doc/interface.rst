@@ -213,7 +213,9 @@ writes to them are ignored; neither is an error.
      - 11:0 ``penalty[2]``, 27:16 ``penalty[3]``
 
 Context ``k`` (0 or 1) is staged in the APB domain. Reads return the
-staged value, with unused bits 0. The counters are 16-bit, wrap, and are
+staged value, with unused bits 0. Every staged register resets to 0,
+except ``MODE``, which resets to 0x000000F0 (every class enabled), so a
+context committed before any ``MODE`` write still has a winner. The counters are 16-bit, wrap, and are
 cleared by ``core_rst_n``; they are read from a snapshot that the core
 sends back about every 64 ``apb_clk`` cycles, and the snapshot reads 0
 after ``apb_rst_n`` until the first one arrives.
@@ -279,7 +281,8 @@ Reset
      - ``re_ready``, ``llr_valid``, ``cls_valid``, ``cls_error`` low
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
-     - ``apb_pready`` low, ``apb_pslverr`` and ``apb_prdata`` 0
+     - ``apb_pready`` low; ``apb_pslverr`` and ``apb_prdata`` 0 from the
+       first ``apb_clk`` edge in reset
 
 A port accepts no transfer while the logic behind it is in reset. After
 ``core_rst_n`` is released, ``re_ready`` rises once the synchronizer has

@@ -438,6 +438,8 @@ OFFSET_SLOT = 0x08
 OFFSET_MODE = 0x0C
 OFFSET_PEN01 = 0x10
 OFFSET_PEN23 = 0x14
+MODE_RESET = 0x000000F0  # every class enabled
+
 REGISTER_MASK = {OFFSET_NID: 0xFFFFFFFF, OFFSET_REFRB: 0x01FF01FF, OFFSET_SLOT: 0x000000FF,
                  OFFSET_MODE: 0x01FFFFF3, OFFSET_PEN01: 0x0FFF0FFF, OFFSET_PEN23: 0x0FFF0FFF}
 
@@ -526,7 +528,8 @@ class Detector:
         self.cce = None
 
     def apb_reset(self):
-        self.staged = [{offset: 0 for offset in REGISTER_MASK} for _ in range(2)]
+        self.staged = [{offset: MODE_RESET if offset == OFFSET_MODE else 0 for offset in REGISTER_MASK}
+                       for _ in range(2)]
         self.sending = 0
         self.committed = 0
 

@@ -288,7 +288,7 @@ def test_apb_registers():
     assert detector.apb_read(0x7FC) == 0 and detector.apb_write(0x7FC, 5) == 0
     assert detector.apb_write(0x04C, 0x00000003 | 0xF << 4) == 1
     assert detector.apb_write(0x04C, 0x00000001) == 1
-    assert detector.apb_read(0x04C) == 0
+    assert detector.apb_read(0x04C) == pm.MODE_RESET
     assert detector.apb_write(0x04F, 0xFFFFFFF2) == 0
     assert detector.apb_read(0x04C) == 0x01FFFFF2
     assert detector.apb_write(0x044, 0xFFFFFFFF) == 0 and detector.apb_read(0x044) == 0x01FF01FF
