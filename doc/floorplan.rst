@@ -1,0 +1,418 @@
+Odawara-PDCCH floorplan and clocking
+====================================
+
+The block is one flat level, a 3:2 rectangle that is wider east to west,
+because the data flows that way. REs enter at the west edge, the REG
+buffer and the estimate store feed the precompute from the north-west and
+the south-west, the metric array fills the middle at full height, and the
+classifier with its LL store writes to the east edge. A 25 x 25 um
+keep-out on all layers sits in the south-west corner for the modem's
+process and temperature monitor. Every size below is derived from the
+flow's settings (``flow/settings.tcl``) and the kit's views, and each
+figure says where it comes from.
+
+Outline
+-------
+
+The floorplan stage sizes the core from the synthesized netlist. Cells,
+taps and SRAMs must fill 63% of the core outside the keep-out, and the
+core is 1.5 times as wide as it is high. Taps depend on the outline, so
+their count is estimated in two rounds at one tap per 25 um of every row
+and one at each row end. Both sides are then rounded up to 2.16 um, which
+is 8 rows of 0.27 um and 45 M4 tracks of 0.048 um, so that the SRAMs'
+M4 pins stay on tracks. The die adds a margin of 2.16 um on each side.
+
+The figures below are those of the netlist at ``LANES`` = 32 that the
+run place-4 used (runs/, Trial synthesis and Floorplan and placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, synthesized
+     - 11,844 um2
+   * - SRAMs, 11 x 16.72 x 42 um
+     - 7,725 um2
+   * - taps, estimated at 0.0292 um2 each
+     - about 170 um2
+   * - keep-out
+     - 625 um2
+   * - core before rounding, at 63%
+     - 218.94 x 145.96 um
+   * - core after rounding
+     - 220.32 x 146.88 um
+   * - die
+     - 224.64 x 151.20 um
+   * - aspect ratio
+     - 1.500
+
+Rounding up lowers the utilization at the synthesized area to 62.0%
+outside the keep-out. The keep-out is defined in die coordinates, so only
+22.84 x 22.84 um of it lies inside the core, and the sizing counts the full
+625 um2. Scan flops, timing repair and the broadcast copies then add area,
+and place-4 reads 66% (cells, taps and SRAMs over the core). The outline
+is fixed at RTL freeze from the frozen netlist by the same rule.
+
+SRAM placement
+--------------
+
+Each ``fakeram_256x64`` is 16.72 um wide and 42 um high, with all its
+signal pins on the west edge in M4 and its supply bars in M4 across the
+full width. It obstructs M1 to M4 only. We stand every SRAM upright and
+pair them back to back, R0 with its pins to the west and MY with its pins
+to the east. Every pin edge then faces open rows at least 15.552 um wide,
+which leaves 14.47 um of rows after the 0.54 um halo on each side. The kit
+places no tap in a row shorter than 14 um beside a macro, and sign-off
+wants every cell within 30 um of a tap, so a narrower channel would leave
+the hold buffers at the SRAM pins without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - instance
+     - x, y (um)
+     - orientation
+   * - RB0
+     - ``u_reg_buffer.g_bank[0].u_high.u_ram``
+     - 17.712, 107.040
+     - R0
+   * - RB1
+     - ``u_reg_buffer.g_bank[0].u_low.u_ram``
+     - 34.432, 107.040
+     - MY
+   * - RB2
+     - ``u_reg_buffer.g_bank[1].u_high.u_ram``
+     - 66.704, 107.040
+     - R0
+   * - RB3
+     - ``u_reg_buffer.g_bank[1].u_low.u_ram``
+     - 83.424, 107.040
+     - MY
+   * - CE0
+     - ``u_dmrs_estimator.g_store[0].u_sram.u_ram``
+     - 40.552, 2.160
+     - R0
+   * - CE1
+     - ``u_dmrs_estimator.g_store[1].u_sram.u_ram``
+     - 57.272, 2.160
+     - MY
+   * - CE2
+     - ``u_dmrs_estimator.g_store[2].u_sram.u_ram``
+     - 89.544, 2.160
+     - R0
+   * - LL0
+     - ``u_classifier.u_ll0.u_ram``
+     - 173.488, 107.040
+     - R0
+   * - LL1
+     - ``u_classifier.u_ll1.u_ram``
+     - 190.208, 107.040
+     - MY
+   * - LL2
+     - ``u_classifier.u_ll2.u_ram``
+     - 173.488, 2.160
+     - R0
+   * - LL3
+     - ``u_classifier.u_ll3.u_ram``
+     - 190.208, 2.160
+     - MY
+
+Positions are lower-left corners in die coordinates. They follow from the
+core edges, the keep-out and the channel width, so they move with the
+outline.
+
+* The REG buffer runs along the north edge from one channel inside the
+  west edge. Its two pairs share the channel between RB1 and RB2, and
+  RB3's pins face the precompute.
+* The estimate store starts one channel east of the keep-out. CE2 stands
+  alone with its pins west, in the channel it shares with CE1.
+* The LL store is one pair in each east corner. LL0 and LL2 face the
+  classifier, and LL1 and LL3 face the channel along the east edge.
+* The two SRAM rows leave 62.88 um of full-width rows between them
+  (y = 44.16 to 107.04 um).
+* A soft placement blockage 4.32 um wide runs along every SRAM pin edge.
+  It keeps global placement out of the strip where the wires to the 139
+  signal pins leave the macro, and leaves the strip to repair and legalization,
+  which put the hold buffers there. Without it, place-3 showed 118% of
+  routing demand at the LL2 pin corner and 27 tracks over 115%. With it,
+  place-4 peaks at 109% with none over 115%.
+
+Unit placement
+--------------
+
+Placement is timing driven with no region or fence, and the arrangement
+below is what we expect from the data flow.
+
+* The input stage and the APB register file sit at the west pins between
+  the SRAM rows, with no logic ahead of the input registers.
+* The DMRS estimator lies between the estimate store and the input stage,
+  and the precompute lies east of the SRAMs that feed it.
+* The 32 lanes fill the middle at full height, and the broadcast
+  registers run west to east along their spine. Placement copies every
+  broadcast flop that reaches more than 24 loads, counted through buffers
+  and inverters, once for each compact cluster of its loads, and again
+  after timing repair (``flow/clone_broadcast.tcl``).
+* The tree levels sit at the centroids of their inputs and lead east to
+  the classifier, between the LL pairs.
+
+The first placements do not follow this fully. They put the lanes in the
+east half of the core and spread the classifier along the north edge
+between the REG buffer and the LL pairs. Place-4's ten worst paths each
+span under 13 um and spend 13 to 30 ps in wire, so this costs no timing
+yet. We add regions for the lanes and the classifier only if routed
+timing or the broadcast wires show a need.
+
+Pins
+----
+
+Signal pins are on M4 on both edges. West pins lie between 2 um above the
+south SRAM row and 2 um below the north row (y = 46.16 to 105.04 um), so
+they clear the keep-out and leave the SRAM channels free. East pins use
+the same span, which lies between the LL pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span
+     - M4 tracks per pin
+   * - west
+     - 248
+     - 58.88 um
+     - about 5
+   * - east
+     - 47
+     - 58.88 um
+     - about 26
+
+The pin placer orders pins within each span, and the integration notes
+list which port is on which edge.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clock nets on M4 to M7. M8 and M9 carry
+only the power grid. The flow estimates clock wires with M5's resistance
+(19 ohm/um), because the platform's default of 51 ohm/um is far above
+that of the layers the tree runs on.
+
+Power grid
+----------
+
+The grid feeds the rows from M9 through every layer. M1 and M2 rails
+follow the rows, M5 to M7 carry straps of growing width, and M8 and M9
+form a mesh whose M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - track share, both nets
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     -
+     - 0.27, one a row
+     -
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 8.1
+     - 3.0%
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 10.8
+     - 5.3%
+   * - M7
+     - vertical
+     - 0.544
+     - 0.128
+     - 21.6
+     - 5.0%
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 21.6
+     - 14.8%
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 21.6
+     - 14.8%
+
+* The M5 pitch of 8.1 um is below half the SRAM width (8.36 um), so every
+  SRAM is crossed by at least two M5 straps of each net, and these connect
+  to its M4 supply bars.
+* The rails connect to M5 through via stacks at every M5 strap, so a rail
+  segment between vias is at most 8.1 um long.
+* The V6 and V8 via arrays are set to cut pitches of 0.078 and 0.114 um,
+  because the default arrays break the kit's cut spacing.
+* No supply shape enters the keep-out, and the grid stage stops with an
+  error if one does.
+* The static drop must stay within 3% on each rail, with each SRAM at
+  2 mW. Sign-off judges it at the typical corner, where 3% of 0.7 V is
+  21 mV. The 11 SRAMs alone draw 22 mW, about 31 mA. The logic's power is
+  not measured yet, so the drop is not known.
+
+Clocks
+------
+
+``core_clk`` enters at the west edge and drives one tree to every core
+register, every clock gate and the 11 SRAM clock pins. The SRAM clock
+pins are taken off the net before the tree is built and hung on the
+register tree after it. Left on the net, they would get a tree of their
+own with an earlier arrival, which costs hold buffers at every SRAM
+input. Each SRAM clock pin loads 25 fF, which is about 40 flop clock
+pins.
+
+* Skew at SS must stay within 30 ps, which is the skew allowance of the
+  stage budget below.
+* Clock gates are ``pdcch_clock_gate`` wrappers around ``ICGx1`` (266 in
+  the place-4 netlist), one for each register bank with its own
+  valid, each lane and each SRAM. Their test enable is ``scan_en``, so
+  every gated clock runs during shift.
+* ``apb_clk`` has its own small tree for the APB register file and its
+  synchronizers (625 scan flops in place-4).
+* The two clocks are asynchronous. Every crossing is bounded to one core
+  period without clock latency, and its hold check is cut.
+* In shift both clocks run at 10 ns, and no chain crosses between them.
+
+The flow has no clock tree stage yet, so insertion delay, skew and clock
+slew are not measured.
+
+Timing budget
+-------------
+
+Every register-to-register stage in the core gets the same budget at SS
+(0.63 V, 100 C). We read the flop figures in the kit's Liberty
+``asap7sc7p5t_SEQ_LVT_SS_nldm_220123`` (and its RVT twin for the last
+row of the table): the ``CLK`` to ``QN`` arc
+(``cell_rise`` and ``cell_fall``, indexed by clock transition and output
+load) and the ``D`` to ``CLK`` ``setup_rising`` constraint (indexed by
+data and clock transition). All are read at a clock transition of 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - load
+     - clock to QN, rise / fall (ps)
+     - setup, data at 40 / 80 ps (ps)
+   * - SDFHx1, LVT
+     - 2.88 fF
+     - 77.5 / 77.0
+     - 23.0 / 30.2
+   * - SDFHx1, LVT
+     - 5.76 fF
+     - 94.3 / 92.2
+     - 23.0 / 30.2
+   * - SDFHx3, LVT
+     - 23.04 fF
+     - 125.5 / 130.5
+     - 25.2 / 30.8
+   * - SDFHx4, LVT
+     - 23.04 fF
+     - 92.4 / 90.7
+     - 24.4 / 33.3
+   * - SDFHx1, RVT
+     - 5.76 fF
+     - 124.6 / 124.7
+     - 33.2 / 41.3
+
+A scan flop driving 3 to 6 fF thus costs 100 to 125 ps, which we budget
+as 115 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 741
+   * - setup uncertainty
+     - 22
+   * - 5% derate on the data path and the unshared clock branches
+     - about 45
+   * - skew allowance
+     - 30
+   * - scan flop clock to output and setup (SDFHx1, LVT)
+     - about 115
+   * - logic and wire per stage
+     - about 525
+
+The derate line is 5% of a data path of about 620 ps (31 ps) plus 5% of
+an unshared clock branch of about 140 ps on the launch and on the capture
+side (14 ps). The branch length is an estimate until the tree is built.
+
+* The budget holds only for LVT or SLVT flops. An RVT scan flop costs
+  about 40 ps more, which no stage in P1 to T2 can absorb. Synthesis
+  made 87% of the flops RVT where its estimate had slack (runs/, Trial
+  synthesis), so the flops of the balanced stages must move to LVT as
+  timing closes behind the tree.
+* The broadcast copies drive up to 24 loads, about 23 fF with their wire.
+  SDFHx4 does this in 92 ps, where SDFHx3 needs 130 ps, so the copies
+  must end up as SDFHx4. The scan swap turns the plain flops into SDFHx1
+  to SDFHx3 only, so the x4 size has to come from repair.
+* Stage P1 starts at an SRAM output. The SRAM has a typical view only and
+  is derated by 10%, so its 218 ps clock to output becomes 240 ps. That
+  leaves about 380 ps for buffering the read data and the logic after
+  it, after the setup, the skew allowance and the derate.
+* Paths into the SRAMs see a flat 50 ps setup and 50 ps hold on every
+  input in the SRAM's view. The hold figure asks for about five hold
+  buffers on each of the 74 inputs of each SRAM, about 4,000 in all,
+  placed in the channels.
+* The stage-balance target covers P1 to T2. Each stage's worst routed
+  path must lie within 111 ps (15% of 741 ps) of the slowest stage's.
+* The synchronized core reset is a register output that gates
+  ``re_ready``, ``llr_valid``, ``cls_valid`` and ``cls_error`` at their
+  pins. It must reach the east pins within the output budget, so the pin
+  gates need their own branch of the reset net, apart from its tree to
+  the synchronous clears.
+
+Place-4 (runs/, Floorplan and placement) meets ideal-clock timing with
++11.9 ps. Its worst path, an M3 sum in lane 29, launches from an LVT
+flop in 74 ps and is captured by an RVT flop with 41 ps of setup, so
+the flop costs 115 ps as budgeted. Its logic and wire take about 590 ps
+with the derate, 564 ps without it, which is about 40 ps over the
+525 ps of the budget. The skew allowance and the clock-branch derate (about 44 ps) are
+not yet spent, so we expect this path at about -30 ps after the tree. An
+LVT capture flop gives back 11 to 18 ps of it.
+
+The port budgets are in the integration notes.
+
+Status of the figures
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - status
+   * - outline, SRAM positions, pin spans, grid pitches
+     - derived from the flow's settings and the place-4 netlist
+   * - utilization of 62.0% and 66%, routing demand, worst paths
+     - place-4, placed with ideal clocks and estimated wires
+   * - slack of about -30 ps after the tree
+     - estimate from place-4 and the unspent allowances
+   * - flop delays and setup
+     - read from the kit's Liberty at the loads above
+   * - derate of 45 ps, unshared branch of 140 ps
+     - estimate, until the tree is built
+   * - SRAM clock to output, P1 budget, hold buffer count
+     - estimate, because the SRAM has a typical view only
+   * - insertion delay, skew, clock slew
+     - not measured, no clock tree stage yet
+   * - static drop
+     - not measured, logic power unknown
