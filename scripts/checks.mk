@@ -1,0 +1,56 @@
+# Included at the end of the Makefile, after its own variables.
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK_STAGE ?= $(lastword $(LAYOUT_STAGES))
+CHECK_LAYOUT ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+CHECK_FLOORPLAN ?= $(BUILD_DIR)/floorplan/floorplan.def
+CHECK_SPEF ?=
+CHECK_SCAN ?= 0
+XCHECK_CASE ?= tests/cases/basic_b2_1sym
+XCHECK_VARIANTS = pruned_from_reset full_then_pruned
+XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tests/xcheck/xcheck_tb.sv
+
+.PHONY: checks stage-balance fanout floorplan-check xcheck
+
+checks: stage-balance fanout floorplan-check xcheck
+
+# A check passes only when it exits 0 with its PASS line last, so that a
+# crash or a report cut short fails as well.
+verdict = status=$$?; last=$$(tail -n 1 $(2)); \
+	if [ $$status -eq 0 ] && [ "$$last" = "CHECK $(1) PASS" ]; then echo "$$last"; \
+	else grep "^CHECK $(1) FAIL" $(2) || echo "CHECK $(1) FAIL: exit $$status without a verdict, see $(2)"; exit 1; fi
+
+stage-balance: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) \
+	$(PNR) $(PNR_OPTIONS) scripts/stage_balance.tcl > $(CHECKS_DIR)/stage_balance.txt 2>&1; \
+	$(call verdict,STAGE_BALANCE,$(CHECKS_DIR)/stage_balance.txt)
+
+fanout: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(CHECK_LAYOUT) \
+	$(PNR) $(PNR_OPTIONS) scripts/fanout_check.tcl > $(CHECKS_DIR)/fanout.txt 2>&1; \
+	$(call verdict,FANOUT,$(CHECKS_DIR)/fanout.txt)
+
+floorplan-check: $(CHECK_LAYOUT) $(CHECK_FLOORPLAN)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(CHECK_LAYOUT) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN) CHECK_SCAN=$(CHECK_SCAN) \
+	$(PNR) $(PNR_OPTIONS) scripts/floorplan_check.tcl > $(CHECKS_DIR)/floorplan.txt 2>&1; \
+	$(call verdict,FLOORPLAN,$(CHECKS_DIR)/floorplan.txt)
+
+# The bench prints XCHECK PASS last, and the simulator exits 1 on any
+# failed assertion of the RTL as well.
+xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for variant in $(XCHECK_VARIANTS); do \
+	  report=$(CHECKS_DIR)/xcheck_$$variant.txt; \
+	  $(SIM) $(SIM_OPTIONS) $(XCHECK_FILES) --top xcheck_tb +variant=$$variant +case=$(XCHECK_CASE) > $$report 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$report | grep -q "^XCHECK PASS"; then \
+	    echo "xcheck $$variant: pass"; \
+	  else \
+	    echo "xcheck $$variant: exit $$status, $$(grep -c -E 'ERROR|XCHECK FAIL' $$report) errors, see $$report"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CHECK XCHECK PASS"; else echo "CHECK XCHECK FAIL: see $(CHECKS_DIR)/xcheck_*.txt"; exit 1; fi
