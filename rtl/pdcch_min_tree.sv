@@ -161,7 +161,7 @@ module pdcch_min_tree #(
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_node_check
     a_node_onehot: assert property (@(posedge clk) disable iff (!rst_n)
-      node_enable[g] |-> $onehot(g_node[g].select));
+      node_enable[g] |-> $onehot(g_node[g].pick));
   end
 
 endmodule
