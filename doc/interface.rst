@@ -286,4 +286,6 @@ Reset
 
 A port accepts no transfer while the logic behind it is in reset. After
 ``core_rst_n`` is released, ``re_ready`` rises once the synchronizer has
-released the core and the context that the first CCE names is loaded.
+released the core and either context is loaded. An RE with
+``cce_first`` that names a context not loaded yet is taken and waits in
+the input stage, with ``re_ready`` low, until that context loads.
