@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_THREADS := 4
+SYNTH_OPTIONS := $(SYNTH_SCRIPT)
+SYNTH_SUMMARY := grep -h FLOW-040
+
+# PLACE AND ROUTE
+# Each stage script sets its own thread count.
+PNR := laypnr
+PNR_OPTIONS := -exit
+
+# SIMULATION
+SIM := poppy
+SIM_OPTIONS := sim
+
+# EQUIVALENCE
+EQCHECK := eqcheck
+EQCHECK_OPTIONS := --config
+
+# HOOKS
+# Reports of the router's own at the end of the placement stage.
+PLACE_HOOK := tools/hooks/place_reports.tcl
+export PLACE_HOOK
