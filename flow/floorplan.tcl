@@ -1,0 +1,225 @@
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set out $build/floorplan
+
+# DESIGN
+foreach lef $lef_files { read_lef $lef }
+foreach lib $lib_files { read_liberty $lib }
+read_verilog $build/synth/$design.v
+link_design $design
+set ::scan_en_free 1
+read_sdc constraints/func.sdc
+set_parasitics
+
+# OUTLINE
+# The core holds the cells and SRAMs at the target utilization, plus the
+# keep-out. Taps are counted at one per tap distance along every row.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set keepout_area [expr {([lindex $keepout 2] - [lindex $keepout 0]) * ([lindex $keepout 3] - [lindex $keepout 1])}]
+
+# Taps depend on the outline, so the size is found in two rounds.
+set core_height [expr {sqrt(($cell_area + $sram_area) / $core_utilization / $core_aspect)}]
+foreach round {1 2} {
+  set rows [expr {$core_height / 0.27}]
+  set taps [expr {$rows * (2 + $core_aspect * $core_height / $tap_distance)}]
+  set used [expr {$cell_area + $sram_area + $taps * $tap_area}]
+  set core_height [expr {sqrt(($used / $core_utilization + $keepout_area) / $core_aspect)}]
+}
+set core_height [expr {$grid_step * ceil($core_height / $grid_step)}]
+set core_width [expr {$grid_step * ceil($core_aspect * $core_height / $grid_step)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "OUTLINE cells %.1f um2, SRAMs %.1f um2, taps %.1f um2 (%d), core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $sram_area [expr {$taps * $tap_area}] [expr {round($taps)}] $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+
+# SRAMS
+# Each SRAM stands upright with its pins on one long edge, in M4. Pairs
+# stand back to back, so both pin edges of a pair face open rows of at
+# least the channel width. The REG buffer runs along the north-west edge,
+# the estimate store along the south-west edge east of the keep-out, and
+# the LL store in one pair at each east corner.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+proc srams_of {unit} {
+  upvar srams srams
+  lsort [lsearch -all -inline -glob $srams "$unit.*"]
+}
+set reg_buffer [srams_of u_reg_buffer]
+set estimate_store [srams_of u_dmrs_estimator]
+set ll_store [srams_of u_classifier]
+if {[llength $reg_buffer] != 4 || [llength $estimate_store] != 3 || [llength $ll_store] != 4} {
+  error "SRAMs not found by unit: [llength $reg_buffer] REG buffer, [llength $estimate_store] estimate, [llength $ll_store] LL"
+}
+
+set sram_width 16.72
+set sram_height 42.0
+set north [expr {$core_top - $sram_height}]
+set south $core_bottom
+
+# R0 keeps the pins on the west edge, MY turns them to the east edge.
+# A soft blockage along the pin edge keeps global placement out of it, so
+# that the wires to the 138 pins have room where they leave the macro.
+# Repair and legalization may still put cells there, such as the hold
+# buffers of the SRAM inputs.
+proc place_sram {name x y orientation label} {
+  global sram_width sram_height pin_strip_width
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  if {$orientation eq "R0"} {
+    set strip [list [expr {$x - $pin_strip_width}] $y $x [expr {$y + $sram_height}]]
+  } else {
+    set edge [expr {$x + $sram_width}]
+    set strip [list $edge $y [expr {$edge + $pin_strip_width}] [expr {$y + $sram_height}]]
+  }
+  create_blockage -region $strip -soft
+  puts [format "SRAM %-4s %-40s %8.3f %8.3f %s" $label $name $x $y $orientation]
+}
+
+set x [expr {$core_left + $sram_channel}]
+place_sram [lindex $reg_buffer 0] $x $north R0 RB0
+place_sram [lindex $reg_buffer 1] [expr {$x + $sram_width}] $north MY RB1
+set x [expr {$x + 2 * $sram_width + $sram_channel}]
+place_sram [lindex $reg_buffer 2] $x $north R0 RB2
+place_sram [lindex $reg_buffer 3] [expr {$x + $sram_width}] $north MY RB3
+
+set x [expr {[lindex $keepout 2] + $sram_channel}]
+place_sram [lindex $estimate_store 0] $x $south R0 CE0
+place_sram [lindex $estimate_store 1] [expr {$x + $sram_width}] $south MY CE1
+set x [expr {$x + 2 * $sram_width + $sram_channel}]
+place_sram [lindex $estimate_store 2] $x $south R0 CE2
+
+set x [expr {$core_right - $sram_channel - 2 * $sram_width}]
+place_sram [lindex $ll_store 0] $x $north R0 LL0
+place_sram [lindex $ll_store 1] [expr {$x + $sram_width}] $north MY LL1
+place_sram [lindex $ll_store 2] $x $south R0 LL2
+place_sram [lindex $ll_store 3] [expr {$x + $sram_width}] $south MY LL3
+
+# KEEP-OUT
+# The corner is reserved for the modem's monitor: no cell, no wire and no
+# grid shape. Rows are cut back to the keep-out's edge plus the halo.
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+create_blockage -region $keepout
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    create_obstruction -region $keepout -layer [$layer getName]
+  }
+}
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+set row_limit_x [expr {round(($keepout_x1 + $sram_halo) * $dbu)}]
+set row_limit_y [expr {round(($keepout_y1 + $sram_halo) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $row_limit_y || [$box xMin] >= $row_limit_x} continue
+  set row_site [$row getSite]
+  set site_width [$row_site getWidth]
+  set first [expr {int(ceil(double($row_limit_x - [$box xMin]) / $site_width))}]
+  set sites [expr {[$row getSiteCount] - $first}]
+  set name [$row getName]
+  set origin_y [lindex [$row getOrigin] 1]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $row_site [expr {[$box xMin] + $first * $site_width}] $origin_y \
+      $orientation HORIZONTAL $sites $site_width
+  }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+set short_rows 0
+foreach row [$block getRows] {
+  set width [expr {[[$row getBBox] getDX] / double($dbu)}]
+  if {$width < 14.0} { incr short_rows }
+}
+puts "ROWS [llength [$block getRows]], shorter than 14 um: $short_rows"
+if {$short_rows > 0} {
+  error "$short_rows rows are shorter than 14 um, where no tap would be placed"
+}
+
+# PINS
+# West pins lie above the keep-out and between the two SRAM rows, east
+# pins between the LL pairs.
+set west_low [expr {$south + $sram_height + 2.0}]
+set west_high [expr {$north - 2.0}]
+set east_low $west_low
+set east_high $west_high
+set west_ports {}
+set east_ports {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[regexp {^(llr_|cls_|scan_out)} $name]} {
+    lappend east_ports $name
+  } else {
+    lappend west_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $west_ports -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names $east_ports -region right:$east_low-$east_high
+
+# Each interface keeps its pins together.
+foreach pattern {re_* apb_p* {core_clk core_rst_n apb_clk apb_rst_n scan_en scan_in*}} {
+  set group {}
+  foreach name $west_ports {
+    foreach one $pattern {
+      if {[string match $one $name]} { lappend group $name; break }
+    }
+  }
+  set_io_pin_constraint -pin_names [lsort -unique $group] -group
+}
+foreach pattern {llr_* cls_* scan_out*} {
+  set_io_pin_constraint -pin_names [lsearch -all -inline -glob $east_ports $pattern] -group
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# UNITS
+# Cells and flops per unit, by the first level of their instance path.
+set units [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set unit [lindex [split [$inst getName] "./"] 0]
+  if {![string match u_* $unit]} { set unit top }
+  dict incr units "$unit cells"
+  if {[$master isSequential]} { dict incr units "$unit flops" }
+}
+set report [open $out/units.txt w]
+puts $report [format "%-20s %8s %8s" unit cells flops]
+foreach unit [lsort -unique [lmap key [dict keys $units] {lindex $key 0}]] {
+  set flops [expr {[dict exists $units "$unit flops"] ? [dict get $units "$unit flops"] : 0}]
+  puts $report [format "%-20s %8d %8d" $unit [dict get $units "$unit cells"] $flops]
+}
+close $report
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

@@ -1,0 +1,65 @@
+# PLATFORM
+set design odawara_pdcch
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set sram_master fakeram_256x64
+set_thread_count 8
+
+# LIBRARIES
+# Placement times the SS corner only; hold is repaired behind the tree.
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram_256x64.lef]
+set lib_files {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend lib_files $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend lib_files $platform/lib/NLDM/fakeram_256x64.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
+
+# FLOORPLAN
+# The core is 3:2, wider east to west, and sized so that cells, taps and
+# SRAMs fill the utilization below outside the keep-out. All sizes snap to
+# 2.16 um, a whole number of rows (0.27 um) and of M4 tracks (0.048 um),
+# so that the SRAMs' M4 pins sit on tracks.
+set core_aspect 1.5
+set core_utilization 0.63
+set grid_step 2.16
+set core_margin 2.16
+set keepout {0 0 25 25}
+set sram_channel 15.552
+set sram_halo 0.54
+set pin_strip_width 4.32
+set tap_distance 25
+
+# PINS
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.70
+set core_chains 15
+set broadcast_units {u_precompute u_metric_array}
+set broadcast_fanout_limit 24
+
+# PARASITICS
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on
+# M5 and above, and gives M8 and M9 no resistance.
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
