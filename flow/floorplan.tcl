@@ -29,20 +29,35 @@ foreach inst [$block getInsts] {
 }
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set keepout_area [expr {([lindex $keepout 2] - [lindex $keepout 0]) * ([lindex $keepout 3] - [lindex $keepout 1])}]
+# Only the part of the keep-out that lies inside the core takes core area.
+set keepout_in_core [expr {max(0.0, [lindex $keepout 2] - $core_margin) * max(0.0, [lindex $keepout 3] - $core_margin)}]
 
-# Taps depend on the outline, so the size is found in two rounds.
-set core_height [expr {sqrt(($cell_area + $sram_area) / $core_utilization / $core_aspect)}]
-foreach round {1 2} {
-  set rows [expr {$core_height / 0.27}]
-  set taps [expr {$rows * (2 + $core_aspect * $core_height / $tap_distance)}]
+# The die is 3:2 and snapped to the grid step, so the utilization moves in
+# steps of about two points. Of the die heights near the estimate, the one
+# whose utilization outside the keep-out comes nearest the target is taken.
+set estimate [expr {sqrt(($cell_area + $sram_area) / $core_utilization / $core_aspect) + 2 * $core_margin}]
+set best_error 1.0
+for {set step [expr {int($estimate / $grid_step) - 4}]} {$step <= int($estimate / $grid_step) + 6} {incr step} {
+  set height [expr {$step * $grid_step}]
+  set width [expr {$grid_step * round($core_aspect * $height / $grid_step)}]
+  set inner_width [expr {$width - 2 * $core_margin}]
+  set inner_height [expr {$height - 2 * $core_margin}]
+  set rows [expr {$inner_height / 0.27}]
+  set taps [expr {$rows * (2 + $inner_width / $tap_distance)}]
   set used [expr {$cell_area + $sram_area + $taps * $tap_area}]
-  set core_height [expr {sqrt(($used / $core_utilization + $keepout_area) / $core_aspect)}]
+  set utilization [expr {$used / ($inner_width * $inner_height - $keepout_in_core)}]
+  if {abs($utilization - $core_utilization) < $best_error} {
+    set best_error [expr {abs($utilization - $core_utilization)}]
+    set die_width $width
+    set die_height $height
+    set core_width $inner_width
+    set core_height $inner_height
+    set planned_utilization $utilization
+    set planned_taps $taps
+  }
 }
-set core_height [expr {$grid_step * ceil($core_height / $grid_step)}]
-set core_width [expr {$grid_step * ceil($core_aspect * $core_height / $grid_step)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set taps $planned_taps
+puts [format "OUTLINE planned utilization %.2f%%" [expr {100.0 * $planned_utilization}]]
 puts [format "OUTLINE cells %.1f um2, SRAMs %.1f um2, taps %.1f um2 (%d), core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $sram_area [expr {$taps * $tap_area}] [expr {round($taps)}] $core_width $core_height $die_width $die_height]
 
