@@ -82,3 +82,38 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan $(BUILD_DIR)/place $(STAMPS)
 
 FORCE:
+
+# OWN CHECKS
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one fails, and the last line counts
+# them. The flow goes as far as it is built.
+CI_STEPS := ci-model ci-cases ci-function ci-flow ci-early ci-checks
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "== $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m model.selftest
+
+ci-cases:
+	python3 tests/gen_cases.py --check
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function
+
+ci-flow: place
+
+ci-early: early
+
+ci-checks: floorplan-check stage-balance fanout xcheck

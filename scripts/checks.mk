@@ -1,6 +1,6 @@
 # Included at the end of the Makefile, after its own variables.
 CHECKS_DIR = $(BUILD_DIR)/checks
-CHECK_STAGE ?= $(lastword $(LAYOUT_STAGES))
+CHECK_STAGE ?= place
 CHECK_LAYOUT ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
 CHECK_FLOORPLAN ?= $(BUILD_DIR)/floorplan/floorplan.def
 CHECK_SPEF ?=
