@@ -1,0 +1,236 @@
+Odawara-PDCCH verification
+==========================
+
+The top-level testbench ``odawara_pdcch_tb`` (``tb/odawara_pdcch_tb.sv``)
+holds one instance of ``odawara_pdcch`` as ``dut``, with ``LANES`` at its
+default. It was written from the specification and the interface notes,
+and it sees the block only at its ports. Stimulus and expected results
+come from the reference model's generated cases in ``tests/cases/``. The
+bench reads them with ``$readmemh`` and compares each output record
+with the model bit for bit.
+
+Stimulus and checking
+---------------------
+
+For each case the bench applies both resets together at their minimum
+lengths, runs the first APB segment and then streams the REs of
+``re.hex`` with the idle gaps it gives. An RE that calls for the next APB
+segment waits until that segment has run and ``STATUS.busy`` has read 0.
+The APB accesses of a segment run back to back with no idle cycle, so
+an access right after a ``COMMIT`` write sees the commit crossing, as
+the model expects. ``llr_ready`` is held high, or is dropped at random
+in ``N`` percent of the cycles with ``+stall=N``. ``+burst=N`` adds an
+occasional stall of ``N`` cycles, long enough to fill the LL store and
+hold ``re_ready`` low.
+
+Records are compared in order. A decided CCE is 54 beats with its
+class and margin, and an aborted CCE is one ``cls_error`` pulse. A
+pulse is counted for each cycle in which ``cls_error`` is high. The
+bench checks the following rules in each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - beat held until taken
+     - once ``llr_valid`` is high and the beat is not taken, the next cycle
+       offers the same ``llr_data``, ``llr_last``, ``cls_valid``,
+       ``cls_class`` and ``cls_margin``
+   * - first beat
+     - ``cls_valid`` is high exactly while beat 0 is offered, and low
+       whenever ``llr_valid`` is low
+   * - last beat
+     - ``llr_last`` is high on beat 53 only
+   * - class constant
+     - ``cls_class`` and ``cls_margin`` do not change within a CCE
+   * - error pulse
+     - ``cls_error`` is never high with ``llr_valid``, and never between
+       two beats of one CCE
+   * - core reset
+     - ``re_ready``, ``llr_valid`` and ``cls_valid`` are low 1 ps after
+       ``core_rst_n`` falls and at each edge while it is low, and
+       ``cls_error`` is low once the first edge in reset has passed
+   * - APB reset
+     - ``apb_pready`` is low 1 ps after ``apb_rst_n`` falls and at each
+       edge while it is low, ``apb_pslverr`` and ``apb_prdata`` are 0
+       once the first edge in reset has passed, and ``apb_pready`` is
+       high from the fourth edge after the release
+   * - known values
+     - no control output, beat or read data is unknown once a reset has
+       acted
+   * - APB responses
+     - ``apb_pslverr`` and the read data equal the case's expectation
+
+The bench also follows the input checks of the specification on each
+RE that it hands over. From them it counts decided and aborted CCEs and
+dropped REs, and it counts fallback bundles from DMRS sequences
+(TS 38.211, 5.2.1 and 7.4.1.3) and fit determinants that it computes itself. After each case it
+polls ``COUNT0`` and ``COUNT1`` until they agree, because the counters
+come from a snapshot that is sent about every 64 ``apb_clk`` cycles. The
+same tracker checks that the model's expected output has a decided or
+an aborted CCE where the input checks say so.
+
+A progress watchdog fails a run when no transfer completes on any port
+for 60,000 core cycles (``+stall_limit``), and a second one ends a
+run after 3 ms of simulated time (``+limit_us``).
+
+Runs
+----
+
+Each run starts from the repository root with ``+period_ns=0.741`` added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - cases
+     - what it covers
+   * - ``+test=workload``
+     - ``workload_sustained``
+     - 48 CCEs with no idle cycles and ``llr_ready`` high. It gives the
+       throughput figure and the activity for power.
+   * - ``+test=function +stall=20 +seed=1``
+     - ``basic_*``, ``classes_high_snr``, ``snr_*``
+     - bundles of 2, 3 and 6 REGs, CORESETs of one to three symbols,
+       all four classes, SNRs from 3 to 30 dB
+   * - ``+test=stall +stall=50 +burst=2500 +seed=2``
+     - ``contexts_and_commits``, ``commit_inside_cce``, ``coreset0_ref_rb``,
+       ``coreset_late_symbols``, ``channel_selective``, ``classes_pruned``,
+       ``class_ties``
+     - output backpressure with contexts committed between CCEs and
+       inside one, so that each CCE is checked with the configuration it began with,
+       as well as reference RBs, pruning and ties
+   * - ``+test=errors +stall=40 +burst=1500 +seed=3``
+     - ``abort_*``, ``stray_res``, ``fit_singular``, ``fit_near_singular``,
+       ``clamps_hot``
+     - CCEs cut at each REG position for each bundle size, wrong
+       ``dmrs`` bits, REs with no open CCE, singular and near-singular
+       fits, saturation, and ``cls_error`` at its place in the order
+       under output stalls
+   * - ``+test=apb +seed=4``
+     - register tests of the bench, then ``apb_refusals``
+     - the register map, read-back with unused bits 0, ignored address
+       bits 1:0, unmapped addresses, refused ``MODE`` writes (empty class
+       mask, bundle code 3) with no effect, ``COMMIT`` of 0, busy
+       refusal, writes to the context being sent, ``STATUS`` during and
+       after a commit, and an APB reset that clears the staged contexts
+   * - ``+test=reset_alone +stall=30 +seed=5``
+     - ``contexts_and_commits``
+     - two core resets and two APB resets, each alone and in mid-traffic,
+       after an odd and an even number of commits
+   * - ``+test=reset_both +seed=6``
+     - ``basic_b3_3sym``
+     - 200 core cycles without reset and with unknown, then random,
+       inputs, then both resets together at their minimum lengths and
+       normal traffic
+   * - ``+test=sweep_core +seed=7``
+     - ``contexts_and_commits``
+     - ``core_rst_n`` asserted in each core cycle of a commit crossing
+   * - ``+test=sweep_apb +seed=8``
+     - ``contexts_and_commits``
+     - ``apb_rst_n`` asserted in each half ``apb_clk`` cycle of a commit
+       crossing
+
+``+cases=A,B`` replaces the case list of a run.
+
+Resets
+------
+
+All runs but the random start assert both resets 0.1 ns after time 0,
+ahead of the first clock edge. Resets assert and release at an arbitrary
+point inside a cycle, but at least 20 ps from any rising clock edge, so
+that no result depends on the order of two events in one time step.
+
+The core reset in mid-traffic cuts the RE being offered. CCEs that had
+not left the block are lost, and the bench goes on with the next CCE of
+the case. It offers that CCE's first RE in the first cycle after the
+release, runs the APB segments of the REs it skipped, and commits again the
+contexts that the case has committed. ``re_ready`` must stay low until a
+``COMMIT`` write has completed, and the CCE that follows must match the
+model. The APB reset in mid-traffic leaves the RE stream running. The
+bench starts a read of ``ID`` in the first cycle after the release, which
+must complete with the right value, checks that ``STATUS`` reads 0 and
+the staged registers read their reset values, and stages the contexts again from its shadow of the
+model's registers.
+
+The sweeps switch context 0 between the first two contexts of
+``contexts_and_commits`` (A and B). CCE 0 of that case gives its expected
+record only under A, and CCE 1 only under B, so a CCE shows which
+context is loaded, and a torn context matches neither. Both sweeps place
+the reset from 15 ns before the ``COMMIT`` write completes to two
+``apb_clk`` cycles after ``STATUS.busy`` is seen to clear, with a phase
+inside the cycle drawn from the seed.
+
+* After each core reset, the commit under way must complete (``busy``
+  clears), a new commit of both contexts is made, and the CCE of the
+  value just committed must match.
+* After each APB reset, the first access is a ``STATUS`` read, which must
+  show no context sent or committed. The bench then sends CCE 0 and CCE 1
+  with context 0, and CCE 1 with context 1. Exactly one of the first two
+  must match, which tells whether the commit was made, and the third
+  must match, because the core keeps context 1. A commit whose ``COMMIT``
+  access was cut by the reset must not be made.
+
+Throughput figure
+-----------------
+
+The workload run prints ``FIGURE cycles_per_re X``, with
+``X = (c_last - c_first) / (n - 1)``. Here ``c_first`` and ``c_last`` are
+the ``core_clk`` cycles in which the first and the last RE were taken,
+and ``n`` is the number of REs (3,456 over 48 CCEs). The goal is at most
+4.0 cycles per RE. The RTL gives 2.927, because the 18 DMRS REs of a CCE
+do not use the array.
+
+Simulators
+----------
+
+The bench builds with ``verilator --binary --timing`` and also runs in
+the four-state simulator. Inputs change a fifth of a period after the
+clock edge, and outputs are sampled at the edge. Verilator lets a
+testbench assignment made at the edge itself reach the design's flops at
+that edge, which would turn each transfer into a race. The random start
+runs in the four-state simulator with a random two-state start for
+``odawara_pdcch``, because the RTL's assertions fail on unknown state
+before the first reset.
+
+Results
+-------
+
+On the RTL as it stands, all nine runs pass in Verilator, in about 5 s
+together. In the four-state simulator the bench passes all nine, but the
+errors run ends with a failed exit. The array's assertions
+``a_ekw_range`` and ``a_node_onehot`` fail there, first at 309 ns, and
+only in the cases with aborted CCEs or stray REs (``abort_*``,
+``stray_res``). Every output record still matches the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator
+     - four-state
+   * - workload (2.927 cycles per RE)
+     - pass
+     - pass
+   * - function, stall, apb, reset_alone, reset_both, sweep_core, sweep_apb
+     - pass
+     - pass
+   * - errors
+     - pass
+     - bench passes, RTL assertions fail
+
+Open points
+-----------
+
+* The counters are compared at the end of each case only, and not in the
+  reset sweeps, where the tracker cannot know which context a CCE used
+  before its record arrives.
+* After an APB reset in mid-case, ``STATUS`` bits 4:3 (contexts committed
+  since APB reset) are no longer compared with the model, which has no
+  APB reset.
+* Scan is held off (``scan_en`` 0) except in the random start.
+* The latency bound is left to the RTL assertion that checks it.
+* The reset of the core during a commit is followed by a new commit, as
+  the specification asks, so the load that the commit under way makes
+  after the reset is checked only through ``busy`` clearing.
