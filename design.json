@@ -66,7 +66,15 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=function +stall=20 +seed=1",
+      "+test=stall +stall=50 +burst=2500 +seed=2",
+      "+test=errors +stall=40 +burst=1500 +seed=3",
+      "+test=apb +seed=4",
+      "+test=reset_alone +stall=30 +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=sweep_core +seed=7",
+      "+test=sweep_apb +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

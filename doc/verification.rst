@@ -170,7 +170,10 @@ inside the cycle drawn from the seed.
   with context 0, and CCE 1 with context 1. Exactly one of the first two
   must match, which tells whether the commit was made, and the third
   must match, because the core keeps context 1. A commit whose ``COMMIT``
-  access was cut by the reset must not be made.
+  access was cut by the reset must not be made, and one whose crossing
+  had ended before the reset must be. A plain commit then follows, and
+  its CCE must show the new context, so that a handshake left stuck by
+  the reset is found.
 
 Throughput figure
 -----------------
@@ -179,7 +182,7 @@ The workload run prints ``FIGURE cycles_per_re X``, with
 ``X = (c_last - c_first) / (n - 1)``. Here ``c_first`` and ``c_last`` are
 the ``core_clk`` cycles in which the first and the last RE were taken,
 and ``n`` is the number of REs (3,456 over 48 CCEs). The goal is at most
-4.0 cycles per RE. The RTL gives 2.927, because the 18 DMRS REs of a CCE
+4.0 cycles per RE. The RTL gives 2.926, because the 18 DMRS REs of a CCE
 do not use the array.
 
 Simulators
@@ -210,7 +213,7 @@ only in the cases with aborted CCEs or stray REs (``abort_*``,
    * - run
      - Verilator
      - four-state
-   * - workload (2.927 cycles per RE)
+   * - workload (2.926 cycles per RE)
      - pass
      - pass
    * - function, stall, apb, reset_alone, reset_both, sweep_core, sweep_apb
@@ -219,6 +222,12 @@ only in the cases with aborted CCEs or stray REs (``abort_*``,
    * - errors
      - pass
      - bench passes, RTL assertions fail
+
+The mutant check catches 25 of the 30 mutants drawn over all modules,
+one short of the 85% bar, and 19 of the 20 in control logic. Three of
+the five survivors hold a clock-gate enable on, one changes only bundle
+code 3, which the APB refuses, and one changes the pass-0 entry of lane
+18, which pass 0 does not use. None of them is expected to show at the ports.
 
 Open points
 -----------

@@ -1405,9 +1405,26 @@ module odawara_pdcch_tb;
       end else begin
         made = new_match;
         if (made && offset_ns < 0.0) fail("commit made although the APB reset cut its access");
+        if (!made && offset_ns > busy_cycles * APB_PERIOD_NS) begin
+          fail($sformatf("commit lost by an APB reset %0.3f ns after it, when busy had cleared", offset_ns));
+        end
         if (made) made_count++;
         if (made) current_b = !current_b;
         $display("bench: APB reset %0.3f ns after the commit: %s", offset_ns, made ? "loaded" : "not loaded");
+      end
+
+      // the next commit, with no reset, must load
+      apb_acquire();
+      stage_context0(!current_b);
+      apb_write(ADDR_COMMIT, 32'h1, 1'b0);
+      apb_wait_idle("commit after an APB reset");
+      apb_release();
+      current_b = !current_b;
+      capture_count = 0;
+      send_cce(current_b ? 1 : 0, 0);
+      wait_captures(1);
+      if (!capture_matches(0, current_b ? 1 : 0)) begin
+        fail($sformatf("the first commit after the APB reset at %0.3f ns did not load", offset_ns));
       end
     end
     $display("bench: APB reset swept over %0d offsets, %0d commits loaded", steps, made_count);
