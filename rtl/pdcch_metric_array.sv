@@ -68,7 +68,8 @@ module pdcch_metric_array
       end
     end
 
-    assign enable_m1[k] = bcast.valid && pass_on[bcast.pass];
+    // Marker slots carry no RE, so the lanes keep their last metrics.
+    assign enable_m1[k] = bcast.valid && bcast.slot.is_re && pass_on[bcast.pass];
   end
 
   always_ff @(posedge clk) begin
@@ -178,8 +179,8 @@ module pdcch_metric_array
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .node_enable   (node_enable),
-      .min_enable    (stage_valid[3]),
-      .absent_enable (stage_valid[3] && stage_q[3].pass == 2'd0),
+      .min_enable    (stage_valid[3] && stage_q[3].slot.is_re),
+      .absent_enable (stage_valid[3] && stage_q[3].slot.is_re && stage_q[3].pass == 2'd0),
       .node_pass     (stage_q[2].pass),
       .root_pass     (stage_q[3].pass),
       .metric        (symbol_metric),
@@ -204,7 +205,7 @@ module pdcch_metric_array
 
   for (genvar j = 0; j < 10; j++) begin : g_ekw_range
     a_ekw_range: assert property (@(posedge clk) disable iff (!rst_n)
-      bcast.valid |-> bcast.ekw[j] <= 21'(65535 + EKW_K[j] * 16383));
+      bcast.valid && bcast.slot.is_re |-> bcast.ekw[j] <= 21'(65535 + EKW_K[j] * 16383));
   end
 
   // FRESH LANE CHECK
@@ -228,7 +229,7 @@ module pdcch_metric_array
     localparam int GROUP = l / 4;
 
     a_lane_fresh: assert property (@(posedge clk) disable iff (!rst_n)
-      result.valid && lane_needed(l, result.pass, $past(class_enable, 5))
+      result.valid && result.slot.is_re && lane_needed(l, result.pass, $past(class_enable, 5))
       |-> $past(enable_m1[KIND], 5) && $past(enable_m2[KIND], 4) && $past(enable_m3[KIND], 3)
           && $past(node_enable[GROUP], 2));
   end
