@@ -110,7 +110,7 @@ ci-cases:
 	python3 tests/gen_cases.py --check
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 ci-flow: place
 
