@@ -1,0 +1,76 @@
+# Included by the Makefile after scripts/checks.mk and flow/backend.mk.
+# The routed checks read the hand-off files of ROUTED_DIR, so that they can
+# run on a copy of the layout as well (make checks-routed ROUTED_DIR=...).
+ROUTED_DIR ?= $(BUILD_DIR)/final
+ROUTED_DB ?= $(firstword $(wildcard $(ROUTED_DIR)/final.odb $(ROUTED_DIR)/$(DESIGN).odb) $(ROUTED_DIR)/final.odb)
+ROUTED_SPEF ?= $(ROUTED_DIR)/$(DESIGN).spef
+ROUTED_NETLIST ?= $(ROUTED_DIR)/$(DESIGN).v
+ROUTED_CHECKS_DIR ?= $(BUILD_DIR)/checks/routed
+SCAN_CHAIN_LIST ?= $(BUILD_DIR)/place/chains.txt
+SCAN_SIM_OPTIONS ?= +nospecify --threads 4
+CLOCK_CORNERS := slow fast
+FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
+
+ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+ROUTED_CHECKS := stage-balance fanout floorplan-check xcheck scan-shift clock-check vt-share
+
+.PHONY: signoff checks-routed scan-shift clock-check vt-share
+
+# SIGN-OFF
+# Every part runs even when an earlier one fails, and the summary names
+# each result.
+signoff: $(FINAL_LAYOUT)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full; \
+	if [ $$? -eq 0 ]; then result=pass; else result=FAIL; status=1; fi; \
+	$(ROUTED_MAKE) checks-routed ROUTED_DIR=$(BUILD_DIR)/final || status=1; \
+	echo "sign-off command: $$result, see $(BUILD_DIR)/signoff/full"; \
+	exit $$status
+
+# ROUTED CHECKS
+checks-routed:
+	@mkdir -p $(ROUTED_CHECKS_DIR)
+	@rm -f $(ROUTED_CHECKS_DIR)/summary.txt
+	@passed=0; failed=0; \
+	for check in $(ROUTED_CHECKS); do \
+	  $(ROUTED_MAKE) $$check CHECKS_DIR=$(ROUTED_CHECKS_DIR) CHECK_LAYOUT=$(ROUTED_DB) \
+	    CHECK_SPEF=$(ROUTED_SPEF) CHECK_SCAN=1 > $(ROUTED_CHECKS_DIR)/$$check.log 2>&1; \
+	  if [ $$? -eq 0 ]; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \
+	  printf "%-16s %-4s %s\n" $$check $$result "$$(grep '^CHECK ' $(ROUTED_CHECKS_DIR)/$$check.log | tail -n 1)" \
+	    >> $(ROUTED_CHECKS_DIR)/summary.txt; \
+	done; \
+	echo "routed checks on $(ROUTED_DB)"; \
+	cat $(ROUTED_CHECKS_DIR)/summary.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SCAN SHIFT
+# The netlist runs in the simulator from unknown flops with the kit's cell
+# models, written again for every threshold under the build folder.
+scan-shift: $(ROUTED_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_NETLIST=$(ROUTED_NETLIST) CHECK_WORK=$(CHECKS_DIR)/scan_shift CHECK_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
+	CHECK_SIM="$(SIM) $(SIM_OPTIONS) $(SCAN_SIM_OPTIONS)" \
+	python3 scripts/scan_shift.py > $(CHECKS_DIR)/scan_shift.txt 2>&1; \
+	$(call verdict,SCAN_SHIFT,$(CHECKS_DIR)/scan_shift.txt)
+
+# CLOCK TREE
+# One session a corner, and the check fails if either corner does.
+clock-check: $(ROUTED_DB) $(ROUTED_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for corner in $(CLOCK_CORNERS); do \
+	  report=$(CHECKS_DIR)/clock_$$corner.txt; \
+	  CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(ROUTED_SPEF) CHECK_CORNER=$$corner \
+	  $(PNR) $(PNR_OPTIONS) scripts/clock_check.tcl > $$report 2>&1; \
+	  printf "%s: " $$corner; \
+	  ( $(call verdict,CLOCK,$$report) ) || failed="$$failed $$corner"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "CHECK CLOCK PASS"; else echo "CHECK CLOCK FAIL: corner$$failed, see $(CHECKS_DIR)/clock_*.txt"; exit 1; fi
+
+# THRESHOLD SHARE
+vt-share: $(ROUTED_DB)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(ROUTED_DB) \
+	$(PNR) $(PNR_OPTIONS) scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.txt 2>&1; \
+	$(call verdict,VT_SHARE,$(CHECKS_DIR)/vt_share.txt)
