@@ -13,6 +13,7 @@ PNR_OPTIONS := -exit
 # SIMULATION
 SIM := poppy
 SIM_OPTIONS := sim
+SCAN_SIM_OPTIONS := +nospecify --threads 4
 
 # EQUIVALENCE
 EQCHECK := eqcheck
