@@ -83,13 +83,17 @@ clean:
 
 FORCE:
 
+# BACK END
+include flow/backend.mk
+
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/signoff.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts
 # them. The flow goes as far as it is built.
-CI_STEPS := ci-model ci-cases ci-function ci-flow ci-early ci-checks
+CI_STEPS := ci-model ci-cases ci-function ci-flow ci-early ci-equiv ci-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -112,8 +116,10 @@ ci-cases:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-ci-flow: place
+ci-flow: layout
 
 ci-early: early
 
-ci-checks: floorplan-check stage-balance fanout xcheck
+ci-equiv: equiv
+
+ci-checks: checks-routed

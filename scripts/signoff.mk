@@ -7,7 +7,6 @@ ROUTED_SPEF ?= $(ROUTED_DIR)/$(DESIGN).spef
 ROUTED_NETLIST ?= $(ROUTED_DIR)/$(DESIGN).v
 ROUTED_CHECKS_DIR ?= $(BUILD_DIR)/checks/routed
 SCAN_CHAIN_LIST ?= $(BUILD_DIR)/place/chains.txt
-SCAN_SIM_OPTIONS ?= +nospecify --threads 4
 CLOCK_CORNERS := slow fast
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
 

@@ -1,0 +1,39 @@
+# BACK END
+# Read by the Makefile after the placement stages. The final stage keeps
+# the database as final.odb and writes the hand-off files under the
+# design's name, which the sign-off configuration reads.
+.PHONY: cts groute droute final gds views layout equiv
+
+$(eval $(call stage,cts,$(BUILD_DIR)/place/place.odb))
+$(eval $(call stage,groute,$(BUILD_DIR)/cts/cts.odb))
+$(eval $(call stage,droute,$(BUILD_DIR)/groute/groute.odb))
+$(eval $(call stage,final,$(BUILD_DIR)/droute/droute.odb))
+
+cts: $(BUILD_DIR)/cts/cts.odb
+groute: $(BUILD_DIR)/groute/groute.odb
+droute: $(BUILD_DIR)/droute/droute.odb
+final: $(BUILD_DIR)/final/final.odb
+
+# GDS
+# KLayout merges the final DEF with the kit's cell layouts.
+FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+
+$(FINAL_GDS): $(call stamp,$(BUILD_DIR)/final/final.odb flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+	  > $(BUILD_DIR)/final/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/final/gds.log; rm -f $@; exit 1)
+
+gds: $(FINAL_GDS)
+
+# TIMING VIEWS
+# One session a corner, so that neither view takes the other's delays.
+FINAL_VIEWS := $(BUILD_DIR)/final/$(DESIGN)_slow.lib $(BUILD_DIR)/final/$(DESIGN)_fast.lib
+
+$(BUILD_DIR)/final/$(DESIGN)_%.lib: $(call stamp,$(BUILD_DIR)/final/final.odb flow/views.tcl)
+	VIEW_CORNER=$* $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(BUILD_DIR)/final/views_$*.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/final/views_$*.log; rm -f $@; exit 1)
+
+views: $(FINAL_VIEWS)
+layout: $(FINAL_GDS) $(FINAL_VIEWS)
+
+include tools/equiv.mk
