@@ -25,3 +25,22 @@ equiv: $(BUILD_DIR)/final/final.odb $(NETLIST)
 	cd "$$(readlink -f $(EQUIV_DIR))" && $(EQCHECK) $(EQCHECK_OPTIONS) job.yaml > run.log 2>&1 \
 	  || (tail -5 run.log; exit 1)
 	@grep -h "Verdict" $(EQUIV_DIR)/run.log
+
+# The synthesized netlist against the RTL, the first link of the chain that
+# sign-off's own equiv check (final against synthesized) closes.
+EQUIV_SYNTH_DIR := $(BUILD_DIR)/equiv_synth
+
+equiv-synth: $(NETLIST)
+	rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_SYNTH_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_SYNTH_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_SYNTH_DIR)/ref.log; exit 1)
+	sed -e 's/^\( *scan_en, scan_in\), scan_out);$$/\1);/' \
+	  -e 's/^\( *\)output \[15:0\] scan_out;$$/\1wire [15:0] scan_out;/' \
+	  $(NETLIST) > $(EQUIV_SYNTH_DIR)/in/net.v
+	grep -q '^ *wire \[15:0\] scan_out;$$' $(EQUIV_SYNTH_DIR)/in/net.v
+	! grep -q 'scan_in, scan_out);$$' $(EQUIV_SYNTH_DIR)/in/net.v
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" \
+	  -e "s|@HINTS@|$$(readlink -f $(SYNTH_DIR))/stages|" tools/eqcheck.yaml.in > $(EQUIV_SYNTH_DIR)/job.yaml
+	cd "$$(readlink -f $(EQUIV_SYNTH_DIR))" && $(EQCHECK) $(EQCHECK_OPTIONS) job.yaml > run.log 2>&1 \
+	  || (tail -5 run.log; exit 1)
+	@grep -h "Verdict" $(EQUIV_SYNTH_DIR)/run.log
