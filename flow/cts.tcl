@@ -46,6 +46,23 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the clock ports: [llength $detached]"
 
+# CLOCK GATE SIZES
+# A gate of one lane or register bank drives a subtree of several leaf
+# buffers, and the smallest gate cell left their inputs near 80 ps of slew
+# at SS. Gates with many registers behind them take the stronger cell
+# before the tree is built, so that the tree is balanced with it.
+set gates_resized 0
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$sinks > 33} {
+    $inst swapMaster $strong_gate
+    incr gates_resized
+  }
+}
+puts "clock gates resized: $gates_resized"
+
 # CLOCK TREE
 # The kit's width tables allow no width between the least and five times
 # it on M5 to M7, so the clock rule doubles the spacing alone.
