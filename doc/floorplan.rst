@@ -14,45 +14,42 @@ figure says where it comes from.
 Outline
 -------
 
-The floorplan stage sizes the core from the synthesized netlist. Cells,
-taps and SRAMs must fill 63% of the core outside the keep-out, and the
-core is 1.5 times as wide as it is high. Taps depend on the outline, so
-their count is estimated in two rounds at one tap per 25 um of every row
-and one at each row end. Both sides are then rounded up to 2.16 um, which
-is 8 rows of 0.27 um and 45 M4 tracks of 0.048 um, so that the SRAMs'
-M4 pins stay on tracks. The die adds a margin of 2.16 um on each side.
-
-The figures below are those of the netlist at ``LANES`` = 32 that the
-run place-4 used (runs/, Trial synthesis and Floorplan and placement).
+The outline is frozen with the RTL at a die of 224.64 x 149.04 um, a 3:2
+rectangle (``frozen_die`` in ``flow/settings.tcl``). It was found from the
+trial netlist at ``LANES`` = 32 by the rule that the floorplan stage still
+applies when no frozen size is set. Cells, taps and SRAMs must fill 63%
+of the core outside the keep-out. The die is snapped to 2.16 um, which is
+8 rows of 0.27 um and 45 M4 tracks of 0.048 um, so that the SRAMs' M4
+pins stay on tracks, and the core lies 2.16 um inside it. Of the die
+heights near the estimate, the one whose utilization comes nearest 63%
+is taken. Taps are counted at one per 25 um of every row and one at each
+row end.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells, synthesized
-     - 11,844 um2
+   * - standard cells, synthesized (final-2)
+     - 12,130 um2
    * - SRAMs, 11 x 16.72 x 42 um
      - 7,725 um2
    * - taps, estimated at 0.0292 um2 each
      - about 170 um2
-   * - keep-out
-     - 625 um2
-   * - core before rounding, at 63%
-     - 218.94 x 145.96 um
-   * - core after rounding
-     - 220.32 x 146.88 um
-   * - die
-     - 224.64 x 151.20 um
-   * - aspect ratio
-     - 1.500
+   * - keep-out inside the core (22.84 x 22.84 um)
+     - 522 um2
+   * - die, frozen
+     - 224.64 x 149.04 um
+   * - core
+     - 220.32 x 144.72 um
+   * - utilization at the floorplan (floorplan check)
+     - 62.1%
 
-Rounding up lowers the utilization at the synthesized area to 62.0%
-outside the keep-out. The keep-out is defined in die coordinates, so only
-22.84 x 22.84 um of it lies inside the core, and the sizing counts the full
-625 um2. Scan flops, timing repair and the broadcast copies then add area,
-and place-4 reads 66% (cells, taps and SRAMs over the core). The outline
-is fixed at RTL freeze from the frozen netlist by the same rule.
+The keep-out is 25 x 25 um in die coordinates, so only 22.84 x 22.84 um
+of it lies inside the core. Scan flops, timing repair, the broadcast
+copies, the clock tree and hold buffers then add area, and the routed
+block reads 69.8% (cells, taps and SRAMs over the core outside the
+keep-out, final-2).
 
 SRAM placement
 --------------

@@ -37,3 +37,11 @@ views: $(FINAL_VIEWS)
 layout: $(FINAL_GDS) $(FINAL_VIEWS)
 
 include tools/equiv.mk
+
+# ROUTED PICTURE
+$(BUILD_DIR)/droute/droute.png: $(call stamp,$(BUILD_DIR)/droute/droute.odb flow/picture.tcl)
+	PICTURE_STAGE=droute PICTURE_WIRES=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD_DIR)/droute/picture.log 2>&1
+
+picture-routed: $(BUILD_DIR)/droute/droute.png
+

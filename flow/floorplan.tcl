@@ -34,12 +34,22 @@ set keepout_in_core [expr {max(0.0, [lindex $keepout 2] - $core_margin) * max(0.
 
 # The die is 3:2 and snapped to the grid step, so the utilization moves in
 # steps of about two points. Of the die heights near the estimate, the one
-# whose utilization outside the keep-out comes nearest the target is taken.
+# whose utilization outside the keep-out comes nearest the target is taken,
+# unless the settings hold the frozen outline.
 set estimate [expr {sqrt(($cell_area + $sram_area) / $core_utilization / $core_aspect) + 2 * $core_margin}]
 set best_error 1.0
+set heights {}
 for {set step [expr {int($estimate / $grid_step) - 4}]} {$step <= int($estimate / $grid_step) + 6} {incr step} {
-  set height [expr {$step * $grid_step}]
+  lappend heights [expr {$step * $grid_step}]
+}
+if {[info exists frozen_die]} {
+  set heights [list [lindex $frozen_die 1]]
+}
+foreach height $heights {
   set width [expr {$grid_step * round($core_aspect * $height / $grid_step)}]
+  if {[info exists frozen_die]} {
+    set width [lindex $frozen_die 0]
+  }
   set inner_width [expr {$width - 2 * $core_margin}]
   set inner_height [expr {$height - 2 * $core_margin}]
   set rows [expr {$inner_height / 0.27}]

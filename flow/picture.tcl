@@ -6,9 +6,18 @@ set build $::env(BUILD_DIR)
 foreach lef $lef_files { read_lef $lef }
 read_def $build/$stage/$stage.def
 
-# Wires and the grid would hide the cells, so no layer is drawn.
+# Wires and the grid would hide the cells, so no layer is drawn. A routed
+# picture shows the signal layers and hides only the top mesh.
+set hidden_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 Pad}
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+  set hidden_layers {M1 M8 M9 V0 V7 V8 Pad}
+}
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
+foreach layer $hidden_layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1000 {*}$hidden $::env(PICTURE_FILE)
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE_FILE)

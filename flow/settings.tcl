@@ -32,6 +32,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 set core_aspect 1.5
 set core_utilization 0.63
 set grid_step 2.16
+
+# The outline was frozen with the RTL, at the size that the trial netlist
+# gave (62.7% at the floorplan). A later netlist keeps it.
+set frozen_die {224.64 149.04}
 set core_margin 2.16
 set keepout {0 0 25 25}
 set sram_channel 15.552

@@ -15,3 +15,6 @@ place-4,placement.rst,placement,73996,18653,79269,220.32x146.88,66,0,0,11.9,not 
 place-5,placement.rst,placement,75721,18648,81082,220.32x146.88,67,0,0,9.8,not run,101,0,not run,13985,same flow on later RTL
 place-6,placement.rst,placement,73377,18648,78977,220.32x146.88,66,-7.3,-7.3,-7.3,not run,107,0,not run,13742,pins grouped by interface; later RTL
 place-7,placement.rst,placement,73889,18648,78969,220.32x146.88,66,0,0,7.7,not run,107,0,not run,13768,copy nets renamed; structure and crossings pass
+final-1,backend.rst,detailed route,76485,18648,,224.64x149.04,69,9.5,0,9.5,7.4,,0,0,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction
+signoff-1,signoff.rst,sign-off,76474,18648,,224.64x149.04,,12.7,0,12.7,7.9,,0,0,14570,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail
+final-2,signoff.rst,detailed route,76485,18648,88649,224.64x149.04,69,6.1,0,6.1,5.3,,0,0,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps
