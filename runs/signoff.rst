@@ -30,9 +30,10 @@ signoff-1
           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
   figures: setup_slack_ns=0.012742 hold_slack_ns=0.007916 power_mw=104.27 cell_area_um2=14570
 
-* Mutants. The same draw caught 26 of 30 in a run of the function
-  checks alone. In the whole run the mutant of the array's control
-  stage 0 (its clock gate enable held on) survived as well. All five
+* Mutants. The same draw had caught 26 of 30 in a run of the function
+  checks alone, before the array stopped clocking its lanes for marker
+  slots. Since then the mutant of the array's control stage 0 (its clock
+  gate enable held on) survives as well, in the whole run and alone. All five
   survivors change no port: three hold a clock gate enable on over
   registers whose data are only read when valid, one differs only for
   bundle code 3, which the APB refuses, and one changes a pass-0 input of
