@@ -23,23 +23,23 @@ the unit test or the flow run that covers it.
      - serious
      - Commit register, snapshot at ``cce_first`` carried in the CCE's
        descriptor.
-     - ``contexts`` run: contexts changed between CCEs under output
-       stalls, each CCE checked with its own configuration.
+     - ``stall`` run: contexts committed between CCEs and inside one
+       under output stalls, each CCE checked with its own configuration.
    * - O2
      - DMRS counted from CRB 0 is wrong for CORESET 0 starting at CRB 10
        and for a neighbor on another grid.
      - serious
      - A reference RB per cell in each context.
-     - Estimator unit test; model cases with a CORESET 0 reference and a
-       neighbor offset.
+     - ``stall`` run (case ``coreset0_ref_rb``); estimator unit test.
    * - O3
      - With REs back to back, the Gold bits of a REG are late for its
        first DMRS RE.
      - serious
      - DMRS REs wait in a queue in the estimator; ``re_ready`` falls when
        it is full.
-     - ``workload`` run (no gaps); estimator unit test with back-to-back
-       REs, a three-symbol CORESET and a slot change.
+     - ``workload`` run (no gaps); ``stall`` run (case
+       ``coreset_late_symbols``); estimator unit test with back-to-back
+       REs.
    * - O4
      - A gated lane holds the previous RE's metrics, which win the 16QAM
        minimum of the next RE.
@@ -53,15 +53,17 @@ the unit test or the flow run that covers it.
        next RE's fields.
      - minor
      - LL writes win over reads on every bank; reads wait.
-     - ``stall`` run with sustained output during writes; classifier
-       assertion that no write is delayed.
+     - ``stall`` and ``errors`` runs with output stalls during writes;
+       classifier unit test with bank conflicts (writes are presented
+       exactly two cycles after pass 3).
    * - L1
      - A toggle handshake loses or fakes an update when one side alone is
        reset.
      - serious
      - Four-phase level handshake, a loaded flag per context in the core,
        ``re_ready`` low until the named context is loaded.
-     - ``core_reset`` and ``reset_crossing`` runs; APB unit test.
+     - ``reset_alone``, ``sweep_core`` and ``sweep_apb`` runs; APB unit
+       test (427 reset-during-commit trials a seed).
    * - L2
      - A CCE cut short never completes its bundle, so the REG buffer
        fills and ``re_ready`` stays low.
@@ -74,14 +76,15 @@ the unit test or the flow run that covers it.
      - 64QAM pruned from reset leaves lanes 16 to 31 unknown.
      - serious
      - Reset in every clock gate's enable.
-     - Four-state simulation with 64QAM pruned.
+     - Four-state reset check (``make xcheck``), with 64QAM pruned from
+       the first commit.
    * - L4
      - A transfer completes on the edge after the reset asserts.
      - serious
      - ``re_ready``, ``llr_valid``, ``cls_valid`` and ``apb_pready`` pass
        one gate of the synchronized reset, which asserts at once.
-     - ``reset_phase`` checks in the reset runs: no handshake completes
-       while a reset is asserted.
+     - The bench's reset rules in every run: ``re_ready``, ``llr_valid``,
+       ``cls_valid`` and ``apb_pready`` low 1 ps after the reset falls.
    * - L5
      - A near-singular fit (N = 18, c = 17 + j) overflows the estimate.
      - minor
@@ -96,30 +99,32 @@ the unit test or the flow run that covers it.
      - The four-antenna product sums do not fit two stages.
      - serious
      - Five precompute stages, LL write at edge 16.
-     - Placed timing per stage (runs/).
+     - Stage-balance report on the routed design (runs/, final-2).
    * - B2
      - Tree levels split 2, 2, 1 leave a short stage.
      - serious
      - Two levels of all-pairs nodes.
-     - Stage-balance report.
+     - Stage-balance report: 89.4 ps spread, routed (final-2).
    * - B3
      - The per-stage budget ignored the scan flop and the derated clock.
      - serious
      - Budget rebuilt from Liberty, stronger broadcast flops, three lane
        stages.
-     - Placed timing at SS (runs/).
+     - Sign-off slack at SS, +13.5 ps (signoff-2).
    * - B4
      - 32 lanes need about 115,000 placed cells against 85,000.
      - serious
      - Cheaper exact arithmetic first (shared serving terms, shared
        products), then the trial count decides.
-     - Trial synthesis count per unit (runs/).
+     - Trial synthesis count per unit (runs/, Trial synthesis): 32
+       lanes place 88,649 cells.
    * - B5
      - Pin channels of about 2 um between SRAMs get no taps.
      - serious
      - Back-to-back pairs with every pin side facing rows at least 14 um
        wide.
-     - Floorplan check and the early sign-off run on the placed design.
+     - Floorplan check and the early sign-off run on the placed design;
+       sign-off placement (taps).
    * - B6
      - SRAM read data drive about 48 Booth selectors.
      - minor
