@@ -241,7 +241,7 @@ loads the holding register into its own copy of the context, sets the
 context's loaded flag and raises an acknowledge, which the APB side
 samples through two flops. The APB side then lowers the request, the core
 lowers the acknowledge, and ``busy`` clears once the APB side sees it low.
-A commit takes about four ``apb_clk`` cycles. The holding register is not
+A commit takes about eight ``apb_clk`` cycles. The holding register is not
 cleared by ``apb_rst_n``, so a reset of the APB side during a commit
 never changes the data that the core may still be loading.
 
