@@ -5,9 +5,8 @@ Odawara-PDCCH is handed to the chip as one hard block (``odawara_pdcch``)
 on ASAP7. It has its own power grid up to M9, eleven ``fakeram_256x64``
 SRAMs inside, signal pins in M4 on its west and east edges and supply pins
 on M9. It runs ``core_clk`` at 741 ps at SS (0.63 V, 100 C) and
-``apb_clk`` at 10 ns, asynchronous to each other. The outline of the
-place-4 run (runs/) is 224.64 x 151.20 um, and it is fixed at RTL
-freeze. The floorplan and clocking notes derive it. The chip must not
+``apb_clk`` at 10 ns, asynchronous to each other. The outline is frozen
+at 224.64 x 149.04 um. The floorplan and clocking notes derive it. The chip must not
 route over the block on M1 to M7, and M8 and M9 carry the block's own
 grid.
 
@@ -28,52 +27,41 @@ committed.
      - ``build/synth/odawara_pdcch.v``
      - ``synth``
      - built
-   * - placed database, as .odb and DEF
-     - ``build/place/place.odb``, ``build/place/place.def``
-     - ``place``
+   * - final DEF, GDS and LEF abstract
+     - ``build/final/odawara_pdcch.def``, ``.gds``, ``.lef``
+     - ``layout``
      - built
-   * - layout picture
-     - ``build/place/place.png``
-     - ``picture``
+   * - final netlist and SPEF (one set of RC rules)
+     - ``build/final/odawara_pdcch.v``, ``.spef``
+     - ``layout``
      - built
-   * - constraints, function and shift
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - committed
-     - written
-   * - final DEF and GDS
-     - ``build/final/odawara_pdcch.def``, ``.gds``
-     -
-     - not yet, no routing stage
-   * - final netlist
-     -
-     -
-     - not yet
-   * - LEF abstract
-     -
-     -
-     - not yet
-   * - Liberty, SS, TT and FF
-     -
-     -
-     - not yet
-   * - SPEF, SS, TT and FF
-     -
-     -
-     - not yet
-   * - fanout report of the placement
-     - ``build/place/fanout.txt``
-     - ``place``
+   * - constraints for hand-off
+     - ``build/final/odawara_pdcch.sdc``; sources ``constraints/func.sdc``,
+       ``constraints/shift.sdc``
+     - ``layout``
      - built
-   * - stage-balance and fanout checks
-     - ``build/checks/stage_balance.txt``, ``build/checks/fanout.txt``
-     - ``stage-balance``, ``fanout``
-     - stage balance needs the routed design
+   * - Liberty, slow and fast
+     - ``build/final/odawara_pdcch_slow.lib``, ``_fast.lib``
+     - ``views``
+     - built; no typical view is written
+   * - layout pictures
+     - ``build/place/place.png``, ``build/droute/droute.png``
+     - ``picture``, ``picture-routed``
+     - built
+   * - stage-balance and fanout reports
+     - ``build/checks/routed/stage_balance.txt``, ``fanout.txt``
+     - ``checks-routed``
+     - built
    * - scan chain list
      - ``build/place/chains.txt``
      - ``place``
      - built
 
-Each corner's Liberty view will be written in a session of its own, from
+The GDS holds each SRAM as an empty cell of the macro's name, because the
+kit ships no layout for ``fakeram_256x64``; the chip merges the SRAM's own
+layout there.
+
+Each corner's Liberty view is written in a session of its own, from
 the constraints without their ``set_driving_cell`` lines. With several
 corners loaded, one corner's clock to output leaks into another's view,
 and a driver on the clock port is counted into every arc.
@@ -254,11 +242,12 @@ must connect to all of them from above.
 * The supply is 0.63 V at SS and 0.7 V at TT. The block has one domain
   and no power switch.
 * The static drop inside the block, from its M9 pins, is held within 3%
-  of the supply on each rail (21 mV at TT). The chip's own drop to those
-  pins adds to it, so the chip's budget must leave the block its 3%.
-* For the drop, each SRAM counts 2 mW at full rate. The logic's power
-  will come from the sustained workload on the final netlist, and is not
-  measured yet.
+  of the supply on each rail (21 mV at TT). It reads 2.98% (20.9 mV) in
+  signoff-2, so the block uses all of its share. The chip's own drop to
+  those pins adds to it, so the chip's budget must leave the block its 3%.
+* For the drop, each SRAM counts 2 mW at full rate. The workload on the
+  final netlist gives 104.4 mW, 53.3 mW of it in the SRAMs (signoff-2,
+  an estimate on the SRAM's typical-only view).
 
 SRAM model caveats
 ------------------
@@ -291,20 +280,20 @@ What is estimated
      - value
      - status
    * - outline
-     - 224.64 x 151.20 um
-     - place-4 netlist, fixed at RTL freeze
+     - 224.64 x 149.04 um
+     - frozen with the RTL
    * - chain lengths
      - 1,210 or 1,211, and 625 flops
-     - place-4, changes with the netlist
-   * - SRAM paths, hold buffers at the SRAMs
-     - 240 ps clock to output, about 4,000 buffers
+     - final-2, changes with the netlist
+   * - SRAM paths
+     - 240 ps clock to output
      - estimate, typical-only SRAM view
-   * - clock insertion delay, skew at the port registers
-     -
-     - not measured, no clock tree yet
+   * - clock insertion delay and skew, core_clk at SS
+     - 282 ps mean arrival, 37 ps skew
+     - signoff-2
    * - power and static drop
-     -
-     - not measured
-   * - timing at SS and FF, DRC, LVS
-     -
-     - not run, no routed layout yet
+     - 104.4 mW, 2.98%
+     - signoff-2, estimates on the SRAM's views
+   * - timing at SS, TT and FF, DRC, LVS
+     - setup +13.5 ps, hold +5.0 ps, DRC and LVS clean
+     - signoff-2
