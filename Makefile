@@ -93,7 +93,7 @@ include scripts/signoff.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts
 # them. The flow goes as far as it is built.
-CI_STEPS := ci-model ci-cases ci-function ci-flow ci-early ci-equiv ci-checks
+CI_STEPS := ci-model ci-cases ci-function ci-flow ci-layout ci-early ci-equiv ci-checks
 
 .PHONY: ci $(CI_STEPS)
 
@@ -117,6 +117,12 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 ci-flow: layout
+
+# The routed layout: legal placement and macros, a connected grid, no
+# router marker, open or unrouted net, and no negative slack that the
+# pending list does not name.
+ci-layout: layout
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(BUILD_DIR)/signoff/layout
 
 ci-early: early
 
