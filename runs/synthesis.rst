@@ -62,9 +62,12 @@ with the same placed slack, so high effort is now the setting.
 Notes
 -----
 
-* The cell count is 13% under the plan's 85,000 placed cells at 32 lanes,
-  and placement adds 5,100 cells (78,969 without taps). The lane count
-  needs no change for size.
+* At placement the count was 13% under the specification's 85,000
+  placed cells at 32 lanes (78,969 without taps). The clock tree, hold
+  buffers (about 5,500, most on scan paths) and repair bring the routed
+  block to 88,649 cells without fill and taps (final-2), 4% over. The
+  lane count stays at 32, the only count that meets the throughput goal
+  of 4 cycles per RE (``2 + ceil(64 / LANES)``).
 * Synthesis estimates the output paths behind the reset gates
   (``cls_error``, ``cls_valid``, ``llr_valid``) about 75 ps short,
   because it counts their budget from the clock source and charges the
