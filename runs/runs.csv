@@ -18,3 +18,4 @@ place-7,placement.rst,placement,73889,18648,78969,220.32x146.88,66,0,0,7.7,not r
 final-1,backend.rst,detailed route,76485,18648,,224.64x149.04,69,9.5,0,9.5,7.4,,0,0,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction
 signoff-1,signoff.rst,sign-off,76474,18648,,224.64x149.04,,12.7,0,12.7,7.9,,0,0,14570,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail
 final-2,signoff.rst,detailed route,76485,18648,88649,224.64x149.04,69,6.1,0,6.1,5.3,,0,0,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps
+final-3,signoff.rst,detailed route,76485,18648,,224.64x149.04,69,3.6,0,3.6,4.4,,0,0,,rebuild from the frozen outline; same placement as a second build; worst clock slew at SS 85.8 ps at a lane clock gate

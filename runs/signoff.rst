@@ -135,3 +135,18 @@ ten M9 pin shapes per rail with ideal supplies. The chip's own drop adds
 to it, so the block's share must be agreed at integration. The rtl check
 rests 58 compare points of the classifier's LLR fields on random cycles,
 not on a proof.
+
+Rebuild from the frozen outline (final-3)
+-----------------------------------------
+
+With the outline frozen in the settings, ``make`` rebuilt the block from
+the floorplan on. Two builds from the frozen settings gave the same
+placement byte for byte, and a clean clone in CI gave the same final
+figures, but the result differs from final-2, which came from the
+placement made before the freeze with the same netlist and the same die.
+We did not find the cause. The flow's own extraction gives setup +3.6 ps
+at SS and hold +4.4 ps at FF. On this database sign-off's placement,
+macros, grid, routing, slack, electrical and clocks checks pass
+(``--only``, run for CI), and the own clock check reads 85.8 ps at SS at
+the clock pin of lane 14's M1 gate. The whole sign-off run has not been
+repeated on final-3, so signoff-2's figures stand for final-2 only.
