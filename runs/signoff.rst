@@ -9,7 +9,7 @@ change below (final-2). Each run took about 27 minutes on this machine.
 .. image:: route.png
    :width: 480
 
-The picture is the routed block (final-2), drawn from the DEF with the
+The picture is the routed block (final-3), drawn from the DEF with the
 signal layers and without the M8/M9 mesh.
 
 signoff-1
