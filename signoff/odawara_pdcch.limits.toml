@@ -86,3 +86,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_re"
 max = 4.0
+
+# Outline frozen at RTL freeze: 224.64 x 149.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 33481
