@@ -14,6 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK TREE
+# Every pin of both trees, from the port to the register clock pins, is
+# held to 60 ps of transition at each corner.
+set_max_transition 60 -clock_path [all_clocks]
+
 # MODE
 # Scan shift is off in function. The flow reads this file with
 # scan_en_free set, so that the shift paths get hold repair as well.

@@ -12,6 +12,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK TREE
+# Every pin of both trees, from the port to the register clock pins, is
+# held to 60 ps of transition at each corner.
+set_max_transition 60 -clock_path [all_clocks]
+
 # MODE
 # Every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

@@ -68,7 +68,9 @@ puts "clock gates resized: $gates_resized"
 # it on M5 to M7, so the clock rule doubles the spacing alone.
 create_ndr -name clock_double -spacing {M5:M7 *2}
 set clock_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx$size _ASAP7_75t_L }]
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 30 -max_slew 55 -apply_ndr none
+# The tree aims 20 ps under the 60 ps limit that the constraints set at
+# every tree pin, because routing still adds to the upper nets.
+clock_tree_synthesis -buf_list $clock_buffers -max_skew 30 -max_slew 40 -apply_ndr none
 assign_ndr -ndr clock_double -all_clocks
 
 # SRAM LEAVES
@@ -76,7 +78,9 @@ assign_ndr -ndr clock_double -all_clocks
 # clock pin, so that it is clocked like that leaf's flops. A leaf is a net
 # that reaches flop clock pins; clock gates sit higher in the tree. The
 # SRAM's 25 fF of clock pin would slow a whole leaf past the skew limit if
-# it hung on the leaf net itself.
+# it hung on the leaf net itself. The buffer stands half way between the
+# leaf's driver and the SRAM's pin, which can be 50 um apart, so that
+# neither its input nor its output wire is long.
 proc leaf_nets {root} {
   set leaves {}
   set todo [list [list $root 0]]
@@ -140,7 +144,8 @@ foreach item $detached {
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $x $y
+  lassign [$nearest getLocation] nearest_x nearest_y
+  $buffer setLocation [expr {($x + $nearest_x) / 2}] [expr {($y + $nearest_y) / 2}]
   $buffer setPlacementStatus PLACED
   lappend sram_buffers [$buffer getName]
   set input_net [[$nearest findITerm A] getNet]
@@ -158,7 +163,8 @@ detailed_placement
 # The copy drives one pin, so its delay differs from its leaf's. It is
 # tried on the leaf net, on the leaf's input net and on the net one level
 # further up, in every size, and kept where the SRAM's clock comes nearest
-# to the flops' mean arrival with its slew inside the tree's aim.
+# to the flops' mean arrival with its slew inside the tree's aim, and the
+# slew at its own input, where it loads the leaf, under 50 ps.
 estimate_parasitics -placement
 set sum 0.0
 set count 0
@@ -175,6 +181,8 @@ foreach buffer $sram_buffers {
   set pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"] 0]
   set best {}
   set best_gap inf
+  set sharpest {}
+  set sharpest_excess inf
   foreach net [dict get $sram_inputs $buffer] {
     $input disconnect
     $input connect $net
@@ -183,13 +191,25 @@ foreach buffer $sram_buffers {
       set cell BUFx${size}_ASAP7_75t_L
       replace_cell $buffer $cell
       set gap [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
-      if {[get_property $pin slew_max] <= 55 && $gap < $best_gap} {
+      set slew [get_property $pin slew_max]
+      set input_slew [get_property [get_pins $buffer/A] slew_max]
+      if {$slew <= 40 && $input_slew <= 50 && $gap < $best_gap} {
         set best [list $net $cell]
         set best_gap $gap
       }
+      set excess [tcl::mathfunc::max [expr {$slew - 40}] [expr {$input_slew - 50}]]
+      if {$excess < $sharpest_excess} {
+        set sharpest [list $net $cell]
+        set sharpest_excess $excess
+      }
     }
   }
-  if {$best eq ""} { error "no size of $buffer keeps the SRAM clock slew under 55 ps" }
+  # An SRAM far from every leaf may miss the aim on every net and size. It
+  # then takes the sharpest edges found, and the routed clock check judges.
+  if {$best eq ""} {
+    puts [format "%s misses the slew aim by %.1f ps at best" $buffer $sharpest_excess]
+    set best $sharpest
+  }
   lassign $best net cell
   $input disconnect
   $input connect $net
@@ -212,6 +232,26 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_gate_cloning -skip_remap
+
+# END FLOPS
+# An RVT scan flop needs 41 ps of setup at SS and an SLVT one 26 ps. Every
+# flop that ends a path with under 30 ps of slack takes the SLVT cell of
+# the same size, so that the routed margin does not rest on a few
+# picoseconds. Hold is repaired after the swap.
+set end_flops {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 30] {
+  set pin [get_property $path endpoint]
+  set inst [get_cells -of_objects $pin]
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(SDF|DFF)\w+_ASAP7_75t_(R|L)$} $cell]} continue
+  set faster [regsub {_(R|L)$} $cell _SL]
+  if {[get_full_name $inst] in $end_flops} continue
+  replace_cell $inst $faster
+  lappend end_flops [get_full_name $inst]
+}
+puts "end flops swapped to SLVT: [llength $end_flops]"
+estimate_parasitics -placement
+repair_timing -setup -skip_gate_cloning -skip_remap -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

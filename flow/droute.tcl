@@ -28,14 +28,15 @@ detailed_route -output_drc $out/droute_drc.rpt {*}$route_args
 
 # REPAIR ON EXTRACTED WIRES
 # A few paths lose some picoseconds to the routed wires. They are repaired
-# on the extracted parasitics, and the changed nets are routed again.
+# on the extracted parasitics to 10 ps of margin, and the changed nets are
+# routed again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/droute.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/droute.spef
 }
 global_route -start_incremental
-repair_timing -setup -skip_gate_cloning -skip_remap -setup_margin 3
+repair_timing -setup -skip_gate_cloning -skip_remap -setup_margin 10
 # Hold repair would also pad ends that already meet the margin, so it runs
 # only when some end misses.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 3} {

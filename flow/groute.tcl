@@ -51,7 +51,7 @@ report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints_
 # incremental session.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_gate_cloning -skip_remap
+repair_timing -setup -skip_gate_cloning -skip_remap -setup_margin 15
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

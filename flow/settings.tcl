@@ -59,11 +59,15 @@ set broadcast_fanout_limit 24
 
 # PARASITICS
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on
-# M5 and above, and gives M8 and M9 no resistance.
+# M5 and above, and gives M8 and M9 no resistance. Estimates then follow
+# the extraction rules, so that the tree and repair see the routed wires'
+# coupling, which had put 25 ps more slew on the upper tree nets after
+# routing than their estimate.
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  set_extraction_rules_file -flow $platform/rcx_patterns.rules
 }

@@ -97,7 +97,7 @@ if {[catch {
   set ::clock_tree_built [check_input CHECK_PROPAGATED 1]
   read_sdc [check_file CHECK_SDC constraints/func.sdc]
   read_spef [check_file CHECK_SPEF]
-  puts "design [$block getName] from $database, corner $corner, SPEF $::env(CHECK_SPEF)"
+  puts "design [$block getName] from $database, corner $corner, constraints [check_input CHECK_SDC constraints/func.sdc], SPEF $::env(CHECK_SPEF)"
 
   # PROPAGATION
   set unclocked {}

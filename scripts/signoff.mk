@@ -8,6 +8,7 @@ ROUTED_NETLIST ?= $(ROUTED_DIR)/$(DESIGN).v
 ROUTED_CHECKS_DIR ?= $(BUILD_DIR)/checks/routed
 SCAN_CHAIN_LIST ?= $(BUILD_DIR)/place/chains.txt
 CLOCK_CORNERS := slow fast
+CLOCK_MODES := func shift
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
 
 ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -59,18 +60,20 @@ scan-shift: $(ROUTED_NETLIST)
 	$(call verdict,SCAN_SHIFT,$(CHECKS_DIR)/scan_shift.txt)
 
 # CLOCK TREE
-# One session a corner, and the check fails if either corner does.
+# One session for each corner and mode, and the check fails if any does.
 clock-check: $(ROUTED_DB) $(ROUTED_SPEF)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
-	for corner in $(CLOCK_CORNERS); do \
-	  report=$(CHECKS_DIR)/clock_$$corner.txt; \
-	  CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(ROUTED_SPEF) CHECK_CORNER=$$corner \
-	  $(PNR) $(PNR_OPTIONS) scripts/clock_check.tcl > $$report 2>&1; \
-	  printf "%s: " $$corner; \
-	  ( $(call verdict,CLOCK,$$report) ) || failed="$$failed $$corner"; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    report=$(CHECKS_DIR)/clock_$${mode}_$$corner.txt; \
+	    CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(ROUTED_SPEF) CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc \
+	    $(PNR) $(PNR_OPTIONS) scripts/clock_check.tcl > $$report 2>&1; \
+	    printf "%s %s: " $$mode $$corner; \
+	    ( $(call verdict,CLOCK,$$report) ) || failed="$$failed $$mode/$$corner"; \
+	  done; \
 	done; \
-	if [ -z "$$failed" ]; then echo "CHECK CLOCK PASS"; else echo "CHECK CLOCK FAIL: corner$$failed, see $(CHECKS_DIR)/clock_*.txt"; exit 1; fi
+	if [ -z "$$failed" ]; then echo "CHECK CLOCK PASS"; else echo "CHECK CLOCK FAIL:$$failed, see $(CHECKS_DIR)/clock_*.txt"; exit 1; fi
 
 # THRESHOLD SHARE
 vt-share: $(ROUTED_DB)
