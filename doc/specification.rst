@@ -13,8 +13,8 @@ serves all component carriers in turn.
 The block is one flat level on ASAP7 (``odawara_pdcch``), closed at
 741 ps at the SS corner, with eleven ``fakeram_256x64`` SRAMs. This
 document is the specification of its function. The ports and registers
-are specified in the interface notes (``doc/interface.rst``), the
-physical plan in the floorplan and clocking notes.
+are specified in the interface notes, the physical plan in the
+floorplan and clocking notes.
 
 Data flow
 ---------
@@ -398,9 +398,21 @@ Throughput and latency
 ----------------------
 
 The input accepts at most one RE a cycle. The array takes 4 cycles for
-every data RE, so a CCE of 54 data REs occupies it for 216 cycles, and
-the input sustains one RE every 4 cycles or better (about 3 cycles per
-input RE when the output is free).
+every data RE and none for a DMRS RE, so a CCE of 54 data REs occupies
+it for 216 cycles.
+
+The throughput is the steady-state rate at which the block takes input
+REs while they are offered back to back and ``llr_ready`` is high. It is
+measured at the output, over a stream of ``K`` decided CCEs
+(``K >= 10``), as
+
+``X = (c_K - c_1) / (72 (K - 1))`` cycles per input RE,
+
+where ``c_k`` is the ``core_clk`` cycle in which the first beat of CCE
+``k`` is taken. The array sets this rate, so ``X`` is 3.0 (4 cycles per
+data RE), and the goal is at most 4.0. The input's own first and last
+RE are not used, because the input takes the first REs faster, until
+the queues between it and the array have filled.
 
 The latency bound is counted in ``core_clk`` edges, from the edge at
 which a REG buffer SRAM captures an RE's read address to the edge at
@@ -430,3 +442,148 @@ own clock.
 SRAM contents are not cleared. Every SRAM word is written before it is
 read, so results never depend on the contents at power-up or after a
 reset.
+
+Clock gating
+------------
+
+Every register group with a valid of its own is clocked through a
+``pdcch_clock_gate``, and so are the estimate store SRAMs. The REG
+buffer and LL SRAMs take ``core_clk`` and are selected by their chip
+enables. Outside reset and scan, a group's clock runs only at an edge
+where the group takes a value that a later stage or an output will use.
+At every other edge it is stopped and the group holds its last value,
+which no result may use. The clock is therefore stopped:
+
+* in idle cycles, when no RE, pass, likelihood or beat is at the
+  group's stage,
+* for a marker slot (``is_re`` 0) in every group that holds RE data,
+* in a lane that the pass schedule leaves idle in the current pass,
+* in the lanes and tree nodes of a class that ``class_enable`` prunes,
+* in every queue entry that is not written at that edge, empty or not.
+
+While the core's synchronized reset is asserted, from the fall of
+``core_rst_n`` to the second ``core_clk`` edge after its rise, every
+core gate is open, so that gated registers load known values. The one
+exception is the status snapshot that crosses to the APB side, whose
+gate stays closed because the APB side may be reading it. On the APB
+side every gate is open during its own synchronized reset, except those
+of the commit holding registers and their mask, which keep their value
+through an APB reset. ``scan_en`` opens every gate.
+
+A slot broadcast in cycle ``t`` is in array stage ``s`` (M1 = 0 to
+T2 = 4) in cycle ``t + s + 1``, at C1 in ``t + 6`` and at the class sums
+in ``t + 8``, because no stage after the REG buffer read stalls. The
+rule for each group, outside reset, follows. Queue entries are written
+in turn, from entry 0 after each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register group
+     - clock runs only at an edge that
+   * - input stage
+     - descriptor queue entry (16)
+     - allocates the entry to a new CCE
+   * - DMRS estimator
+     - item queue entry (5)
+     - pushes a DMRS RE or an abort item into the entry
+   * -
+     - Gold header, engine and result entries
+     - loads a REG's header, starts or steps a jump, or pushes the
+       REG's bits into the entry
+   * -
+     - bundle record, antenna stage, sum ring
+     - starts a bundle's first item, moves one of an item's four
+       antenna updates, or lands an update
+   * -
+     - solver buffer, determinant, divider, products, estimate word
+     - takes a bundle or an abort from the accumulator, or takes a step
+       of the solve that uses the group
+   * -
+     - estimate store SRAMs
+     - writes an estimate or reads one for the precompute
+   * - REG buffer
+     - bundle status head and next
+     - moves a bundle status into the place
+   * - metric precompute
+     - pending estimate word
+     - takes the next REG's estimate from the store
+   * -
+     - active estimate word
+     - reads the first data RE of a REG
+   * -
+     - RE copy and slot hold
+     - issues a slot (data RE or marker) from the REG buffer
+   * -
+     - product stages P1, P2 and their result registers
+     - moves one of a slot's two correlations, or one of a REG's three
+       sums, into the stage or the register of its kind
+   * -
+     - REG term banks and scale lanes
+     - forms a term of that kind for that bank, or moves a scale job
+   * -
+     - pass terms and broadcast registers
+     - loads one of a slot's four passes (terms that do not change
+       from the previous pass are kept)
+   * - joint metric array
+     - stage registers M1 to T2 (pass and slot)
+     - moves a slot, data RE or marker, into the stage
+   * -
+     - lane ``k``, stages M1 to M3
+     - moves a data RE into the stage in a pass in which lane ``k``
+       scores a point of an enabled class
+   * -
+     - tree group node ``g`` (lanes ``4g`` to ``4g + 3``), T1
+     - moves a data RE into T1 in a pass whose lanes in the group were
+       clocked: group 0 for QPSK and group 1 for the absent class in
+       pass 0, groups 0 to 3 in pass 1, every group in passes 2 and 3,
+       each only while its class is enabled
+   * -
+     - tree minimum, T2
+     - moves a data RE into T2 (every pass), and for the absent
+       register, pass 0 of a data RE
+   * - classifier
+     - C1 pass minima
+     - takes a pass result, data RE or marker (the side register
+       passes 0 to 2 only)
+   * -
+     - LL word field of class ``c``, LL write slot
+     - takes pass ``c`` of a data RE (the write slot pass 3)
+   * -
+     - likelihood register, C3 stage
+     - takes a pass, data RE or marker
+   * -
+     - class sum ``c``
+     - takes the class-``c`` likelihood of a data RE
+   * -
+     - winner, runner-up and decision registers
+     - takes a class of a decided CCE's last data RE, or ends a CCE
+   * -
+     - output queue entry (18)
+     - pushes a decided or aborted CCE into the entry
+   * -
+     - LL read FIFO entry (3) and ``llr_data``
+     - takes an LL word from a read, or loads a beat so that
+       ``llr_valid`` is high after the edge with a beat not yet offered
+   * - configuration crossing
+     - core contexts
+     - loads a commit
+   * -
+     - core status snapshot
+     - takes a snapshot, once the previous one has been copied and 768
+       ``core_clk`` cycles have passed
+   * - APB register file
+     - response registers
+     - sees ``apb_psel`` high
+   * -
+     - staged register, holding registers and mask
+     - completes an accepted write to the register, or a ``COMMIT``
+       write (for the holding registers, of their context)
+   * -
+     - APB status snapshot
+     - receives a snapshot from the core
+
+No other register is gated. The two pin registers of the input stage
+use a plain load enable instead, so that the capture of primary inputs
+has no gate in its clock path.

@@ -178,12 +178,19 @@ inside the cycle drawn from the seed.
 Throughput figure
 -----------------
 
-The workload run prints ``FIGURE cycles_per_re X``, with
-``X = (c_last - c_first) / (n - 1)``. Here ``c_first`` and ``c_last`` are
-the ``core_clk`` cycles in which the first and the last RE were taken,
-and ``n`` is the number of REs (3,456 over 48 CCEs). The goal is at most
-4.0 cycles per RE. The RTL gives 2.926, because the 18 DMRS REs of a CCE
-do not use the array.
+The workload run prints ``FIGURE cycles_per_re X``, the steady-state
+rate as the specification defines it. ``X`` is the number of
+``core_clk`` cycles between the taken first beats of the first and the
+last CCE, divided by the 72 input REs of each CCE in between (47 CCEs
+of the 48). The run fails when it gives fewer than ten CCEs, or when
+any of its records is not a decided CCE, because the window counts 72
+REs for each. The RTL gives 3.000 cycles per RE
+against the goal of 4.0, since a CCE takes 216 cycles of the array.
+
+We measure at the output because the input is not in steady state at
+the start. Until the queues ahead of the array have filled, the first
+CCEs are taken 83 and 93 cycles apart, and the input's own first and
+last RE gave 2.926.
 
 Simulators
 ----------
@@ -200,12 +207,9 @@ before the first reset.
 Results
 -------
 
-On the RTL as it stands, all nine runs pass in Verilator, in about 5 s
-together. In the four-state simulator the bench passes all nine, but the
-errors run ends with a failed exit. The array's assertions
-``a_ekw_range`` and ``a_node_onehot`` fail there, first at 309 ns, and
-only in the cases with aborted CCEs or stray REs (``abort_*``,
-``stray_res``). Every output record still matches the model.
+On the RTL as it stands, all nine runs pass in Verilator, in about 6 s
+together, and in the four-state simulator, where the random start runs
+with a random two-state start for ``odawara_pdcch``.
 
 .. list-table::
    :header-rows: 1
@@ -213,21 +217,54 @@ only in the cases with aborted CCEs or stray REs (``abort_*``,
    * - run
      - Verilator
      - four-state
-   * - workload (2.926 cycles per RE)
+   * - workload (3.000 cycles per RE)
      - pass
      - pass
-   * - function, stall, apb, reset_alone, reset_both, sweep_core, sweep_apb
+   * - function, stall, errors, apb, reset_alone, reset_both, sweep_core,
+       sweep_apb
      - pass
      - pass
-   * - errors
-     - pass
-     - bench passes, RTL assertions fail
 
 The mutant check catches 25 of the 30 mutants drawn over all modules,
-one short of the 85% bar, and 19 of the 20 in control logic. Three of
-the five survivors hold a clock-gate enable on, one changes only bundle
-code 3, which the APB refuses, and one changes the pass-0 entry of lane
-18, which pass 0 does not use. None of them is expected to show at the ports.
+one short of the 85% bar, and 19 of the 20 in control logic. None of
+the five survivors shows at the ports:
+
+* two hold a clock-gate enable on (the precompute's RE copy and array
+  stage 0), whose registers then load values that no stage reads,
+* one leaves the reset out of the gate of estimator item queue entry 2,
+  which is always written before it is read,
+* one changes only bundle code 3, which the APB refuses,
+* one changes the pass-0 entry of lane 18, which pass 0 does not clock.
+
+Clock gating
+------------
+
+A second bench, ``pdcch_gate_tb`` in ``tests/gating/``, holds the
+top-level bench and checks the clock-gating rule of the specification
+at the gates themselves. It runs as a project check (``make
+gate-check``) and not in sign-off, because it reaches inside the
+design, which the sign-off bench must not do.
+
+At every ``core_clk`` edge outside scan the bench samples the gated
+clock of each checked group and compares it with the rule. The events
+come from the unit boundaries: the broadcast slot with its pass,
+``is_re`` and the CCE's ``class_enable``, descriptor allocations, item
+and output queue pushes, estimate loads and REG buffer slots. Each
+array and classifier stage takes its slot from the broadcast by the
+fixed stage delays, and each queue entry follows from the bench's own
+count of writes since reset. A clock pulse that the rule does not allow
+is a fault, and so is a gate that stays closed at an edge of the
+synchronized reset. Every fault is an ``$error``, so the run fails, and
+``+gate_report`` prints the counts by group. ``+gate_selftest`` holds
+the enable of array stage 0 on, and the run must then fail.
+
+The check covers the descriptor, estimator item and output queue
+entries, the precompute's pending, active and RE copy registers, the
+array's stage registers, lane stages, tree nodes, minima and absent
+registers, the classifier's C1, side, LL field, likelihood, write, C3
+and class sum registers, and ``llr_data``. The estimator's inner
+stages, the precompute's product and term registers and the APB side
+are not checked.
 
 Open points
 -----------
@@ -240,6 +277,10 @@ Open points
   APB reset.
 * Scan is held off (``scan_en`` 0) except in the random start.
 * The latency bound is left to the RTL assertion that checks it.
+* The clock-gating rule of the specification is not checked by the
+  top-level bench. A gate that is clocked more often than the rule allows
+  changes no port, and the bench sees only the ports. The gate check
+  below covers it outside sign-off, so it cannot count in the mutant draw.
 * The reset of the core during a commit is followed by a new commit, as
   the specification asks, so the load that the commit under way makes
   after the reset is checked only through ``busy`` clearing.

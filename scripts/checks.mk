@@ -11,7 +11,7 @@ XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x
 
 .PHONY: checks stage-balance fanout floorplan-check xcheck
 
-checks: stage-balance fanout floorplan-check xcheck
+checks: stage-balance fanout floorplan-check xcheck gate-check
 
 # A check passes only when it exits 0 with its PASS line last, so that a
 # crash or a report cut short fails as well.
@@ -54,3 +54,28 @@ xcheck:
 	  fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "CHECK XCHECK PASS"; else echo "CHECK XCHECK FAIL: see $(CHECKS_DIR)/xcheck_*.txt"; exit 1; fi
+
+# CLOCK GATES
+GATE_TESTS = workload errors reset_alone sweep_core
+GATE_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+	tb/odawara_pdcch_tb.sv tests/gating/pdcch_gate_tb.sv
+
+.PHONY: gate-check
+
+# The bench prints GATES PASS last with +gate_report, and the simulator
+# exits 1 on any $error of the bench or the RTL.
+gate-check:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for test in $(GATE_TESTS); do \
+	  report=$(CHECKS_DIR)/gates_$$test.txt; \
+	  $(SIM) $(SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report +period_ns=0.741 > $$report 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$report | grep -q "^GATES PASS"; then \
+	    echo "gate-check $$test: pass"; \
+	  else \
+	    echo "gate-check $$test: exit $$status, see $$report"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CHECK GATES PASS"; else echo "CHECK GATES FAIL: see $(CHECKS_DIR)/gates_*.txt"; exit 1; fi

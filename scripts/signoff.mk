@@ -12,7 +12,7 @@ CLOCK_MODES := func shift
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
 
 ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-ROUTED_CHECKS := stage-balance fanout floorplan-check xcheck scan-shift clock-check vt-share
+ROUTED_CHECKS := stage-balance fanout floorplan-check xcheck gate-check scan-shift clock-check vt-share
 
 .PHONY: signoff checks-routed scan-shift clock-check vt-share
 

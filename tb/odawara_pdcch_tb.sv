@@ -9,6 +9,7 @@ module odawara_pdcch_tb;
   localparam int OUT_LINES = 8192;
   localparam int MAX_CCES = 1024;
   localparam int BEATS = 54;
+  localparam int CCE_RES = 72;
   localparam int CAPTURES = 8;
   localparam int SHOWN = 40;
   localparam int GOLD_BITS = 4720;
@@ -109,8 +110,9 @@ module odawara_pdcch_tb;
   int     failures = 0;
   int     res_taken = 0;
   int     records_checked = 0;
-  longint first_taken_cycle = -1;
-  longint last_taken_cycle = -1;
+  longint first_beat_cycle = -1;     // first beat of the first CCE taken
+  longint last_beat_cycle = -1;      // first beat of the latest CCE taken
+  int     first_beats = 0;
   bit     ready_watch = 1'b0;
   bit     commit_seen = 1'b0;
 
@@ -480,7 +482,7 @@ module odawara_pdcch_tb;
       if (bundle_falls_back(reg_index + 1 - regs, regs)) trk_fallback++;
     end
     trk_count++;
-    if (trk_count == 72) tracker_end(1'b0);
+    if (trk_count == CCE_RES) tracker_end(1'b0);
   endfunction
 
   // OUTPUT MONITOR
@@ -613,6 +615,9 @@ module odawara_pdcch_tb;
         if (beat == 0) begin
           head_class = cls_class;
           head_margin = cls_margin;
+          if (first_beat_cycle < 0) first_beat_cycle = core_cycle;
+          last_beat_cycle = core_cycle;
+          first_beats++;
         end else if (cls_class !== head_class || cls_margin !== head_margin) begin
           fail($sformatf("cls_class or cls_margin changed within a CCE at beat %0d", beat));
         end
@@ -729,8 +734,6 @@ module odawara_pdcch_tb;
     end
     taken = 1'b1;
     res_taken++;
-    if (first_taken_cycle < 0) first_taken_cycle = core_cycle;
-    last_taken_cycle = core_cycle;
     progress();
     track_re(tag);
     #(core_skew_ns);
@@ -1501,10 +1504,15 @@ module odawara_pdcch_tb;
       stall_pct = 0;
       burst_cycles = 0;
       run_cases(cases, 1'b1);
-      if (res_taken < 10 * 72) begin
-        fail("workload run took fewer than ten CCEs");
+
+      // Steady-state rate, from the first beat of the first CCE to that of
+      // the last. The input takes its first REs faster than the array, so
+      // its own first and last RE would show more than the block sustains.
+      if (first_beats < 10 || first_beats != records_checked) begin
+        fail($sformatf("workload run gave %0d decided CCEs in %0d records, fewer than ten or not all",
+                       first_beats, records_checked));
       end else begin
-        cycles_per_re = real'(last_taken_cycle - first_taken_cycle) / real'(res_taken - 1);
+        cycles_per_re = real'(last_beat_cycle - first_beat_cycle) / real'(CCE_RES * (first_beats - 1));
         $display("FIGURE cycles_per_re %0.3f", cycles_per_re);
       end
     end else if (test_name == "function" || test_name == "stall" || test_name == "errors") begin
