@@ -85,6 +85,7 @@ FORCE:
 
 # BACK END
 include flow/backend.mk
+include flow/handoff.mk
 
 # OWN CHECKS
 include scripts/checks.mk

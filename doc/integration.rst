@@ -1,156 +1,208 @@
 Odawara-PDCCH integration notes
 ===============================
 
-Odawara-PDCCH is handed to the chip as one hard block (``odawara_pdcch``)
-on ASAP7. It has its own power grid up to M9, eleven ``fakeram_256x64``
-SRAMs inside, signal pins in M4 on its west and east edges and supply pins
-on M9. It runs ``core_clk`` at 741 ps at SS (0.63 V, 100 C) and
-``apb_clk`` at 10 ns, asynchronous to each other. The outline is frozen
-at 224.64 x 149.04 um. The floorplan and clocking notes derive it. The chip must not
-route over the block on M1 to M7, and M8 and M9 carry the block's own
-grid.
+Odawara-PDCCH goes to the chip as one hard block, ``odawara_pdcch``, on
+ASAP7. It holds eleven ``fakeram_256x64`` SRAMs and its own power grid up
+to M9. Signal pins are on M4 on the west and east edges, and the supply
+pins are the M8 and M9 straps of the grid. ``core_clk`` runs at 741 ps at
+SS (0.63 V, 100 C) and ``apb_clk`` at 10 ns, asynchronous to each other.
+
+The block is not signed off, and the open items are listed at the end.
+Each figure below names the run that made it.
+
+Outline and keep-out
+--------------------
+
+The outline was frozen with the RTL at 224.64 x 149.04 um (die), with the
+core 2.16 um inside it. The floorplan and clocking notes derive both.
+
+* A keep-out of 25 x 25 um sits in the south-west corner, from (0, 0)
+  to (25, 25) um. It is reserved for the modem's process and temperature
+  monitor. The block has no cell, wire or supply shape in it on any
+  layer.
+* The abstract declares no symmetry, so the block is placed unrotated
+  and unmirrored.
+* The block's origin must lie on a 2.16 um grid of the chip. That keeps
+  its M4 pins on the chip's M4 tracks, its M8 and M9 straps on the supply
+  tracks and its edges on the rows. In a routing trial the router found
+  no access to the pins with the block at (20, 20) um.
+* The chip must not route over the block on M1 to M7. Between the M8 and
+  M9 supply straps the block has no metal, so chip wires may cross there.
+* The LEF abstract obstructs M1 to M7 over the whole outline except the
+  keep-out, which stays free on every layer for the monitor and its
+  wires. Its size is still the full rectangle, because the kit's
+  technology LEF has no overlap layer to describe the notch, so the
+  chip's placer must be told that the monitor may overlap the block
+  there.
 
 Hand-off views
 --------------
 
-Make builds the views from the checkout into ``build/``, which is never
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``, after the layout targets. Views are built, never
 committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - make target
-     - state
-   * - synthesized netlist
-     - ``build/synth/odawara_pdcch.v``
-     - ``synth``
-     - built
-   * - final DEF, GDS and LEF abstract
-     - ``build/final/odawara_pdcch.def``, ``.gds``, ``.lef``
-     - ``layout``
-     - built
-   * - final netlist and SPEF (one set of RC rules)
-     - ``build/final/odawara_pdcch.v``, ``.spef``
-     - ``layout``
-     - built
-   * - constraints for hand-off
-     - ``build/final/odawara_pdcch.sdc``; sources ``constraints/func.sdc``,
-       ``constraints/shift.sdc``
-     - ``layout``
-     - built
-   * - Liberty, slow and fast
-     - ``build/final/odawara_pdcch_slow.lib``, ``_fast.lib``
-     - ``views``
-     - built; no typical view is written
-   * - layout pictures
-     - ``build/place/place.png``, ``build/droute/droute.png``
-     - ``picture``, ``picture-routed``
-     - built
-   * - stage-balance and fanout reports
-     - ``build/checks/routed/stage_balance.txt``, ``fanout.txt``
-     - ``checks-routed``
-     - built
-   * - scan chain list
-     - ``build/place/chains.txt``
-     - ``place``
-     - built
+   * - file
+     - content
+     - written by
+   * - ``odawara_pdcch.gds``
+     - layout, the final DEF merged with the kit's cell layouts
+     - ``gds`` (``flow/gds.py``)
+   * - ``odawara_pdcch.lef``
+     - abstract: size, signal pins, M8 and M9 supply pins, obstructions
+       on M1 to M7
+     - ``handoff`` (``flow/abstract.tcl``)
+   * - ``odawara_pdcch.v``
+     - final netlist, without taps and fill
+     - final stage (``flow/final.tcl``)
+   * - ``odawara_pdcch.spef``
+     - parasitics of the final layout, one set of RC rules
+     - final stage
+   * - ``odawara_pdcch_slow.lib``, ``odawara_pdcch_fast.lib``
+     - timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``views`` (``flow/views.tcl``)
+   * - ``odawara_pdcch_func.sdc``, ``odawara_pdcch_shift.sdc``
+     - constraints of each mode as plain SDC, with the port references
+       resolved
+     - ``handoff`` (``flow/handoff_sdc.tcl``)
+   * - ``stage_balance.txt``
+     - worst routed path of each stage P1 to T2 and its margin to the
+       slowest stage
+     - ``handoff`` (``scripts/stage_balance.tcl``)
+   * - ``fanout.txt``
+     - largest register fanout in the precompute and the array, the
+       placement copies and the equivalence result of the final netlist
+     - ``handoff`` (``scripts/fanout_check.tcl``,
+       ``flow/broadcast_copies.tcl``)
 
-The GDS holds each SRAM as an empty cell of the macro's name, because the
-kit ships no layout for ``fakeram_256x64``; the chip merges the SRAM's own
-layout there.
+``build/handoff/logs/`` keeps the log of every step.
 
-Each corner's Liberty view is written in a session of its own, from
-the constraints without their ``set_driving_cell`` lines. With several
-corners loaded, one corner's clock to output leaks into another's view,
-and a driver on the clock port is counted into every arc.
+* The GDS holds each SRAM as an empty cell of the macro's name, because
+  the kit ships no layout for ``fakeram_256x64``. The chip's merge must
+  supply it.
+* The abstract is written from the final database. The script refuses to
+  write it if any cell, wire or supply shape lies outside the outline or
+  in the keep-out, or if a signal wire uses M8 or M9.
+* The M4 obstruction leaves one opening along each group of signal pins,
+  reaching 0.072 um around every pin, which is the spacing that the
+  router keeps from an obstruction. Metal of other nets that the block's
+  router put inside an opening stays obstructed (six pieces in final-3).
+  In a trial on final-3, a top with the block at (21.6, 21.6) um and a
+  port on every signal pin routed with no DRC marker.
+* Each Liberty view is written in a session of its own, from the
+  constraints without their ``set_driving_cell`` lines. With both
+  corners loaded, one corner's clock to output leaks into the other's
+  view, and a driver on the clock port is counted into every arc. No
+  typical view is written.
+* The constraints of the project source a procedure of the sign-off
+  installation to find their port references. The handed-over SDC files
+  are written from them on the final layout, with every reference and
+  value resolved, so they stand alone. Each file is read back, and the
+  timer must hold exactly the constraints of the project's file, or the
+  hand-off stops.
+* The two reports fail the hand-off if their check fails, unless
+  ``signoff/pending`` lists it. The equivalence line of ``fanout.txt``
+  is read from the last run of ``make equiv``. The hand-off does not run
+  the proof.
 
-The constraints count the port budgets from the mean clock arrival at
-the block's registers, through ``at_mean_arrival``, a procedure that the
-sign-off installation provides to SDC files. A chip flow that reads these
-files without it must define that procedure or replace each call by
-``-clock core_clk`` (or ``apb_clk``).
+Pins
+----
 
-Ports
------
-
-Port budgets are the external delays that the constraints set. The last
-column is what that leaves inside the block in function at SS, after the
-22 ps setup uncertainty, from the port to the first register or from the
-last register to the port.
+Every signal pin is a 0.084 x 0.024 um rectangle on M4, on every second
+M4 track (0.096 um pitch), at the die edge. The pins of one interface lie
+together, but bus bits are not in numeric order (from the south,
+``re_data`` starts with bits 9, 99, 98 and 97), so the LEF gives each
+position. The spans below are from final-3, from south to north.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - interface
+     - ports
      - edge
-     - clock
-     - external delay, max (min 0)
-     - inside the block
-   * - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``
+     - y span (um)
+   * - scan input
+     - ``scan_in[15:0]``
      - west
-     -
-     - resets asynchronous
-     -
-   * - ``re_valid``, ``re_data[127:0]``, ``re_tag[15:0]`` (in)
+     - 79.10 to 80.54
+   * - scan enable, resets, clocks
+     - ``scan_en``, ``core_rst_n``, ``core_clk``, ``apb_rst_n``,
+       ``apb_clk``
      - west
-     - ``core_clk``
-     - 300 ps
-     - 419 ps to the input registers
-   * - ``re_ready`` (out)
+     - 80.64 to 81.02
+   * - APB
+     - ``apb_paddr[11:0]``, ``apb_penable``, ``apb_prdata[31:0]``,
+       ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
+       ``apb_pwdata[31:0]``, ``apb_pwrite``
      - west
-     - ``core_clk``
-     - 300 ps
-     - 419 ps
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
-       ``apb_pwdata[31:0]`` (in)
+     - 81.12 to 88.80
+   * - RE input
+     - ``re_valid``, ``re_tag[15:0]``, ``re_ready``, ``re_data[127:0]``
      - west
-     - ``apb_clk``
-     - 5 ns
-     - 4.98 ns
-   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` (out)
-     - west
-     - ``apb_clk``
-     - 5 ns
-     - 4.98 ns
-   * - ``llr_valid``, ``llr_data[15:0]``, ``llr_last`` (out)
+     - 88.90 to 102.82
+   * - scan output
+     - ``scan_out[15:0]``
      - east
-     - ``core_clk``
-     - 335 ps
-     - 384 ps
-   * - ``llr_ready`` (in)
+     - 46.18 to 47.62
+   * - class and status
+     - ``cls_class[1:0]``, ``cls_error``, ``cls_margin[7:0]``,
+       ``cls_valid``
      - east
-     - ``core_clk``
-     - 335 ps
-     - 384 ps
-   * - ``cls_valid``, ``cls_class[1:0]``, ``cls_margin[7:0]``,
-       ``cls_error`` (out)
+     - 99.94 to 100.99
+   * - LLR output
+     - ``llr_data[15:0]``, ``llr_last``, ``llr_ready``, ``llr_valid``
      - east
-     - ``core_clk``
-     - 370 ps
-     - 349 ps
-   * - ``scan_en``, ``scan_in[14:0]`` (in), ``scan_out[14:0]`` (out)
-     - ``scan_in`` and ``scan_en`` west, ``scan_out`` east
-     - ``core_clk``
-     - 30% of the period
-     -
-   * - ``scan_in[15]`` (in), ``scan_out[15]`` (out)
-     - west, east
-     - ``apb_clk``
-     - 30% of the period
-     -
+     - 101.09 to 102.82
 
-* Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. Every
-  output is timed into 5 fF, and the APB outputs into 10 fF. A larger
-  load on the chip side needs a buffer there.
-* The registers on port paths are clocked within 30 ps of the mean
-  arrival at every corner, as sign-off requires on ASAP7.
-* The chip's clock must be balanced to the block's registers, because
-  the budgets count from there. The block's insertion delay will be in
-  its timing views.
-* Every stream output leaves a register and passes at most the reset
-  gate, and every stream input goes straight to a register.
+The pin placer may move pins within the spans of the floorplan
+(y = 46.16 to 105.04 um on both edges) when the layout is rebuilt, so the
+release LEF is the reference.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``, and no power
+switch. The supply is 0.63 V at SS and 0.7 V at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - straps per net
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - 10
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - 7
+
+Both layers are pins in the LEF. The M9 straps run from y = 2.15 to
+146.89 um, and the westmost pair starts at y = 26 um, clear of the
+keep-out. The chip must feed every M9 strap of both nets from above. The
+block's drop is measured with each M9 pin shape as an ideal source, so a
+strap left unfed raises it.
+
+The specification allows the block a static drop of 3% per rail, from its
+M9 pins at TT (21 mV). The drops of the block and of the chip's grid add,
+so the chip's budget must leave the block its whole 3% and keep the
+chip's own drop to the M9 pins within the rest. The block used 2.98% in
+signoff-2 (final-2). The release run measures, from the M9 pins:
+
+IR_DROP_FIGURE
+
+For the drop each SRAM counts 2 mW at full rate. On the workload the
+final netlist drew 104.4 mW, 53.3 mW of it in the SRAMs (signoff-2, an
+estimate on the SRAM's typical-only views).
 
 Clocks
 ------
@@ -162,138 +214,226 @@ Clocks
      - function
      - shift
      - setup / hold uncertainty
+     - mean arrival at the registers, SS / FF (final-3)
    * - ``core_clk``
      - 741 ps
      - 10 ns
      - 22 / 8 ps
+     - 248.7 / 150.5 ps
    * - ``apb_clk``
      - 10 ns
      - 10 ns
      - 22 / 8 ps
+     - 149.0 / 85.1 ps
 
-* The clocks have no phase relation, and none is assumed. Every crossing
-  inside is a two-flop synchronizer on a level of a four-phase handshake,
-  or data held stable around it.
-* The chip's jitter and its skew to the block must fit into the
-  uncertainties above.
-* Both clocks must run through each reset for the reset's minimum length,
-  because the synchronizers and pipelines are cleared on clock edges.
+* The clocks have no phase relation. Every crossing inside is a
+  two-flop synchronizer on a level of a four-phase handshake, or data
+  held stable around it. Each direction is bounded to one core period
+  without clock latency, and its hold check is cut.
+* The chip's jitter and its skew to the block must fit the uncertainties
+  above.
+* The mean arrival is the insertion delay that the port budgets count
+  from. The chip must balance its clock to the block's registers, not to
+  the clock pin. The Liberty views carry the insertion delay in their
+  arcs, and each handed-over SDC states the figures of the layout it was
+  written from.
+* Each SRAM clock pin loads 25 fF. The SRAM clock pins hang on the
+  register tree.
+
+Port budgets
+------------
+
+A port budget is the external delay that the constraints set on a port.
+Every budget counts from the mean clock arrival at the block's registers
+of its clock, at each corner. In the SDC this is the ``-reference_pin``
+of each delay, the register clock pin whose arrival is nearest that mean
+at both corners. The minimum delay is 0 for every port. The last column
+is what a function budget leaves inside the block at SS after the 22 ps
+setup uncertainty, before derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - function, max
+     - shift, max
+     - inside the block
+   * - ``re_valid``, ``re_data``, ``re_tag`` (in), ``re_ready`` (out)
+     - ``core_clk``
+     - 300 ps
+     - 3 ns
+     - 419 ps
+   * - ``llr_valid``, ``llr_data``, ``llr_last`` (out), ``llr_ready``
+       (in)
+     - ``core_clk``
+     - 335 ps
+     - 3 ns
+     - 384 ps
+   * - ``cls_valid``, ``cls_class``, ``cls_margin``, ``cls_error`` (out)
+     - ``core_clk``
+     - 370 ps
+     - 3 ns
+     - 349 ps
+   * - APB inputs and outputs
+     - ``apb_clk``
+     - 5 ns
+     - 3 ns
+     - 4.98 ns
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 222.3 ps
+     - 3 ns
+     -
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
+     - 3 ns
+     - 3 ns
+     -
+
+* Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. Every
+  output is timed into 5 fF, and the APB outputs into 10 fF. A larger
+  load on the chip side needs a buffer there.
+* The registers on port paths are clocked near the mean arrival at every
+  corner, within the bound of sign-off's clocks check on ASAP7, which
+  passes on final-3.
+* Every stream input goes straight to a register, and every stream
+  output leaves a register and passes at most its reset gate.
+* The reset pins are asynchronous. The assertion path from each is
+  bounded to one period of its clock (741 ps and 10 ns) in function and
+  to 10 ns in shift, and its hold check is cut.
 
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous. The
-specification (Resets) and the interface notes (Reset) give their
-minimum lengths and what each one alone clears.
+``core_rst_n`` and ``apb_rst_n`` are active low. Each asserts at once
+and is released through a two-flop synchronizer of its own clock, so it
+may assert and release at any time and in any order.
 
-* A reset may assert and release at any time, in any order, because each
-  is released through a two-flop synchronizer of its own clock.
-* A reset pin drops ``re_ready``, ``llr_valid``, ``cls_valid``,
-  ``cls_error`` or ``apb_pready`` in the cycle it asserts, through the
-  synchronizer's asynchronous clear. A glitch on a reset pin therefore
-  resets its domain, so the chip must drive both resets glitch-free.
-* The assertion path from each reset pin is bounded to one period of its
-  clock (741 ps and 10 ns), and its hold check is cut.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - in reset
+     - after this reset alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - ``re_ready``, ``llr_valid``, ``cls_valid`` and ``cls_error`` low
+       from the cycle it asserts
+     - every core register, both queues and both loaded flags are
+       cleared. ``re_ready`` rises once the core is released and a
+       context is loaded, so each context must be committed again. The
+       APB side keeps its state, and a commit under way completes when
+       the core leaves reset.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - ``apb_pready`` low, ``apb_pslverr`` and ``apb_prdata`` 0 from the
+       first ``apb_clk`` edge in reset
+     - the staged contexts, the APB side of the commit handshake and the
+       status snapshot are cleared. The core keeps its loaded contexts
+       and goes on detecting. A commit under way is completed with the
+       values sent, or not made, and never torn.
+
+* The minimum length is counted in cycles of the reset's own clock,
+  which must run through it, because the synchronizers and pipelines are
+  cleared on clock edges.
+* A reset pin clears its domain through the synchronizer's asynchronous
+  clear, so a glitch on it resets the domain. The chip must drive both
+  resets glitch-free.
+* SRAM contents are not cleared. Every word is written before it is
+  read, so no result depends on them.
 
 Scan
 ----
 
-The block has full scan in 16 chains. Scan flops replace the plain flops
-after the floorplan, and the chains are stitched by location after global
-placement and the broadcast copies, so the copies shift too. The counts
-are those of place-4.
+The block has full scan in 16 chains. Chain ``k`` runs from
+``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops per chain
-   * - 0 to 14
+     - flops per chain (final-3)
+   * - 0 to 13
      - ``core_clk``
-     - 1,210 or 1,211
+     - 1,211
+   * - 14
+     - ``core_clk``
+     - 1,212
    * - 15
      - ``apb_clk``
      - 625
 
-* ``scan_en`` high shifts every chain and enables every clock gate.
-  It must be 0 in function, where sign-off holds it by case analysis.
-* Shift runs both clocks at 10 ns, and no chain changes clock.
-* The four reset synchronizer flops have asynchronous clears and no scan
-  twin, so they stay off the chains. The tester must reset the block once
-  and then hold both resets high through shift and capture, because that
-  is the only known state of those flops.
-* Each core chain takes one horizontal band of flops, in order of x from
-  west to east, and the bands hold equal counts. Every scan input takes
-  the previous flop's ``QN``, so the data inverts at every stage of a
-  chain. The chain order is in ``build/place/chains.txt``, and it changes
-  with every placement.
+* ``scan_en`` high shifts every chain and opens every clock gate. It is
+  0 in function.
+* Shift runs both clocks at 10 ns. No chain changes clock, so no chain
+  needs a lock-up latch.
+* Every scan input takes the previous flop's ``QN``, so the data inverts
+  at every stage of a chain.
+* The four reset synchronizer flops have asynchronous clears and no
+  scan twin, so they stay off the chains. The tester must reset the
+  block once and then hold both resets high through shift and capture.
+* The chains are stitched by placement, so their order changes with
+  every layout. The placement stage lists each chain's length and its
+  first and last flop in ``build/place/chains.txt``.
 * The RTL drives ``scan_out`` to 0, because the chains exist only in the
-  layout. Simulations of the RTL therefore cannot shift, and no test
-  protocol file is delivered yet.
+  layout, and no test protocol file is delivered.
 
-Power
------
+Timing of ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~
 
-The supply pins are the M9 straps of the grid, vertical, 1.6 um wide at
-a pitch of 21.6 um over the full height, about ten of each net. The chip
-must connect to all of them from above.
+The constraints hold ``scan_en`` at 0 in function and at 1 in shift by
+case analysis, so neither mode times a change of it. Its input delay in
+both files is 30% of the period (222.3 ps in function, 3 ns in shift),
+but with the case analysis nothing is timed from it. Through its
+buffer tree it reaches the last scan flop 1,677 ps after the pin at SS
+(final-3). A change therefore settles within one 10 ns shift period, but
+not within a 741 ps ``core_clk`` cycle, so ``scan_en`` may only change
+while both clocks run at the shift period or are stopped.
 
-* The supply is 0.63 V at SS and 0.7 V at TT. The block has one domain
-  and no power switch.
-* The static drop inside the block, from its M9 pins, is held within 3%
-  of the supply on each rail (21 mV at TT). It reads 2.98% (20.9 mV) in
-  signoff-2, so the block uses all of its share. The chip's own drop to
-  those pins adds to it, so the chip's budget must leave the block its 3%.
-* For the drop, each SRAM counts 2 mW at full rate. The workload on the
-  final netlist gives 104.4 mW, 53.3 mW of it in the SRAMs (signoff-2,
-  an estimate on the SRAM's typical-only view).
+SRAM model
+----------
 
-SRAM model caveats
-------------------
+The kit's ``fakeram_256x64`` has a typical Liberty view only (0.7 V,
+25 C), while the block is timed at SS and FF. The view is flat, with
+218 ps from clock to output and 50 ps of setup and hold on every input,
+whatever the slew and load.
 
-* The SRAM's Liberty view is typical only (0.7 V, 25 C), while the block is
-  timed at SS and FF. Every SRAM arc is derated by 10% in both
-  directions, and every figure on a path into or out of an SRAM is an
-  estimate.
-* The view is flat. Clock to output is 218 ps and setup and hold are
-  50 ps on every input, whatever the slew and load.
-* The kit's simulation model ORs a write into the old word. Our
-  simulations use the project's own model (``tb/models/fakeram_256x64.v``),
-  in which a write replaces the word and the output is unknown in write
-  and idle cycles. The block reads every word only after writing it, so
-  its results never depend on SRAM contents at power-up.
-* The kit ships no layout for the SRAM, so the block's GDS will hold the
-  SRAMs as cells without content, and DRC and LVS do not see inside them.
-  The real memory must match the LEF's size, pins and obstructions (M1
-  to M4 over the whole macro), and the chip's GDS merge must supply its
-  layout.
-* Each SRAM clock pin loads 25 fF.
+* ``constraints/func.sdc`` and ``constraints/shift.sdc`` derate every
+  SRAM arc by 10% early and late, twice the 5% of the cells, so the
+  clock to output becomes 240 ps at the late edge.
+* Every figure on a path into or out of an SRAM is an estimate. That
+  covers stage P1 of the stage-balance report, which holds the paths
+  from the SRAM read data, the hold buffers at the SRAM inputs (about
+  five on each input), and the power and drop figures, which take 2 mW
+  for each SRAM.
+* The kit's simulation model ORs a write into the old word. The
+  project's own model replaces the word and gives unknown output in
+  write and idle cycles.
+* The real memory must match the LEF's size, pins and obstructions (M1
+  to M4 over the whole macro) and the 25 fF clock pin, and its timing
+  must fit the derated view.
 
-What is estimated
------------------
+Open items
+----------
 
-.. list-table::
-   :header-rows: 1
+* The block is not signed off. The last whole sign-off run (signoff-2,
+  on final-2) ended SIGNOFF OPEN, because the mutant draw caught 25 of
+  30 against the 26 needed. The five survivors change no port. The
+  whole run has not been repeated on final-3.
+* The proof of the final netlist against the RTL ends with no answer,
+  because the prover finds no partner for the placement copies of the
+  broadcast registers (147 copies of 40 flops in final-3). The
+  synthesized netlist proves against the RTL, and sign-off's own
+  equivalence checks pass. ``fanout.txt`` shows the last result.
+* The project's clock check holds every clock tree pin to 60 ps of slew
+  at every corner. Final-3 reads 85.8 ps at SS and 79.4 ps at FF at the
+  clock pin of a lane's clock gate. Sign-off's clocks check, which
+  judges clock pins at the typical corner, passes.
+* The GDS has no SRAM layout, no test protocol file is delivered, and
+  the pins of a bus are not in numeric order.
 
-   * - figure
-     - value
-     - status
-   * - outline
-     - 224.64 x 149.04 um
-     - frozen with the RTL
-   * - chain lengths
-     - 1,210 or 1,211, and 625 flops
-     - final-2, changes with the netlist
-   * - SRAM paths
-     - 240 ps clock to output
-     - estimate, typical-only SRAM view
-   * - clock insertion delay and skew, core_clk at SS
-     - 282 ps mean arrival, 37 ps skew
-     - signoff-2
-   * - power and static drop
-     - 104.4 mW, 2.98%
-     - signoff-2, estimates on the SRAM's views
-   * - timing at SS, TT and FF, DRC, LVS
-     - setup +13.5 ps, hold +5.0 ps, DRC and LVS clean
-     - signoff-2
+``signoff/pending`` lists the open items of the sign-off checks with
+their current figures.

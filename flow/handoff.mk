@@ -1,0 +1,105 @@
+# HAND-OFF
+# Read by the Makefile after the back end. Every view for chip integration
+# is gathered in one folder from the final layout. The LEF, the constraints
+# and the two reports are written here, the rest is copied.
+.PHONY: handoff
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_MODES := func shift
+FINAL_DB := $(BUILD_DIR)/final/final.odb
+FINAL_NETLIST := $(BUILD_DIR)/final/$(DESIGN).v
+FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
+
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN), .gds .lef .v .spef _slow.lib _fast.lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
+  $(HANDOFF_DIR)/stage_balance.txt $(HANDOFF_DIR)/fanout.txt
+
+handoff: $(HANDOFF_FILES)
+	@echo "hand-off views in $(HANDOFF_DIR):"
+	@ls -l $(HANDOFF_FILES) | awk '{printf "  %12d  %s\n", $$5, $$NF}'
+
+# COPIES
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/%: $(call stamp,$(FINAL_DB))
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final/$* $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final/$(DESIGN)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT
+$(HANDOFF_DIR)/$(DESIGN).lef: $(call stamp,$(FINAL_DB) flow/abstract.tcl flow/settings.tcl)
+	@mkdir -p $(HANDOFF_LOGS)
+	ABSTRACT_LEF=$@ $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
+	  || (grep "^ABSTRACT" $(HANDOFF_LOGS)/abstract.log; tail -5 $(HANDOFF_LOGS)/abstract.log; rm -f $@; exit 1)
+	@grep "^ABSTRACT" $(HANDOFF_LOGS)/abstract.log
+
+# CONSTRAINTS
+# The mode's file is read on the final layout and written out as plain SDC.
+# Each file is then read alone, and the timer must hold the same
+# constraints from both, or the copy is refused. The stamps of the modes'
+# files are kept, because make would delete them as intermediate files.
+.SECONDARY: $(call stamp,$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(call stamp,$(FINAL_DB) constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl)
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_SDC_IN=constraints/$*.sdc HANDOFF_SDC_DUMP=$(HANDOFF_LOGS)/$*_project.sdc HANDOFF_SDC_OUT=$@.new \
+	$(PNR) $(PNR_OPTIONS) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 \
+	  || (tail -5 $(HANDOFF_LOGS)/sdc_$*.log; rm -f $@.new; exit 1)
+	HANDOFF_SDC_IN=$@.new HANDOFF_SDC_DUMP=$(HANDOFF_LOGS)/$*_handoff.sdc \
+	$(PNR) $(PNR_OPTIONS) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*_reread.log 2>&1 \
+	  || (tail -5 $(HANDOFF_LOGS)/sdc_$*_reread.log; rm -f $@.new; exit 1)
+	@diff $(HANDOFF_LOGS)/$*_project.sdc $(HANDOFF_LOGS)/$*_handoff.sdc > $(HANDOFF_LOGS)/sdc_$*.diff \
+	  || (echo "$*: the written SDC does not give the constraints of constraints/$*.sdc:"; \
+	      head -20 $(HANDOFF_LOGS)/sdc_$*.diff; rm -f $@.new; exit 1)
+	@mv $@.new $@
+
+# REPORTS
+# The project's own checks run on the final layout, and their report is kept
+# from its heading on. A check that fails stops the hand-off unless
+# signoff/pending lists it under its make target.
+handoff_report = status=$$?; \
+	sed -n '/^$(2)/,$$p' $(3) > $(4); \
+	[ -s $(4) ] || grep "^CHECK " $(3) > $(4); \
+	case "$$(tail -n 1 $(4))" in "CHECK "*) ;; *) echo "$(1): no verdict, see $(3)"; rm -f $(4); exit 1;; esac; \
+	if [ $$status -ne 0 ]; then \
+	  if grep -q "^$(1) " signoff/pending; then echo "$(1): fails, listed in signoff/pending"; \
+	  else echo "$(1): fails, see $(3)"; rm -f $(4); exit 1; fi; \
+	fi
+
+$(HANDOFF_DIR)/stage_balance.txt: $(call stamp,$(FINAL_DB) scripts/stage_balance.tcl scripts/read_design.tcl scripts/stages.txt constraints/func.sdc)
+	@mkdir -p $(HANDOFF_LOGS)
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) \
+	$(PNR) $(PNR_OPTIONS) scripts/stage_balance.tcl > $(HANDOFF_LOGS)/stage_balance.log 2>&1; \
+	$(call handoff_report,stage-balance,STAGE BALANCE:,$(HANDOFF_LOGS)/stage_balance.log,$@.new)
+	@mv $@.new $@
+	@tail -n 1 $@
+
+# The fanout report gains the count of placement copies and the last result
+# of the equivalence target on the final netlist, which is read, not run.
+$(HANDOFF_DIR)/fanout.txt: $(call stamp,$(FINAL_DB) scripts/fanout_check.tcl scripts/read_design.tcl flow/broadcast_copies.tcl) \
+  $(wildcard $(EQUIV_DIR)/run.log)
+	@mkdir -p $(HANDOFF_LOGS)
+	@CHECK_DB=$(FINAL_DB) \
+	$(PNR) $(PNR_OPTIONS) scripts/fanout_check.tcl > $(HANDOFF_LOGS)/fanout.log 2>&1; \
+	$(call handoff_report,fanout,FANOUT:,$(HANDOFF_LOGS)/fanout.log,$@.new)
+	@$(PNR) $(PNR_OPTIONS) flow/broadcast_copies.tcl > $(HANDOFF_LOGS)/copies.log 2>&1 \
+	  || (tail -5 $(HANDOFF_LOGS)/copies.log; rm -f $@.new; exit 1)
+	@echo >> $@.new
+	@sed -n '/^COPIES:/,$$p' $(HANDOFF_LOGS)/copies.log >> $@.new
+	@echo >> $@.new
+	@if [ ! -f $(EQUIV_DIR)/run.log ]; then \
+	  echo "EQUIVALENCE: no result, $(EQUIV_DIR)/run.log is missing (make equiv)"; \
+	elif [ $(EQUIV_DIR)/run.log -ot $(FINAL_NETLIST) ]; then \
+	  echo "EQUIVALENCE: no result for this netlist, $(EQUIV_DIR)/run.log is older than $(FINAL_NETLIST)"; \
+	else \
+	  echo "EQUIVALENCE: final netlist against the RTL, last line of $(EQUIV_DIR)/run.log:"; \
+	  tail -n 1 $(EQUIV_DIR)/run.log; \
+	fi >> $@.new
+	@mv $@.new $@
+	@grep -h "^CHECK\|^COPIES\|^EQUIVALENCE" $@
