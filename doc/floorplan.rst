@@ -30,7 +30,7 @@ row end.
 
    * - item
      - value
-   * - standard cells, synthesized (final-2)
+   * - standard cells, synthesized (frozen netlist)
      - 12,130 um2
    * - SRAMs, 11 x 16.72 x 42 um
      - 7,725 um2
@@ -42,14 +42,14 @@ row end.
      - 224.64 x 149.04 um
    * - core
      - 220.32 x 144.72 um
-   * - utilization at the floorplan (floorplan check)
-     - 62.1%
+   * - utilization planned at the floorplan (frozen netlist)
+     - 63.8%
 
 The keep-out is 25 x 25 um in die coordinates, so only 22.84 x 22.84 um
 of it lies inside the core. Scan flops, timing repair, the broadcast
 copies, the clock tree and hold buffers then add area, and the routed
-block reads 69.8% (cells, taps and SRAMs over the core outside the
-keep-out, final-2).
+block reads 71.4% (cells, taps and SRAMs over the core outside the
+keep-out, final-6).
 
 SRAM placement
 --------------
@@ -234,24 +234,27 @@ form a mesh whose M9 straps are the block's supply pins.
      - vertical
      - 0.544
      - 0.128
-     - 21.6
-     - 5.0%
+     - 10.8
+     - 10.1%
    * - M8
      - horizontal
      - 1.6
      - 1.6
-     - 21.6
-     - 14.8%
+     - 10.8
+     - 29.6%
    * - M9
      - vertical
      - 1.6
      - 1.6
-     - 21.6
-     - 14.8%
+     - 10.8
+     - 29.6%
 
-* The M5 pitch of 8.1 um is below half the SRAM width (8.36 um), so every
-  SRAM is crossed by at least two M5 straps of each net, and these connect
-  to its M4 supply bars.
+* Over each SRAM the core's M5 straps give way to the SRAM's own: 0.216 um
+  wide at 2.16 um, seven or eight of each net, on its M4 supply bars and to the
+  M6 straps. An SRAM draws about 6 mW on the workload, and with the core's
+  two straps a net the SRAMs read the worst drop.
+* M7 to M9 run at 10.8 um, which puts a VDD and a VSS pin within 7 um of
+  every edge. No signal routes on M8 and M9.
 * The rails connect to M5 through via stacks at every M5 strap, so a rail
   segment between vias is at most 8.1 um long.
 * The V6 and V8 via arrays are set to cut pitches of 0.078 and 0.114 um,
@@ -260,27 +263,30 @@ form a mesh whose M9 straps are the block's supply pins.
   error if one does.
 * The static drop must stay within 3% on each rail, with each SRAM at
   2 mW. Sign-off judges it at the typical corner, where 3% of 0.7 V is
-  21 mV. The 11 SRAMs alone draw 22 mW, about 31 mA. On the workload the
-  block draws 104.4 mW and the drop reads 2.98% (20.9 mV, signoff-2).
+  21 mV. On the workload the block draws 105.1 mW, 53.3 mW of it in the
+  SRAMs, and the drop reads 1.71% (12.0 mV on VSS, in the metric array's
+  centre, signoff-4). The grid at 21.6 um read 3.91% on the frozen die
+  (closure record, IR drop).
 
 Clocks
 ------
 
 ``core_clk`` enters at the west edge and drives one tree to every core
 register, every clock gate and the 11 SRAM clock pins. The SRAM clock
-pins are taken off the net before the tree is built and hung on the
-register tree after it. Left on the net, they would get a tree of their
-own with an earlier arrival, which costs hold buffers at every SRAM
-input. Each SRAM clock pin loads 25 fF, which is about 40 flop clock
-pins.
+pins are sinks of the register tree like any flop, and the tree builder
+balances them with the registers. Each SRAM clock pin loads 25 fF, which
+is about 40 flop clock pins.
 
 * Skew at SS aims at 30 ps, the skew allowance of the stage budget
-  below. The routed tree gives 37 ps between core registers at SS, with a
-  mean arrival of 282 ps (signoff-2).
-* The SRAM clock pins hang on buffers of their own beside the nearest
-  flop leaf, and clock gates with more than 33 registers behind them take
-  ``ICGx3`` before the tree is built. The worst clock slew at SS is
-  68.9 ps, at the SRAM clock buffers (final-2).
+  below. The routed tree spreads the arrivals at all 18,181 core_clk
+  register and SRAM clock pins over 31.3 ps at SS (288.6 to 319.9 ps,
+  final-6), and sign-off reads 30.2 ps of skew and a latency of 286 ps
+  (signoff-4).
+* Both modes' constraints limit clock-path transition to 60 ps, at every
+  tree pin. The tree aims at 40 ps on estimates that follow the
+  extraction rules, and clock gates with more than 33 registers behind
+  them take ``ICGx3`` before the tree is built. The worst clock slew is
+  52.0 ps at SS and 35.7 ps at FF (final-6, own clock check).
 * Clock gates are ``pdcch_clock_gate`` wrappers around ``ICGx1`` (266 in
   the place-4 netlist), one for each register bank with its own
   valid, each lane and each SRAM. Their test enable is ``scan_en``, so
@@ -387,7 +393,8 @@ the flop costs 115 ps as budgeted. Its logic and wire take about 590 ps
 with the derate, 564 ps without it, which is about 40 ps over the
 525 ps of the budget. The skew allowance and the clock-branch derate (about 44 ps) are
 not yet spent at placement. After the tree and routing, repair closed
-the block at +13.5 ps of setup slack at SS (signoff-2), so the estimate
+the block at +21.7 ps of setup slack at SS (signoff-4), with SLVT flops
+at the ends of the near paths, so the estimate
 of about -30 ps was too pessimistic. An LVT capture flop would give back
 11 to 18 ps more.
 
@@ -405,15 +412,15 @@ Status of the figures
      - derived from the flow's settings and the place-4 netlist
    * - utilization of 62.0% and 66%, routing demand, worst paths
      - place-4, placed with ideal clocks and estimated wires
-   * - setup +13.5 ps and hold +5.0 ps, routed and extracted
-     - signoff-2
+   * - setup +21.7 ps and hold +8.9 ps, routed and extracted
+     - signoff-4
    * - flop delays and setup
      - read from the kit's Liberty at the loads above
    * - derate of 45 ps, unshared branch of 140 ps
      - budget estimate
    * - SRAM clock to output, P1 budget, hold buffer count
      - estimate, because the SRAM has a typical view only
-   * - insertion delay 282 ps, skew 37 ps, clock slew 68.9 ps at SS
-     - signoff-2 and final-2
-   * - static drop 2.98%
-     - signoff-2, an estimate on the SRAM's views
+   * - insertion delay 286 ps, skew 30.2 ps, clock slew 52.0 ps at SS
+     - signoff-4 and final-6
+   * - static drop 1.71%
+     - signoff-4, an estimate on the SRAM's views

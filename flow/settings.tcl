@@ -34,7 +34,8 @@ set core_utilization 0.63
 set grid_step 2.16
 
 # The outline was frozen with the RTL, at the size that the trial netlist
-# gave (62.7% at the floorplan). A later netlist keeps it.
+# gave (62.7% planned at the floorplan). A later netlist keeps it: the
+# frozen netlist plans 63.8% of the core outside the keep-out.
 set frozen_die {224.64 149.04}
 set core_margin 2.16
 set keepout {0 0 25 25}

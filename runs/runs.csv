@@ -1,11 +1,11 @@
 run,record,stage,netlist_cells,registers,placed_cells,core_um,utilization_pct,wns_ps,tns_ps,worst_slack_ps,hold_ps,congestion_peak_pct,tracks_over_115pct,drc,cell_area_um2,note
 synth-1,synthesis.rst,synthesis,77216,18874,,,,,,,,,,,12257,first full-size netlist at medium effort
-place-1,placement.rst,placement,77216,18874,82463,224.64x149.04,66,0,0,16.0,not run,108,3,not run,14218,one copy pass; 2 flops over 24 loads after repair
-place-2,placement.rst,placement,77216,18874,,224.64x149.04,,0,0,7.7,not run,103,0,not run,,second copy pass behind repair; largest fanout 24
-trial-d060,placement.rst,placement,76618,18860,82899,224.64x149.04,66,0,0,10.3,not run,104,3,not run,14221,placement density 0.60
-trial-d065,placement.rst,placement,76618,18860,82562,224.64x149.04,65,0,0,8.2,not run,102,0,not run,14201,placement density 0.65
-trial-d070,placement.rst,placement,76618,18860,,224.64x149.04,65,-4.3,-4.3,-4.3,not run,,,not run,14193,placement density 0.70 (kept)
-trial-d075,placement.rst,placement,76618,18860,82352,224.64x149.04,66,0,0,10.8,not run,109,2,not run,14219,placement density 0.75
+place-1,placement.rst,placement,77216,18874,82463,not recorded,66,0,0,16.0,not run,108,3,not run,14218,one copy pass; 2 flops over 24 loads after repair; core size not recorded (first recorded as the later frozen die)
+place-2,placement.rst,placement,77216,18874,,not recorded,,0,0,7.7,not run,103,0,not run,,second copy pass behind repair; largest fanout 24; core size not recorded (first recorded as the later frozen die)
+trial-d060,placement.rst,placement,76618,18860,82899,not recorded,66,0,0,10.3,not run,104,3,not run,14221,placement density 0.60; core size not recorded (first recorded as the later frozen die)
+trial-d065,placement.rst,placement,76618,18860,82562,not recorded,65,0,0,8.2,not run,102,0,not run,14201,placement density 0.65; core size not recorded (first recorded as the later frozen die)
+trial-d070,placement.rst,placement,76618,18860,,not recorded,65,-4.3,-4.3,-4.3,not run,,,not run,14193,placement density 0.70 (kept); core size not recorded (first recorded as the later frozen die)
+trial-d075,placement.rst,placement,76618,18860,82352,not recorded,66,0,0,10.8,not run,109,2,not run,14219,placement density 0.75; core size not recorded (first recorded as the later frozen die)
 trial-mn,placement.rst,placement,75326,18653,80650,,67,0,0,11.7,not run,105,1,not run,13978,synthesis medium effort and placement normal effort
 trial-hn,placement.rst,placement,73768,18653,78697,,66,0,0,12.3,not run,111,1,not run,13762,synthesis high and placement normal (kept)
 trial-mh,placement.rst,placement,75326,18653,80683,,67,0,0,7.5,not run,106,1,not run,13973,synthesis medium and placement high
@@ -15,7 +15,12 @@ place-4,placement.rst,placement,73996,18653,79269,220.32x146.88,66,0,0,11.9,not 
 place-5,placement.rst,placement,75721,18648,81082,220.32x146.88,67,0,0,9.8,not run,101,0,not run,13985,same flow on later RTL
 place-6,placement.rst,placement,73377,18648,78977,220.32x146.88,66,-7.3,-7.3,-7.3,not run,107,0,not run,13742,pins grouped by interface; later RTL
 place-7,placement.rst,placement,73889,18648,78969,220.32x146.88,66,0,0,7.7,not run,107,0,not run,13768,copy nets renamed; structure and crossings pass
-final-1,backend.rst,detailed route,76485,18648,,224.64x149.04,69,9.5,0,9.5,7.4,,0,0,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction
-signoff-1,signoff.rst,sign-off,76474,18648,,224.64x149.04,,12.7,0,12.7,7.9,,0,0,14570,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail
-final-2,signoff.rst,detailed route,76485,18648,88649,224.64x149.04,69,6.1,0,6.1,5.3,,0,0,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps
-final-3,signoff.rst,detailed route,76485,18648,,224.64x149.04,69,3.6,0,3.6,4.4,,0,0,,rebuild from the frozen outline; same placement as a second build; worst clock slew at SS 85.8 ps at a lane clock gate
+final-1,backend.rst,detailed route,76485,18648,,not recorded,69,9.5,0,9.5,7.4,,0,0,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction; core size not recorded (first recorded as the later frozen die)
+signoff-1,signoff.rst,sign-off,76474,18648,,not recorded,,12.7,0,12.7,7.9,,0,0,14570,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail; core size not recorded (first recorded as the later frozen die)
+final-2,signoff.rst,detailed route,76485,18648,88649,222.48x146.88,69,6.1,0,6.1,5.3,,0,0,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps; laid out on a 226.80 x 151.20 um die made before the freeze (corrected: first recorded as the frozen outline)
+final-3,signoff.rst,detailed route,76485,18648,,220.32x144.72,69,3.6,0,3.6,4.4,,0,0,,rebuild from the frozen outline; same placement as a second build; worst clock slew at SS 85.8 ps at a lane clock gate
+final-4,closure.rst,detailed route,76485,18648,,220.32x144.72,70,17.6,0,17.6,9.1,,0,0,,clock-path limit 60 ps; estimates from the extraction rules; tree aim 40 ps; SLVT end flops; repair margins; worst clock slew 53.9 ps SS and 47.0 ps FF
+final-5,closure.rst,detailed route,76485,18648,,220.32x144.72,70,11.7,0,11.7,9.1,,0,0,,supply grid M7 to M9 at 10.8 um and SRAM M5 straps
+signoff-3,closure.rst,sign-off,76474,18648,87159,220.32x144.72,,22.0,0,22.0,9.1,,0,0,14493,whole run on final-5: IR drop 1.59%; fails only record (figures of signoff-2); mutants open
+final-6,closure.rst,detailed route,76485,18648,,220.32x144.72,70,14.7,0,14.7,8.9,,0,0,,SRAM clock pins left on the register tree; arrival spread 31.3 ps over all clock pins; worst clock slew 52.0 ps SS and 35.7 ps FF
+signoff-4,closure.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,whole run on final-6 with --record: SIGNOFF OPEN; 27 pass; mutants open; IR drop 1.71%; power 105.1 mW

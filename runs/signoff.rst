@@ -143,8 +143,10 @@ With the outline frozen in the settings, ``make`` rebuilt the block from
 the floorplan on. Two builds from the frozen settings gave the same
 placement byte for byte, and a clean clone in CI gave the same final
 figures, but the result differs from final-2, which came from the
-placement made before the freeze with the same netlist and the same die.
-We did not find the cause. The flow's own extraction gives setup +3.6 ps
+placement made before the freeze with the same netlist. The cause,
+found later (closure record, Records and outline): final-2 was laid out
+on a 226.80 x 151.20 um die, not on the frozen outline, so the two did
+not share a die. The flow's own extraction gives setup +3.6 ps
 at SS and hold +4.4 ps at FF. On this database sign-off's placement,
 macros, grid, routing, slack, electrical and clocks checks pass
 (``--only``, run for CI), and the own clock check reads 85.8 ps at SS at

@@ -1,0 +1,312 @@
+Closure on the frozen outline
+=============================
+
+These records take the frozen block from final-3 to the closing run,
+class by class. Each run is named in ``runs/runs.csv``. Figures marked
+"flow" come from the flow's own extraction (``build/final/timing.txt``,
+setup at SS and hold at FF). The others come from sign-off. The RTL did
+not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what changed
+   * - final-3
+     - 06dc020
+     - rebuild from the frozen outline, the starting point
+   * - final-4
+     - 5491fce
+     - clock-path transition limit, estimates from the extraction rules,
+       tree aim 40 ps, SLVT end flops, repair margins
+   * - final-5
+     - e742f0c
+     - supply grid with M7 to M9 at 10.8 um and SRAM M5 straps
+   * - final-6
+     - e43e668
+     - SRAM clock pins left on the register tree
+   * - signoff-3
+     - e742f0c
+     - whole sign-off run on final-5 (``make signoff``)
+   * - signoff-4
+     - e43e668
+     - whole sign-off run on final-6, with ``--record``
+
+Records and outline
+-------------------
+
+runs/signoff.csv (signoff-2) gave a die of 34,292.2 um2 and a core of
+32,677.9 um2. That is a 226.80 x 151.20 um die with a 222.48 x 146.88 um
+core, laid out before the outline was frozen, and not the frozen
+224.64 x 149.04 um (33,480.3 um2) that runs/runs.csv and the README gave
+for final-2. So final-2 and final-3 did not share a die, which explains
+why their layouts differed. The rows of runs/runs.csv are corrected:
+final-2 now gives its real core, and the rows whose core was never
+recorded (place-1, place-2, the density trials, final-1 and signoff-1)
+say so in place of the frozen die that they had been given.
+
+The locked limits now carry the outline as a goal (``die_area_um2`` at
+most 33,481 um2), and the project has the new copy. Sign-off measured
+33,480.3 um2 on final-5 (goals pass). The settings' comment (62.7%) gave
+the utilization that the trial netlist planned at the freeze, and the
+README's 62.1% came from final-2's larger die. On the frozen outline the
+frozen netlist plans 63.8% of the core outside the keep-out at the
+floorplan (``OUTLINE planned utilization`` in the floorplan log), and
+after routing the cells fill 71.2% of it (floorplan check, signoff-3).
+
+Clock slew
+----------
+
+The own clock check on final-3 read:
+
+::
+
+  slow: CHECK CLOCK FAIL: 153 clock pins above 60.0 ps slew at slow, worst 85.8 ps at u_metric_array.g_lane[14].u_lane.u_gate_m1.u_icg/CLK
+  fast: CHECK CLOCK FAIL: 21 clock pins above 60.0 ps slew at fast, worst 79.4 ps at u_metric_array.g_lane[14].u_lane.u_gate_m1.u_icg/CLK
+
+The worst pins were not the outputs of the lane gates but their inputs.
+An upper tree net such as ``clknet_leaf_5_core_clk`` ran from one
+BUFx24 to 13 lane gates and 5 leaf buffers spread over 65 um. Its driver
+switched in 53 ps, and the routed wire, with its coupling, took the far
+loads to 72 to 86 ps. The tree had been built to 55 ps on estimates that
+used the platform's clock wire values, which leave the coupling out, so
+routing added about 25 ps where the tree could not see it. Sign-off's
+clocks check passed, because the constraints set no clock-path limit.
+
+The fix puts ``set_max_transition 60 -clock_path`` into both modes'
+constraints, so that sign-off's electrical check and the tree work to
+it, and makes the estimates follow the extraction rules
+(``set_extraction_rules_file``). The tree now aims at 40 ps, which gives
+more levels and shorter upper nets (1,102 core_clk buffers in final-6
+against 880 in final-3). The own
+check runs in both modes at both corners. A trial with the extraction
+rules and a 45 ps aim alone still left 68.7 ps at the SRAM clock buffers
+(not committed). In final-6 the SRAM clock pins stay on the register
+tree (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (own check, routed)
+     - final-3
+     - final-4
+     - final-6
+   * - worst clock slew, SS
+     - 85.8 ps
+     - 53.9 ps
+     - 52.0 ps
+   * - worst clock slew, FF
+     - 79.4 ps
+     - 47.0 ps
+     - 35.7 ps
+   * - pins over 60 ps, SS and FF
+     - 153 and 21
+     - none
+     - none
+   * - core_clk arrival spread over all clock pins, SS
+     - 49.6 ps
+     - 41.0 ps
+     - 31.3 ps
+
+The arrival spread counts every register and SRAM clock pin. In final-5
+it read 89.6 ps: the hand-made SRAM clock buffers, placed beside the
+nearest leaf, left two LL SRAMs 45 ps late and two REG buffer SRAMs
+40 ps early, because the far SRAMs lay up to 72 um from any leaf. This
+router's tree builder balances SRAM clock pins with the registers when
+they stay on the net, so final-6 leaves them there, and the spread falls
+to 31.3 ps.
+
+Setup margin
+------------
+
+final-3 met setup by +3.6 ps (flow). The worst paths were logic: the
+classifier's class minima, the tree minima and the lane sums, mostly
+ending on RVT flops. After the tree, every flop that ends a path with
+under 30 ps of slack now takes the SLVT cell of its size, and repair
+keeps 20, 15 and 10 ps in hand at the tree, at global route and after
+detailed route. The flops swapped were 1,704 in final-4, 374 in final-5
+and 765 in final-6, as each placement left more or fewer near paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-3
+     - final-4
+     - final-5
+     - final-6
+   * - setup at SS, flow
+     - +3.6 ps
+     - +17.6 ps
+     - +11.7 ps
+     - +14.7 ps
+   * - hold at FF, flow
+     - +4.4 ps
+     - +9.1 ps
+     - +9.1 ps
+     - +8.9 ps
+   * - setup, sign-off (worst mode and corner)
+     - not run
+     - not run
+     - +22.0 ps (signoff-3)
+     - +21.7 ps (signoff-4)
+   * - hold, sign-off
+     - not run
+     - not run
+     - +9.1 ps (signoff-3)
+     - +8.9 ps (signoff-4)
+   * - SLVT share of cells
+     - 10.4%
+     - 10.5%
+     - 9.9%
+     - 10.5%
+
+IR drop
+-------
+
+Sign-off's ir check on final-3 (``--only ir``) failed:
+
+::
+
+  FAIL  ir           1 of 2 items passed, 832 s
+          fail drop/VDD: 3.9086 % (at most 3), 27.4 mV at clkbuf_sram_3 (208.062, 44.01)
+
+The drop map (``scripts/ir_map.py`` on sign-off's ir folder, the largest
+drop in each 10 um square, in mV, north at the top) showed two causes.
+On the frozen die the VDD pins at a 21.6 um pitch ended 18 um short of
+the east edge, where the LL SRAMs and their clock buffers read 20 to
+27 mV, and the metric array's centre, the densest logic, read 17 to
+20 mV through M6 and M7 straps 21.6 um apart:
+
+::
+
+  VDD, final-3       x: 0 ......................... 220
+    140   8  11   0   0   0  10  15   0   0   0   7   6   6   6   6   7  11  12   0   0  22  20  16
+     70   4   4   4   3   5   7   9  10  10  10  14  14  17  17  19  20  20  19  17  17  18  20  20
+     40   3   3   4   5   6   8   8   8   9   9  10  10  13  15  15  15  16  16  17  17  27  25  20
+
+No signal routes on M8 and M9, so their straps, and M7's, now run at
+10.8 um, which also puts a pin within 7 um of every edge. M7 gives up
+about a tenth of its tracks. Each SRAM, which draws about 6 mW through
+its M4 bars, gets eight M5 straps a net at 2.16 um in place of the
+core's two. The worst drop then lies in the metric array's centre, at
+about 11 mV, and the SRAMs read 6 mV or less:
+
+::
+
+  VDD, final-5       x: 0 ......................... 220
+    140   4  10   0   0   0   2   2   0   0   0   2   3   3   2   3   3   4   5   0   0   6   6   3
+     70   2   3   2   3   3   3   4   5   5   5   6   8   8   9  11  11  11  10   7   7   7   8   8
+     40   2   2   1   2   3   4   4   4   4   4   4   5   6   8   9   8   9  10   6   4   7   6   6
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final-3
+     - final-5 (signoff-3)
+     - final-6 (signoff-4)
+   * - static IR drop, worst net
+     - 3.91% (27.4 mV, VDD)
+     - 1.59% (11.1 mV, VSS)
+     - 1.71% (12.0 mV, VSS)
+   * - M9 pin shapes a net
+     - 10
+     - 20
+     - 20
+   * - power on the workload
+     - not read
+     - 104.3 mW
+     - 105.1 mW
+   * - gcell edges over the adjusted capacity, global route
+     - 5
+     - 6 (none over the physical tracks)
+     - 6 (none over the physical tracks)
+
+Clock gating and the mutant draw
+--------------------------------
+
+Three survivors of the mutant draw hold a clock gate open or leave one
+shut during reset. The specification now states when each gated group's
+clock runs: only at an edge where the group takes a value that is used,
+never for idle cycles, marker slots, lanes that a pass leaves idle,
+pruned classes or queue entries not written, and open during reset.
+
+A check of that rule in the top-level bench, at the gates, fails
+sign-off's design check (``fail bench/inside: ... dut.u_metric_array``),
+because the sign-off bench may not reach inside the design. The same
+check as an extra bench does not build on the flattened RTL that the
+mutant check uses. So it stands as a project check, ``make gate-check``
+(tests/gating), part of the routed checks. It passes on four runs of the
+bench, fails with 1,032 faults when array stage 0 is held open
+(``+gate_selftest``), and in scratch copies of the RTL it shows each of
+the three gate mutants (23 cycles with entry 2's gate shut in reset,
+8,808 extra pulses of the precompute copy, 1,032 of array stage 0). The
+draw stays at 25 of 30, against 26, and stays listed. Survivor 1 was
+misdescribed: it leaves estimate-queue entry 2 unloaded during reset,
+and the entry is always written before it is read. The other two
+survivors need bundle code 3, which the APB refuses, or a pass-0 input of
+lane 18, which pass 0 does not clock. The throughput figure is now the
+steady-state rate at the output, 3.000 cycles per input RE.
+
+Whole sign-off runs
+-------------------
+
+signoff-3 (``make signoff`` on final-5) ended:
+
+::
+
+  SIGNOFF FAIL odawara_pdcch (not signed off): 27 passed; failed: record; open: mutants
+  fail bench_cycles_per_re: 3, recorded as 2.926 (within 0.0585)
+  fail die_area_um2: 33480, recorded as 34292 (within 686)
+
+The record check failed only because runs/signoff.csv still held
+signoff-2's figures of the larger die. signoff-4 records the figures
+again.
+
+signoff-4 (``signoff run signoff/odawara_pdcch.toml --record`` on
+final-6) ended:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD over its 20 pin shapes on M9; VSS over its 20 pin shapes on M9
+  OPEN  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+  PASS  rtl          7 of 7 items passed
+          note: not a full proof: 65 of 57290 compare points rest on 20000 random cycles
+  figures: setup_slack_ns=0.021706 hold_slack_ns=0.008883 power_mw=105.06 die_area_um2=33480
+  SIGNOFF OPEN odawara_pdcch (not signed off): 27 passed; open: mutants
+
+The own routed checks on final-6 (``make checks-routed``) pass, 8 of 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - final-6
+   * - stage balance, P1 to T2
+     - 92.9 ps spread (T2 670.8 ps, M1 577.9 ps) against 111 ps
+   * - register fanout after cloning
+     - at most 24 loads
+   * - floorplan, utilization outside the keep-out
+     - 71.4% after routing, outline, pins, macros, channels, layers
+   * - four-state reset check, both variants (64QAM pruned from reset, and
+       after a full CCE)
+     - pass
+   * - clock-gating rule
+     - pass, four runs
+   * - scan shift, 16 chains
+     - pass, no mismatch
+   * - clock tree, both modes, SS and FF
+     - worst slew 52.0 ps (SS) and 35.7 ps (FF), none over 60 ps
+   * - SLVT share
+     - 10.45% of cells
+
+Nothing failed besides the mutant draw. Not checked here: the proof of
+the final netlist by the equivalence checker (see the equivalence record
+below).
