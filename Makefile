@@ -127,9 +127,8 @@ ci-layout: layout
 
 ci-early: early
 
-# The proof of the final netlist is an open item while signoff/pending
-# lists it; the synthesized netlist must always prove.
+# The chain from the RTL to the final netlist: both proofs must pass.
 ci-equiv: equiv-synth
-	@$(MAKE) --no-print-directory equiv || (grep -q "^equiv-final " signoff/pending && echo "equiv-final: no proof, listed in signoff/pending")
+	@$(MAKE) --no-print-directory equiv
 
 ci-checks: checks-routed

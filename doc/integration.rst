@@ -24,8 +24,7 @@ core 2.16 um inside it. The floorplan and clocking notes derive both.
   and unmirrored.
 * The block's origin must lie on a 2.16 um grid of the chip. That keeps
   its M4 pins on the chip's M4 tracks, its M8 and M9 straps on the supply
-  tracks and its edges on the rows. In a routing trial the router found
-  no access to the pins with the block at (20, 20) um.
+  tracks and its edges on the rows.
 * The chip must not route over the block on M1 to M7. Between the M8 and
   M9 supply straps the block has no metal, so chip wires may cross there.
 * The LEF abstract obstructs M1 to M7 over the whole outline except the
@@ -74,9 +73,9 @@ committed.
      - ``handoff`` (``scripts/stage_balance.tcl``)
    * - ``fanout.txt``
      - largest register fanout in the precompute and the array, the
-       placement copies and the equivalence result of the final netlist
+       placement copies and the verdicts of the equivalence chain
      - ``handoff`` (``scripts/fanout_check.tcl``,
-       ``flow/broadcast_copies.tcl``)
+       ``flow/broadcast_copies.tcl``, ``make equiv-synth equiv``)
 
 ``build/handoff/logs/`` keeps the log of every step.
 
@@ -86,12 +85,15 @@ committed.
 * The abstract is written from the final database. The script refuses to
   write it if any cell, wire or supply shape lies outside the outline or
   in the keep-out, or if a signal wire uses M8 or M9.
-* The M4 obstruction leaves one opening along each group of signal pins,
-  reaching 0.072 um around every pin, which is the spacing that the
-  router keeps from an obstruction. Metal of other nets that the block's
-  router put inside an opening stays obstructed (six pieces in final-3).
-  In a trial on final-3, a top with the block at (21.6, 21.6) um and a
-  port on every signal pin routed with no DRC marker.
+* The M4 obstruction leaves three openings at the signal pins, one along
+  the west pins and two on the east edge (the scan outputs, and the class
+  and LLR outputs together). Each reaches 0.072 um around every pin,
+  which is the spacing that the router keeps from an obstruction. Metal
+  of other nets that the block's router put inside an opening stays
+  obstructed (two pieces in final-6). In a trial on final-6, a top with
+  the block at (21.6, 21.6) um and a port on every signal pin routed all
+  295 nets with no DRC marker. With the block at (20, 20) um the router
+  found no access to any of the pins.
 * Each Liberty view is written in a session of its own, from the
   constraints without their ``set_driving_cell`` lines. With both
   corners loaded, one corner's clock to output leaks into the other's
@@ -104,9 +106,9 @@ committed.
   timer must hold exactly the constraints of the project's file, or the
   hand-off stops.
 * The two reports fail the hand-off if their check fails, unless
-  ``signoff/pending`` lists it. The equivalence line of ``fanout.txt``
-  is read from the last run of ``make equiv``. The hand-off does not run
-  the proof.
+  ``signoff/pending`` lists it. ``fanout.txt`` ends with the verdicts
+  of both equivalence proofs (``make equiv-synth`` and ``make equiv``),
+  which the hand-off runs, and it stops if either fails.
 
 Pins
 ----
@@ -115,7 +117,8 @@ Every signal pin is a 0.084 x 0.024 um rectangle on M4, on every second
 M4 track (0.096 um pitch), at the die edge. The pins of one interface lie
 together, but bus bits are not in numeric order (from the south,
 ``re_data`` starts with bits 9, 99, 98 and 97), so the LEF gives each
-position. The spans below are from final-3, from south to north.
+position. The spans below are from final-6, from the lower edge of the
+southmost pin to the upper edge of the northmost.
 
 .. list-table::
    :header-rows: 1
@@ -127,45 +130,46 @@ position. The spans below are from final-3, from south to north.
    * - scan input
      - ``scan_in[15:0]``
      - west
-     - 79.10 to 80.54
+     - 79.104 to 80.568
    * - scan enable, resets, clocks
      - ``scan_en``, ``core_rst_n``, ``core_clk``, ``apb_rst_n``,
        ``apb_clk``
      - west
-     - 80.64 to 81.02
+     - 80.640 to 81.048
    * - APB
      - ``apb_paddr[11:0]``, ``apb_penable``, ``apb_prdata[31:0]``,
        ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
        ``apb_pwdata[31:0]``, ``apb_pwrite``
      - west
-     - 81.12 to 88.80
+     - 81.120 to 88.824
    * - RE input
      - ``re_valid``, ``re_tag[15:0]``, ``re_ready``, ``re_data[127:0]``
      - west
-     - 88.90 to 102.82
+     - 88.896 to 102.840
    * - scan output
      - ``scan_out[15:0]``
      - east
-     - 46.18 to 47.62
+     - 46.176 to 47.640
    * - class and status
      - ``cls_class[1:0]``, ``cls_error``, ``cls_margin[7:0]``,
        ``cls_valid``
      - east
-     - 99.94 to 100.99
+     - 99.936 to 101.016
    * - LLR output
      - ``llr_data[15:0]``, ``llr_last``, ``llr_ready``, ``llr_valid``
      - east
-     - 101.09 to 102.82
+     - 101.088 to 102.840
 
 The pin placer may move pins within the spans of the floorplan
-(y = 46.16 to 105.04 um on both edges) when the layout is rebuilt, so the
+(y = 46.16 to 102.88 um on both edges) when the layout is rebuilt, so the
 release LEF is the reference.
 
 Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, and no power
-switch. The supply is 0.63 V at SS and 0.7 V at TT.
+switch. The supply is 0.63 V at SS and 0.7 V at TT. The supply pins of
+final-6 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -178,31 +182,50 @@ switch. The supply is 0.63 V at SS and 0.7 V at TT.
    * - M9
      - vertical
      - 1.6 um
-     - 21.6 um
-     - 10
+     - 10.8 um
+     - 20
    * - M8
      - horizontal
      - 1.6 um
-     - 21.6 um
-     - 7
+     - 10.8 um
+     - 13
 
-Both layers are pins in the LEF. The M9 straps run from y = 2.15 to
-146.89 um, and the westmost pair starts at y = 26 um, clear of the
-keep-out. The chip must feed every M9 strap of both nets from above. The
-block's drop is measured with each M9 pin shape as an ideal source, so a
-strap left unfed raises it.
+Both layers are pins in the LEF, and each ``VSS`` strap lies 3.2 um
+west of (on M9) or south of (on M8) its ``VDD`` strap. The M9 straps run
+from y = 2.151 to 146.889 um, and the two westmost of each net start at
+y = 26 um, clear of the keep-out. The M8 straps run from x = 6.56 to
+217.36 um (``VDD``) and 5.888 to 222.432 um (``VSS``), and the two
+southmost of each net start at x = 28.16 and 27.488 um. The chip must
+feed all 20 M9 straps of both nets from above. The block's drop is
+measured with each M9 pin shape as an ideal source, so a strap left
+unfed raises it.
 
 The specification allows the block a static drop of 3% per rail, from its
 M9 pins at TT (21 mV). The drops of the block and of the chip's grid add,
 so the chip's budget must leave the block its whole 3% and keep the
-chip's own drop to the M9 pins within the rest. The block used 2.98% in
-signoff-2 (final-2). The release run measures, from the M9 pins:
+chip's own drop to the M9 pins within the rest. The release run measures,
+from the M9 pins:
 
-IR_DROP_FIGURE
+.. list-table::
+   :header-rows: 1
 
-For the drop each SRAM counts 2 mW at full rate. On the workload the
-final netlist drew 104.4 mW, 53.3 mW of it in the SRAMs (signoff-2, an
-estimate on the SRAM's typical-only views).
+   * - rail
+     - worst static drop
+     - where
+   * - VDD
+     - 11.8 mV, 1.69%
+     - metric array centre, near (161, 75) um
+   * - VSS
+     - 12.0 mV, 1.71%
+     - metric array centre, near (160, 76) um
+
+The block thus takes 1.71% of the 3% (signoff-4, final-6). For the drop
+each SRAM counts 2 mW at full rate on top of what its typical view gives
+on the workload (3.8 mW for each REG buffer and LL SRAM, 0.3 mW for each
+estimate store SRAM). On the workload the block draws 105.1 mW, 53.3 mW
+of it in the SRAMs on that count, 8.4 mW in the clock network and
+1.6 mW of leakage at TT (signoff-4). These are estimates on the SRAM's
+typical-only views.
 
 Clocks
 ------
@@ -214,17 +237,17 @@ Clocks
      - function
      - shift
      - setup / hold uncertainty
-     - mean arrival at the registers, SS / FF (final-3)
+     - mean arrival at the registers, SS / FF (final-6)
    * - ``core_clk``
      - 741 ps
      - 10 ns
      - 22 / 8 ps
-     - 248.7 / 150.5 ps
+     - 284.5 / 167.5 ps
    * - ``apb_clk``
      - 10 ns
      - 10 ns
      - 22 / 8 ps
-     - 149.0 / 85.1 ps
+     - 134.2 / 77.2 ps
 
 * The clocks have no phase relation. Every crossing inside is a
   two-flop synchronizer on a level of a four-phase handshake, or data
@@ -237,8 +260,14 @@ Clocks
   the clock pin. The Liberty views carry the insertion delay in their
   arcs, and each handed-over SDC states the figures of the layout it was
   written from.
-* Each SRAM clock pin loads 25 fF. The SRAM clock pins hang on the
-  register tree.
+* Both modes hold every pin of both clock trees, from the port to the
+  clock pins, to 60 ps of transition at each corner. The worst pin of
+  final-6 reads 52.1 ps at SS and 35.7 ps at FF.
+* Each SRAM clock pin loads 25 fF and is a sink of the register tree,
+  which balances it with the registers. The three SRAMs of the estimate
+  store sit behind their clock gate like the registers there. In final-6
+  the eleven SRAM clock pins see ``core_clk`` 270.4 to 294.3 ps after the
+  port at SS, around the registers' mean of 284.5 ps.
 
 Port budgets
 ------------
@@ -294,11 +323,18 @@ setup uncertainty, before derates.
 * Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. Every
   output is timed into 5 fF, and the APB outputs into 10 fF. A larger
   load on the chip side needs a buffer there.
-* The registers on port paths are clocked near the mean arrival at every
-  corner, within the bound of sign-off's clocks check on ASAP7, which
-  passes on final-3.
-* Every stream input goes straight to a register, and every stream
-  output leaves a register and passes at most its reset gate.
+* The registers on port paths are clocked close to the mean arrival. In
+  final-6 at SS, the ``core_clk`` input registers see the clock 20 to
+  32 ps before the mean and the output registers 9 to 21 ps after it
+  (14 to 20 ps and 6 to 12 ps at FF). With the handed-over SDC, every
+  ``core_clk`` port path meets its function budget at SS, the worst with
+  54.6 ps to spare. Sign-off's clocks check bounds this spread on ASAP7,
+  and the release run gives its verdict on final-6.
+* ``re_valid``, ``re_data`` and ``re_tag`` go straight to a register,
+  through its load enable. ``llr_ready`` passes the output stage's
+  control logic first (seven gates on its longest path in final-6).
+  Every stream output leaves a register and passes at most its reset
+  gate.
 * The reset pins are asynchronous. The assertion path from each is
   bounded to one period of its clock (741 ps and 10 ns) in function and
   to 10 ns in shift, and its hold check is cut.
@@ -355,11 +391,11 @@ The block has full scan in 16 chains. Chain ``k`` runs from
 
    * - chains
      - clock
-     - flops per chain (final-3)
-   * - 0 to 13
+     - flops per chain (final-6)
+   * - 0 to 3, 5 to 8, 10 to 13
      - ``core_clk``
      - 1,211
-   * - 14
+   * - 4, 9, 14
      - ``core_clk``
      - 1,212
    * - 15
@@ -388,10 +424,12 @@ The constraints hold ``scan_en`` at 0 in function and at 1 in shift by
 case analysis, so neither mode times a change of it. Its input delay in
 both files is 30% of the period (222.3 ps in function, 3 ns in shift),
 but with the case analysis nothing is timed from it. Through its
-buffer tree it reaches the last scan flop 1,677 ps after the pin at SS
-(final-3). A change therefore settles within one 10 ns shift period, but
-not within a 741 ps ``core_clk`` cycle, so ``scan_en`` may only change
-while both clocks run at the shift period or are stopped.
+buffer tree it reaches the last of the 18,793 scan flops 337.3 ps after
+the pin at SS and 232.7 ps at FF (final-6, driven by a
+``BUFx4_ASAP7_75t_R``). A change therefore settles well within one 10 ns
+shift period. Because no mode times a change against the 741 ps
+``core_clk`` cycle, ``scan_en`` may only change while both clocks run at
+the shift period or are stopped.
 
 SRAM model
 ----------
@@ -406,9 +444,9 @@ whatever the slew and load.
   clock to output becomes 240 ps at the late edge.
 * Every figure on a path into or out of an SRAM is an estimate. That
   covers stage P1 of the stage-balance report, which holds the paths
-  from the SRAM read data, the hold buffers at the SRAM inputs (about
-  five on each input), and the power and drop figures, which take 2 mW
-  for each SRAM.
+  from the SRAM read data, the hold buffers in front of the SRAM inputs
+  (203 on the 814 input pins in final-6), and the power and drop
+  figures, which take 2 mW for each SRAM.
 * The kit's simulation model ORs a write into the old word. The
   project's own model replaces the word and gives unknown output in
   write and idle cycles.
@@ -419,19 +457,22 @@ whatever the slew and load.
 Open items
 ----------
 
-* The block is not signed off. The last whole sign-off run (signoff-2,
-  on final-2) ended SIGNOFF OPEN, because the mutant draw caught 25 of
-  30 against the 26 needed. The five survivors change no port. The
-  whole run has not been repeated on final-3.
-* The proof of the final netlist against the RTL ends with no answer,
-  because the prover finds no partner for the placement copies of the
-  broadcast registers (147 copies of 40 flops in final-3). The
-  synthesized netlist proves against the RTL, and sign-off's own
-  equivalence checks pass. ``fanout.txt`` shows the last result.
-* The project's clock check holds every clock tree pin to 60 ps of slew
-  at every corner. Final-3 reads 85.8 ps at SS and 79.4 ps at FF at the
-  clock pin of a lane's clock gate. Sign-off's clocks check, which
-  judges clock pins at the typical corner, passes.
+The block is not signed off. The whole sign-off run ends SIGNOFF OPEN
+with one item open, and the release run fails on it.
+
+* The mutant draw catches 25 of 30 where 26 are needed. The five
+  survivors change no port: two hold a clock gate open, one leaves a
+  queue entry unloaded during reset although it is written before it is
+  read, and two need inputs that cannot occur (a refused bundle code, a
+  lane that pass 0 does not clock). The project's gate check catches the
+  three gate mutants outside sign-off.
+* The equivalence chain proves the final netlist through the synthesized
+  one. The step that brings each broadcast copy to its source's value at
+  reset rests on the netlist's structure, which a script checks, and not
+  on the checker.
+* Sign-off's rtl check leaves 65 compare points of the LL field
+  registers and one estimator product bit to random cycles. The
+  equivalence chain proves them.
 * The GDS has no SRAM layout, no test protocol file is delivered, and
   the pins of a bus are not in numeric order.
 

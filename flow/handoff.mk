@@ -80,10 +80,10 @@ $(HANDOFF_DIR)/stage_balance.txt: $(call stamp,$(FINAL_DB) scripts/stage_balance
 	@mv $@.new $@
 	@tail -n 1 $@
 
-# The fanout report gains the count of placement copies and the last result
-# of the equivalence target on the final netlist, which is read, not run.
-$(HANDOFF_DIR)/fanout.txt: $(call stamp,$(FINAL_DB) scripts/fanout_check.tcl scripts/read_design.tcl flow/broadcast_copies.tcl) \
-  $(wildcard $(EQUIV_DIR)/run.log)
+# The fanout report gains the count of placement copies and the verdicts
+# of both equivalence proofs, from the RTL to the synthesized netlist and
+# from there to the final one, which run here.
+$(HANDOFF_DIR)/fanout.txt: $(call stamp,$(FINAL_DB) $(NETLIST) scripts/fanout_check.tcl scripts/read_design.tcl flow/broadcast_copies.tcl)
 	@mkdir -p $(HANDOFF_LOGS)
 	@CHECK_DB=$(FINAL_DB) \
 	$(PNR) $(PNR_OPTIONS) scripts/fanout_check.tcl > $(HANDOFF_LOGS)/fanout.log 2>&1; \
@@ -93,13 +93,11 @@ $(HANDOFF_DIR)/fanout.txt: $(call stamp,$(FINAL_DB) scripts/fanout_check.tcl scr
 	@echo >> $@.new
 	@sed -n '/^COPIES:/,$$p' $(HANDOFF_LOGS)/copies.log >> $@.new
 	@echo >> $@.new
-	@if [ ! -f $(EQUIV_DIR)/run.log ]; then \
-	  echo "EQUIVALENCE: no result, $(EQUIV_DIR)/run.log is missing (make equiv)"; \
-	elif [ $(EQUIV_DIR)/run.log -ot $(FINAL_NETLIST) ]; then \
-	  echo "EQUIVALENCE: no result for this netlist, $(EQUIV_DIR)/run.log is older than $(FINAL_NETLIST)"; \
+	@if $(MAKE) --no-print-directory equiv-synth equiv > $(HANDOFF_LOGS)/equiv.log 2>&1; then \
+	  echo "EQUIVALENCE: RTL against the synthesized netlist: $$(grep -h Verdict $(EQUIV_SYNTH_DIR)/run.log)" >> $@.new; \
+	  echo "EQUIVALENCE: synthesized against the final netlist, copies mapped to their sources: $$(grep -h Verdict $(EQUIV_DIR)/run.log)" >> $@.new; \
 	else \
-	  echo "EQUIVALENCE: final netlist against the RTL, last line of $(EQUIV_DIR)/run.log:"; \
-	  tail -n 1 $(EQUIV_DIR)/run.log; \
-	fi >> $@.new
+	  echo "EQUIVALENCE FAIL: see $(HANDOFF_LOGS)/equiv.log"; rm -f $@.new; exit 1; \
+	fi
 	@mv $@.new $@
 	@grep -h "^CHECK\|^COPIES\|^EQUIVALENCE" $@

@@ -238,8 +238,10 @@ Each run names 132 to 143 of the broadcast copies as registers without a
 partner, and some also list 15 points of the APB read data that differ
 under the pairing they guessed. The sign-off check that compares the
 routed netlist with the synthesized one register by register passed on
-the same database, so we take the routed netlist as equal to the RTL
-through the synthesized one, and leave the direct proof open.
+the same database, so we took the routed netlist as equal to the RTL
+through the synthesized one, and left the direct proof open. It was
+closed later with the final netlist as the golden design and the copies
+mapped to their sources (closure record, Equivalence).
 
 Checks seen to fail
 -------------------
@@ -257,8 +259,9 @@ Checks seen to fail
 Open points
 -----------
 
-- Equivalence of the routed netlist with the RTL is not proved by the
-  job (see above), and ``make equiv`` ends with no answer.
+- Equivalence of the routed netlist with the RTL was not proved by the
+  job of this record (see above). ``make equiv`` now proves it through
+  the synthesized netlist (closure record, Equivalence).
 - Shift-mode timing was checked only by the sign-off run, not by the
   final stage, whose reports are function mode.
 - Power, IR drop and the function checks were not run on the routed

@@ -307,6 +307,65 @@ The own routed checks on final-6 (``make checks-routed``) pass, 8 of 8:
    * - SLVT share
      - 10.45% of cells
 
-Nothing failed besides the mutant draw. Not checked here: the proof of
-the final netlist by the equivalence checker (see the equivalence record
-below).
+Nothing failed besides the mutant draw. The equivalence chain was not
+yet part of these checks on final-6; it was run on final-6 by itself
+(below).
+
+Equivalence
+-----------
+
+``make equiv`` on final-3 ended with no answer (exit 2) after its
+1,800 s budget: the checker found no partner for the placement copies of
+the broadcast registers. The copies have no reset, like their sources,
+and the checker tracks constant reset values only, so with the final
+netlist as candidate it cannot show that the reset leaves each copy
+equal to its source. Runs in modes replace and reset, with the copies
+mapped to their sources as hints, proved all 76,312 step goals and
+still ended with no answer after 630 to 710 s.
+
+The chain now runs the other way round in its second link. The final
+netlist is the golden design and the synthesized netlist the candidate,
+and the hints map each copy to its source. The checker then proves that
+the final netlist, whenever its copies hold their sources' values, steps
+and answers exactly as the synthesized netlist, at all 65 compared
+outputs and 825 SRAM pins. A script stops the job unless every copy
+takes its data and its clock from its source's nets, through buffers and
+inverters only, and the broadcast registers' clock gate passes the
+clock during reset (its enable is ``pass_valid || !rst_n``, as the
+specification's clock-gating rule asks), so the first edge of the reset
+gives each copy its source's value. That
+step rests on the structure and the RTL, not on the checker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link (``make equiv-chain``, final-6)
+     - result
+   * - RTL against the synthesized netlist (``equiv-synth``)
+     - EQUIVALENT, exit 0, 31 s
+   * - synthesized against the final netlist (``equiv``), 149 copies of
+       42 registers, scan held off
+     - EQUIVALENT, exit 0, 8 s
+
+The second link failed as it should on a flop with its scan enable tied
+high (exit 1), and the script stopped on a copy wired to another
+register. An AND gate turned into an OR gate gave no answer (exit 2),
+which fails too, since only exit 0 passes. The chain is now one of the
+routed checks, and CI requires it.
+
+Sign-off's rtl check
+--------------------
+
+Sign-off's rtl check passes but leaves 65 of 57,290 compare points to
+20,000 random cycles: the 64 bits of ``u_classifier.u_llr``'s LL field
+registers and one bit of ``u_dmrs_estimator.u_solver``'s ``c_square``.
+They are the cones of the 9 x 19 scale product with rounding and
+saturation, and of ``ci^2 + cq^2``, which synthesis builds very
+differently from the check's own reading of the RTL, and the check's
+solver stops at its conflict limit. A solver run on that remainder with
+a thousand times the limit had not ended after 20 minutes. Listing the
+registers under ``[[retimed]]`` (tried in a scratch copy of the
+configuration) moved the same 65 points to ``u_classifier.ll_word`` and
+did not close them, so nothing was added. The gap stays as stated: the
+equivalence chain above proves these registers, and the rtl check
+samples them.

@@ -12,9 +12,9 @@ CLOCK_MODES := func shift
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
 
 ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-ROUTED_CHECKS := stage-balance fanout floorplan-check xcheck gate-check scan-shift clock-check vt-share
+ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check xcheck gate-check scan-shift clock-check vt-share
 
-.PHONY: signoff checks-routed scan-shift clock-check vt-share
+.PHONY: signoff checks-routed equiv-chain scan-shift clock-check vt-share
 
 # SIGN-OFF
 # Every part runs even when an earlier one fails, and the summary names
@@ -48,6 +48,15 @@ checks-routed:
 	echo "$$listed failed checks are listed in signoff/pending"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# EQUIVALENCE
+# The chain from the RTL to the final netlist: the RTL against the
+# synthesized netlist, and that against the final one with its copies.
+equiv-chain:
+	@mkdir -p $(CHECKS_DIR)
+	@$(MAKE) --no-print-directory equiv-synth equiv > $(CHECKS_DIR)/equiv.txt 2>&1; \
+	if [ $$? -eq 0 ]; then grep -h Verdict $(EQUIV_SYNTH_DIR)/run.log $(EQUIV_DIR)/run.log; echo "CHECK EQUIV PASS"; \
+	else echo "CHECK EQUIV FAIL: see $(CHECKS_DIR)/equiv.txt"; exit 1; fi
 
 # SCAN SHIFT
 # The netlist runs in the simulator from unknown flops with the kit's cell
