@@ -19,7 +19,10 @@ final: $(BUILD_DIR)/final/final.odb
 FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
 FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
 
-$(FINAL_GDS): $(call stamp,$(BUILD_DIR)/final/final.odb flow/gds.py)
+# The final stage empties its folder, so the GDS and the views also
+# depend on the database itself: make would otherwise keep the GDS it saw
+# before the stage ran, when the rebuilt database has the same content.
+$(FINAL_GDS): $(BUILD_DIR)/final/final.odb $(call stamp,$(BUILD_DIR)/final/final.odb flow/gds.py)
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
 	  > $(BUILD_DIR)/final/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/final/gds.log; rm -f $@; exit 1)
 
@@ -29,7 +32,7 @@ gds: $(FINAL_GDS)
 # One session a corner, so that neither view takes the other's delays.
 FINAL_VIEWS := $(BUILD_DIR)/final/$(DESIGN)_slow.lib $(BUILD_DIR)/final/$(DESIGN)_fast.lib
 
-$(BUILD_DIR)/final/$(DESIGN)_%.lib: $(call stamp,$(BUILD_DIR)/final/final.odb flow/views.tcl)
+$(BUILD_DIR)/final/$(DESIGN)_%.lib: $(BUILD_DIR)/final/final.odb $(call stamp,$(BUILD_DIR)/final/final.odb flow/views.tcl)
 	VIEW_CORNER=$* $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(BUILD_DIR)/final/views_$*.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/final/views_$*.log; rm -f $@; exit 1)
 
