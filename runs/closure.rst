@@ -369,3 +369,15 @@ configuration) moved the same 65 points to ``u_classifier.ll_word`` and
 did not close them, so nothing was added. The gap stays as stated: the
 equivalence chain above proves these registers, and the rtl check
 samples them.
+
+Closing run
+-----------
+
+The closing run is the release run release-1 on commit 94cbbf9 (release
+record). It judged the same layout as signoff-4 and gave the same
+figures, with SIGNOFF FAIL under the release bars for the mutant draw
+alone, and the own checks, the equivalence chain among them, passed 9 of
+9 on that build. A first release run on commit b95d590 found no GDS,
+because make had kept a GDS that the final stage had deleted, and its
+drc and lvs checks could not run; the rule was mended (commit 94cbbf9)
+before the release run.

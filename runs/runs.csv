@@ -24,3 +24,4 @@ final-5,closure.rst,detailed route,76485,18648,,220.32x144.72,70,11.7,0,11.7,9.1
 signoff-3,closure.rst,sign-off,76474,18648,87159,220.32x144.72,,22.0,0,22.0,9.1,,0,0,14493,whole run on final-5: IR drop 1.59%; fails only record (figures of signoff-2); mutants open
 final-6,closure.rst,detailed route,76485,18648,,220.32x144.72,70,14.7,0,14.7,8.9,,0,0,,SRAM clock pins left on the register tree; arrival spread 31.3 ps over all clock pins; worst clock slew 52.0 ps SS and 35.7 ps FF
 signoff-4,closure.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,whole run on final-6 with --record: SIGNOFF OPEN; 27 pass; mutants open; IR drop 1.71%; power 105.1 mW
+release-1,release.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,release run (--release) on commit 94cbbf9 and final-6: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 9 of 9 pass
