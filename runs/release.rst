@@ -111,4 +111,9 @@ A clean clone of commit b95d590 (the same flow and constraints as the
 release commit, which changes only the rule that rebuilds the GDS) ran
 ``make ci`` steps ci-equiv and ci-checks on top of a full ``make ci`` at
 aa81fec (8 passed, 0 failed, 41 minutes), and built a DEF identical to
-the release build's.
+the release build's. Brought to the commit of this record, the same
+clone ran ``make ci-flow`` (nothing to rebuild) and ``make handoff``,
+which built every view and both reports in 77 s, both equivalence
+verdicts EQUIVALENT. The whole sign-off command ran in the project's own
+checkout, on the build that these committed files make, and not in the
+clone.
