@@ -56,6 +56,8 @@ parser = argparse.ArgumentParser(description="Pairs the placement copies of regi
 parser.add_argument("final", help="netlist with the copies, the golden design of the job")
 parser.add_argument("synthesized", help="netlist without them, the candidate")
 parser.add_argument("hint_dir")
+parser.add_argument("--spare-prefix", default="spare_",
+                    help="name prefix of spare flops, which the final netlist alone holds")
 args = parser.parse_args()
 
 final, drivers = read_netlist(args.final)
@@ -67,8 +69,15 @@ if not final or not sources:
 # A copy is named after its source, with one _copyN for each round of cloning.
 copies = {}
 faults = []
+spares = 0
 for name in sorted(final):
     if name in sources:
+        continue
+    # A spare flop drives nothing, so it takes no part in the proof.
+    if name.startswith(args.spare_prefix):
+        if final[name].get("QN", ""):
+            faults.append(f"spare flop {name} drives {final[name]['QN']}")
+        spares += 1
         continue
     source = source_of(name, sources)
     if source is None:
@@ -98,4 +107,4 @@ hint_dir = Path(args.hint_dir)
 hint_dir.mkdir(parents=True, exist_ok=True)
 (hint_dir / "hints.lec").write_text("\n".join(lines) + "\n")
 print(f"copy hints: {len(copies)} copies of {len(set(copies.values()))} registers, "
-      f"each on the clock and data of its source")
+      f"each on the clock and data of its source; {spares} spare flops left out")
