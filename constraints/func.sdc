@@ -26,6 +26,10 @@ if {!([info exists ::scan_en_free] && $::scan_en_free)} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# FANOUT
+# Every net, clock nets included, drives at most 32 inputs.
+set_max_fanout 32 [current_design]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

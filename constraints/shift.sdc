@@ -21,6 +21,10 @@ set_max_transition 60 -clock_path [all_clocks]
 # Every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# FANOUT
+# Every net, clock nets included, drives at most 32 inputs.
+set_max_fanout 32 [current_design]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -193,39 +193,71 @@ if {$short_rows > 0} {
 }
 
 # PINS
-# West pins lie above the keep-out and between the two SRAM rows, east
-# pins between the LL pairs.
-set west_low [expr {$south + $sram_height + 2.0}]
-set west_high [expr {$north - 2.0}]
-set east_low $west_low
-set east_high $west_high
-set west_ports {}
-set east_ports {}
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[regexp {^(llr_|cls_|scan_out)} $name]} {
-    lappend east_ports $name
-  } else {
-    lappend west_ports $name
+# Every signal pin is placed at a computed position and fixed, so that a
+# rebuild gives the same pin shapes. Interfaces follow the data flow from
+# north to south on each edge, and every bus rises northward from bit 0.
+# Pins stand four M4 tracks apart within an interface and 16 between
+# interfaces, and each edge's set is centred between the SRAM rows.
+proc bus {name high low} {
+  set bits {}
+  for {set bit $high} {$bit >= $low} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
   }
+  return $bits
 }
-set_io_pin_constraint -pin_names $west_ports -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names $east_ports -region right:$east_low-$east_high
+set west_interfaces [list \
+  [list re_valid re_ready {*}[bus re_tag 15 0] {*}[bus re_data 127 0]] \
+  [list core_clk core_rst_n] \
+  [list apb_clk apb_rst_n apb_psel apb_penable apb_pwrite {*}[bus apb_paddr 11 0] \
+    {*}[bus apb_pwdata 31 0] {*}[bus apb_prdata 31 0] apb_pready apb_pslverr] \
+  [list scan_en {*}[bus scan_in 15 0]]]
+set east_interfaces [list \
+  [list llr_valid llr_ready llr_last {*}[bus llr_data 15 0]] \
+  [list cls_valid {*}[bus cls_class 1 0] {*}[bus cls_margin 7 0] cls_error] \
+  [bus scan_out 15 0]]
 
-# Each interface keeps its pins together.
-foreach pattern {re_* apb_p* {core_clk core_rst_n apb_clk apb_rst_n scan_en scan_in*}} {
-  set group {}
-  foreach name $west_ports {
-    foreach one $pattern {
-      if {[string match $one $name]} { lappend group $name; break }
-    }
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_step [expr {double($track_step) / $dbu}]
+set pin_depth 0.084
+set pin_width 0.024
+set span_low [expr {$south + $sram_height + 2.0}]
+set span_high [expr {$north - 2.0}]
+
+set placed_ports {}
+foreach {edge interfaces x} [list \
+    west $west_interfaces [expr {$pin_depth / 2}] \
+    east $east_interfaces [expr {$die_width - $pin_depth / 2}]] {
+  set tracks [expr {$pin_gap_tracks * ([llength $interfaces] - 1)}]
+  foreach names $interfaces {
+    incr tracks [expr {$pin_pitch_tracks * ([llength $names] - 1)}]
   }
-  set_io_pin_constraint -pin_names [lsort -unique $group] -group
+  set middle [expr {round((($span_low + $span_high) / 2 - $track_origin) / $track_step)}]
+  set track [expr {$middle + $tracks / 2}]
+  if {$track_origin + ($track - $tracks) * $track_step < $span_low ||
+      $track_origin + $track * $track_step > $span_high} {
+    error "$edge pins need $tracks tracks, more than the span between the SRAM rows"
+  }
+  foreach names $interfaces {
+    foreach name $names {
+      if {[$block findBTerm $name] eq "NULL"} {
+        error "pin table names $name, which the netlist lacks"
+      }
+      set y [expr {$track_origin + $track * $track_step}]
+      place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size [list $pin_depth $pin_width]
+      lappend placed_ports $name
+      incr track -$pin_pitch_tracks
+    }
+    incr track [expr {$pin_pitch_tracks - $pin_gap_tracks}]
+  }
+  puts [format "PINS %s: %d pins, %d tracks" $edge [llength [concat {*}$interfaces]] $tracks]
 }
-foreach pattern {llr_* cls_* scan_out*} {
-  set_io_pin_constraint -pin_names [lsearch -all -inline -glob $east_ports $pattern] -group
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && [$port getName] ni $placed_ports} {
+    error "port [$port getName] has no place in the pin table"
+  }
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # UNITS
 # Cells and flops per unit, by the first level of their instance path.

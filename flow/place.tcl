@@ -13,6 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+source flow/spare_cells.tcl
+insert_spare_cells $out/spares.txt
+
 # BROADCAST COPIES
 source flow/clone_broadcast.tcl
 clone_broadcast

@@ -3,8 +3,9 @@
 # Chains 0 to 14 hold the core_clk flops and chain 15 the apb_clk flops,
 # so no chain changes clock. Each core chain takes one horizontal band of
 # flops, in order of their x from the west scan_in pin to the east
-# scan_out pin, and the bands hold equal counts. SI takes the previous
-# flop's QN, so a chain inverts at every stage, as the shift test expects.
+# scan_out pin, and the bands hold equal counts. Spare flops stay off
+# the chains. SI takes the previous flop's QN, so a chain inverts at every
+# stage, as the shift test expects.
 
 # Clock port behind a clock pin, through clock gates and buffers.
 proc clock_root {iterm} {
@@ -72,6 +73,7 @@ proc stitch_scan_chains {chains_on_core report_file} {
   set apb {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${::spare_prefix}* [$inst getName]]} continue
     switch [clock_root [$inst findITerm CLK]] {
       core_clk { lappend core [list {*}[flop_place $inst] $inst] }
       apb_clk { lappend apb [list {*}[flop_place $inst] $inst] }

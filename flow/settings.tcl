@@ -45,8 +45,9 @@ set pin_strip_width 4.32
 set tap_distance 25
 
 # PINS
-set pin_layers_horizontal M4
-set pin_layers_vertical M5
+set pin_layer M4
+set pin_pitch_tracks 4
+set pin_gap_tracks 16
 
 # ROUTING
 set signal_layers M2-M7
@@ -57,6 +58,23 @@ set place_density 0.70
 set core_chains 15
 set broadcast_units {u_precompute u_metric_array}
 set broadcast_fanout_limit 24
+
+# SPARE CELLS
+# Clusters of ten cells for metal-only changes, one in every tile of a
+# 10 x 6 grid that holds rows, and the rest where the metric array and
+# the classifier lie. The kit has no 2:1 multiplexer, so AO22 with a
+# spare inverter on the select serves as one.
+set spare_prefix spare_
+set spare_clusters 88
+set spare_tile_grid {10 6}
+set spare_dense_units {u_metric_array u_classifier}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_cluster_cells {
+  inv INVx2_ASAP7_75t_L inv INVx2_ASAP7_75t_L buf BUFx4_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L aoi AOI21x1_ASAP7_75t_L
+  oai OAI21x1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L xnor XNOR2x1_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_R
+}
 
 # PARASITICS
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on

@@ -79,3 +79,38 @@ gate-check:
 	  fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "CHECK GATES PASS"; else echo "CHECK GATES FAIL: see $(CHECKS_DIR)/gates_*.txt"; exit 1; fi
+
+# SPARE CELLS
+.PHONY: spare-check
+
+spare-check: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(CHECK_LAYOUT) \
+	$(PNR) $(PNR_OPTIONS) scripts/spare_check.tcl > $(CHECKS_DIR)/spares.txt 2>&1; \
+	$(call verdict,SPARES,$(CHECKS_DIR)/spares.txt)
+
+# BAD INPUTS
+# Each check must refuse a database that breaks its rule: the floorplan
+# with two bits of re_data exchanged, and the grid stage, which holds no
+# spare cells yet.
+.PHONY: check-selftests
+
+check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@CHECK_DB=$(BUILD_DIR)/floorplan/floorplan.odb SHUFFLED_DB=$(CHECKS_DIR)/selftest/shuffled.odb \
+	$(PNR) $(PNR_OPTIONS) tests/floorplan/shuffle_pins.tcl > $(CHECKS_DIR)/selftest/shuffle.log 2>&1 \
+	  || (echo "shuffled database not written, see $(CHECKS_DIR)/selftest/shuffle.log"; exit 1)
+	@failed=0; \
+	if $(MAKE) --no-print-directory floorplan-check CHECK_LAYOUT=$(CHECKS_DIR)/selftest/shuffled.odb \
+	    CHECKS_DIR=$(CHECKS_DIR)/selftest > /dev/null 2>&1; then \
+	  echo "floorplan check passed shuffled pins"; failed=1; \
+	elif grep -q "^CHECK FLOORPLAN FAIL: west pins out of order" $(CHECKS_DIR)/selftest/floorplan.txt; then \
+	  echo "floorplan check refuses shuffled pins: $$(grep '^CHECK FLOORPLAN FAIL' $(CHECKS_DIR)/selftest/floorplan.txt)"; \
+	else echo "floorplan check failed shuffled pins for another reason, see $(CHECKS_DIR)/selftest/floorplan.txt"; failed=1; fi; \
+	if $(MAKE) --no-print-directory spare-check CHECK_LAYOUT=$(BUILD_DIR)/pdn/pdn.odb \
+	    CHECKS_DIR=$(CHECKS_DIR)/selftest > /dev/null 2>&1; then \
+	  echo "spare check passed a database without spares"; failed=1; \
+	elif grep -q "^CHECK SPARES FAIL: no spare cells" $(CHECKS_DIR)/selftest/spares.txt; then \
+	  echo "spare check refuses a database without spares: $$(grep '^CHECK SPARES FAIL' $(CHECKS_DIR)/selftest/spares.txt)"; \
+	else echo "spare check failed for another reason, see $(CHECKS_DIR)/selftest/spares.txt"; failed=1; fi; \
+	if [ $$failed -eq 0 ]; then echo "CHECK SELFTESTS PASS"; else echo "CHECK SELFTESTS FAIL"; exit 1; fi

@@ -10,8 +10,19 @@ set channel_minimum 14.0
 set top_signal_level 7
 set sram_count 11
 set scan_chains 16
-set west_ports {core_clk core_rst_n apb_clk apb_rst_n re_* apb_* scan_en scan_in*}
-set east_ports {llr_* cls_* scan_out*}
+# Interfaces on each edge from north to south, buses from the high bit.
+set west_interfaces {
+  {re_valid re_ready re_tag[15:0] re_data[127:0]}
+  {core_clk core_rst_n}
+  {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[11:0] apb_pwdata[31:0] apb_prdata[31:0]
+   apb_pready apb_pslverr}
+  {scan_en scan_in[15:0]}
+}
+set east_interfaces {
+  {llr_valid llr_ready llr_last llr_data[15:0]}
+  {cls_valid cls_class[1:0] cls_margin[7:0] cls_error}
+  {scan_out[15:0]}
+}
 
 proc fail {text} {
   lappend ::failures $text
@@ -27,15 +38,6 @@ proc top_level {layers} {
     error "layer range $layers not understood"
   }
   return $level
-}
-
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match [literal_glob $pattern] $name]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Cells, taps and SRAMs over the core outside the keep-out. Fill and decap
@@ -74,6 +76,20 @@ proc open_width {box side obstacles core} {
     }
   }
   return [microns $width]
+}
+
+proc expand_buses {names} {
+  set pins {}
+  foreach name $names {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base high low]} {
+      for {set bit $high} {$bit >= $low} {incr bit -1} {
+        lappend pins "$base\[$bit\]"
+      }
+    } else {
+      lappend pins $name
+    }
+  }
+  return $pins
 }
 
 proc indices {count} {
@@ -332,50 +348,103 @@ if {[catch {
   }
 
   # PINS
-  set sides [dict create west {} east {}]
+  # Each pin must be fixed, on its edge, in the order of the tables above,
+  # a whole number of tracks from the next, and on an M4 track. Pins of
+  # one interface stand the settings' pitch apart, and interfaces wider.
+  set expected [dict create]
+  set interface_of [dict create]
+  foreach side {west east} {
+    set order {}
+    set index 0
+    foreach names [set ${side}_interfaces] {
+      foreach pin [expand_buses $names] {
+        lappend order $pin
+        dict set interface_of $pin $index
+      }
+      incr index
+    }
+    dict set expected $side $order
+  }
+  set layer [$tech findLayer $pin_layer]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_origin track_count track_step
+  set pitch [expr {$pin_pitch_tracks * $track_step}]
+  set found [dict create west {} east {}]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
-    if {[matches_any $name $west_ports]} {
+    if {$name in [dict get $expected west]} {
       set side west
-    } elseif {[matches_any $name $east_ports]} {
+    } elseif {$name in [dict get $expected east]} {
       set side east
     } else {
       fail "port $name belongs to no edge"
       continue
     }
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      if {[$bpin getPlacementStatus] ne "NONE"} {
-        lappend boxes {*}[$bpin getBoxes]
-      }
-    }
-    if {[llength $boxes] == 0} {
-      fail "port $name is not placed"
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1} {
+      fail "port $name has [llength $bpins] pins"
       continue
     }
-    foreach box $boxes {
-      set layer [$box getTechLayer]
-      if {$side eq "west" && [$box xMin] != [$die xMin] || $side eq "east" && [$box xMax] != [$die xMax]} {
-        fail "port $name is not on the $side edge"
-      }
-      if {$side eq "west" && [$box yMin] < $keep_y1} {
-        fail "port $name lies beside the keep-out"
-      }
-      if {[$layer getRoutingLevel] > $top_signal_level} {
-        fail "port $name is on [$layer getName]"
-      }
-      dict lappend sides $side [microns [$box yMin]]
+    set bpin [lindex $bpins 0]
+    # The database calls a fixed pin FIRM, and DEF writes it FIXED.
+    if {[$bpin getPlacementStatus] ni {FIRM LOCKED}} {
+      fail "port $name is [$bpin getPlacementStatus], not fixed"
     }
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1} {
+      fail "port $name has [llength $boxes] shapes"
+      continue
+    }
+    set box [lindex $boxes 0]
+    if {$side eq "west" && [$box xMin] != [$die xMin] || $side eq "east" && [$box xMax] != [$die xMax]} {
+      fail "port $name is not on the $side edge"
+    }
+    if {$side eq "west" && [$box yMin] < $keep_y1} {
+      fail "port $name lies beside the keep-out"
+    }
+    if {[$box getTechLayer] ne $layer} {
+      fail "port $name is on [[$box getTechLayer] getName], not $pin_layer"
+    }
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $track_origin) % $track_step} {
+      fail "port $name is off the $pin_layer tracks"
+    }
+    dict lappend found $side [list $name $centre]
   }
   puts ""
-  dict for {side heights} $sides {
-    if {[llength $heights] == 0} {
+  foreach side {west east} {
+    set pins [lsort -integer -decreasing -index 1 [dict get $found $side]]
+    set order [lmap pin $pins {lindex $pin 0}]
+    if {[llength $pins] == 0} {
       fail "no pins on the $side edge"
       continue
     }
-    puts [format "PINS %s: %d shapes from y %.3f to %.3f um" $side [llength $heights] \
-      [tcl::mathfunc::min {*}$heights] [tcl::mathfunc::max {*}$heights]]
+    puts [format "PINS %s: %d pins from y %.3f down to %.3f um, %s first" $side [llength $pins] \
+      [microns [lindex $pins 0 1]] [microns [lindex $pins end 1]] [lindex $order 0]]
+    set wanted [dict get $expected $side]
+    if {$order ne $wanted} {
+      set first 0
+      while {[lindex $order $first] eq [lindex $wanted $first]} { incr first }
+      fail "$side pins out of order from position $first: [lindex $order $first] where [lindex $wanted $first] belongs"
+      continue
+    }
+    set gaps {}
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+      set distance [expr {[lindex $pins [expr {$index - 1}] 1] - [lindex $pins $index 1]}]
+      set name [lindex $pins $index 0]
+      set previous [lindex $pins [expr {$index - 1}] 0]
+      if {[dict get $interface_of $name] == [dict get $interface_of $previous]} {
+        if {$distance != $pitch} {
+          fail [format "%s lies %.3f um from %s, not %.3f um" $name [microns $distance] $previous [microns $pitch]]
+        }
+      } else {
+        lappend gaps [format %.3f [microns $distance]]
+        if {$distance <= $pitch} {
+          fail [format "interfaces meet at %s only %.3f um apart" $name [microns $distance]]
+        }
+      }
+    }
+    puts [format "  in order, %.3f um apart within an interface, gaps %s um" [microns $pitch] [join $gaps {, }]]
   }
 
   # MACROS
@@ -626,13 +695,22 @@ if {[catch {
         fail "chain $chain from scan_in\[$chain\] ends at $end"
       }
     }
+    # Spare flops stay off the chains.
     set off_chain 0
+    set spares 0
     foreach inst [$block getInsts] {
-      if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
+      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      if {[string match $spare_prefix* [$inst getName]]} {
+        incr spares
+        if {[dict exists $on_chain $inst]} {
+          fail "spare flop [$inst getName] is on chain [dict get $on_chain $inst]"
+        }
+      } elseif {![dict exists $on_chain $inst]} {
         incr off_chain
       }
     }
-    puts "SCAN $complete complete chains of $scan_chains, [dict size $on_chain] flops on them, $off_chain scan flops off them"
+    puts "SCAN $complete complete chains of $scan_chains, [dict size $on_chain] flops on them,\
+      $off_chain scan flops off them, $spares spare flops"
     if {$off_chain} {
       fail "$off_chain scan flops are on no chain"
     }

@@ -208,10 +208,17 @@ def main():
             problems.append(f"chain {chain}: {len(not_enabled)} flops without scan_en on SE, first {plain(not_enabled[0])}")
         chains.append((flops, parity))
         print(f"chain {chain:2d}  {len(flops):5d} flops  parity {parity}  first {plain(flops[0])}  last {plain(flops[-1])}")
-    scan_flops = {name for name, (master, pins) in instances.items() if SCAN_FLOP.match(master)}
+    # Spare flops stay off the chains, with SE tied low.
+    spare_prefix = os.environ.get("CHECK_SPARE_PREFIX", "spare_")
+    spares = {name for name, (master, pins) in instances.items()
+              if SCAN_FLOP.match(master) and plain(name).startswith(spare_prefix)}
+    scan_flops = {name for name, (master, pins) in instances.items() if SCAN_FLOP.match(master)} - spares
     chained = {name for flops, parity in chains for name in flops}
     if scan_flops != chained:
         problems.append(f"{len(scan_flops - chained)} scan flops on no chain")
+    if spares & chained or any((name, "SE") in enabled for name in spares):
+        problems.append("a spare flop is on a chain or has scan_en on SE")
+    print(f"spare flops {len(spares)}, off the chains")
     gates = [name for name, (master, pins) in instances.items() if master.startswith("ICG")]
     ungated = [name for name in gates if (name, "SE") not in enabled]
     if ungated:

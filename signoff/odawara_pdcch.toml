@@ -6,6 +6,9 @@ synth = "build/synth/odawara_pdcch.v"
 def = "build/final/odawara_pdcch.def"
 gds = "build/final/odawara_pdcch.gds"
 
+[timing]
+max_fanout = 32
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
