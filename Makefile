@@ -16,15 +16,17 @@ all: place
 STAMPS := $(BUILD_DIR)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
 
+# Steps of CI that run side by side check the same stamps, so each
+# writes its own temporary file.
 $(STAMPS)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $< | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMPS)/rtl_files.sha: FORCE
 	@mkdir -p $(@D)
-	@echo $(RTL_FILES) | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; echo $(RTL_FILES) | sha256sum | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -54,7 +56,7 @@ endef
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,pdn,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call stage,scan,$(BUILD_DIR)/pdn/pdn.odb))
-$(eval $(call stage,place,$(BUILD_DIR)/scan/scan.odb,flow/clone_broadcast.tcl flow/scan_stitch.tcl $(PLACE_HOOK)))
+$(eval $(call stage,place,$(BUILD_DIR)/scan/scan.odb,flow/clone_broadcast.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(PLACE_HOOK)))
 
 floorplan: $(BUILD_DIR)/scan/scan.odb
 
@@ -92,20 +94,36 @@ include scripts/checks.mk
 include scripts/signoff.mk
 
 # CONTINUOUS INTEGRATION
-# Every step runs even when an earlier one fails, and the last line counts
-# them. The flow goes as far as it is built.
-CI_STEPS := ci-model ci-cases ci-function ci-flow ci-layout ci-early ci-equiv ci-checks
+# The function sign-off needs only the sources, so it runs beside the
+# flow. The four steps on the routed layout then run side by side. Each
+# step writes its own log and status, every step runs even when another
+# fails, and the last line counts them. Thread counts are pinned by the
+# stage scripts, the checks and the equivalence jobs.
+CI_DIR = $(BUILD_DIR)/ci
+CI_BESIDE := ci-function
+CI_FIRST := ci-model ci-cases ci-flow
+CI_ROUTED := ci-layout ci-early ci-equiv ci-checks
+CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)
+ci_step = ( start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$(1).status )
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	for step in $(CI_BESIDE); do $(call ci_step,$$step) & done; \
+	for step in $(CI_FIRST); do $(call ci_step,$$step); done; \
+	for step in $(CI_ROUTED); do $(call ci_step,$$step) & done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step: pass"; \
-	  else failed=$$((failed + 1)); echo "== $$step: FAIL"; fi; \
+	  read status seconds < $(CI_DIR)/$$step.status || { status=1; seconds=0; }; \
+	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); result=pass; \
+	  else failed=$$((failed + 1)); result=FAIL; tail -n 20 $(CI_DIR)/$$step.log; fi; \
+	  printf "== %-12s %-4s %5d s, see %s\n" $$step $$result $$seconds $(CI_DIR)/$$step.log; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 ci-model:
@@ -131,4 +149,7 @@ ci-early: early
 ci-equiv: equiv-synth
 	@$(MAKE) --no-print-directory equiv
 
-ci-checks: checks-routed
+# The equivalence chain is the step ci-equiv, so the routed checks leave
+# it out here.
+ci-checks: layout
+	@$(MAKE) --no-print-directory checks-routed ROUTED_CHECKS="$(filter-out equiv-chain,$(ROUTED_CHECKS))"

@@ -28,7 +28,25 @@ if {$sdc_out eq ""} {
 # PORT REFERENCES
 # Each clock's reference is the register clock pin that at_mean_arrival
 # picks on this layout, with the mean arrival at each corner for the
-# comments.
+# comments. The derates move the reference pin's arrival off the mean:
+# the timer launches an input from its late arrival for setup and its
+# early one for hold, and captures an output at the early arrival for
+# setup and the late one for hold. Those arrivals are read off the
+# paths from one input port of each clock.
+set sample_inputs {core_clk {re_data[0]} apb_clk {apb_pwdata[0]}}
+
+proc reference_arrival {port delay corner pin} {
+  sta::redirect_string_begin
+  report_checks -through [get_ports $port] -path_delay $delay -corner $corner -format full_clock_expanded -digits 2
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[string first $pin $line] >= 0 && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s} $line -> increment time]} {
+      return $time
+    }
+  }
+  error "no arrival at $pin on the $delay path through $port at $corner"
+}
+
 set references {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -39,11 +57,26 @@ foreach clock [all_clocks] {
   set pin [get_full_name [lindex $words 3]]
   set slow [mean_clock_arrival $name slow]
   set fast [mean_clock_arrival $name fast]
+  set port [dict get $sample_inputs $name]
+  set arrivals {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      lappend arrivals [reference_arrival $port $delay $corner $pin]
+    }
+  }
+  lassign $arrivals slow_late slow_early fast_late fast_early
   set lines [list \
     "# $name budgets count from the mean clock arrival at its registers, which is" \
     [format "# %.1f ps at slow and %.1f ps at fast after the edge at the port. The" $slow $fast] \
-    "# reference pin below is the register clock pin nearest that mean at both corners."]
+    "# reference pin below is the register clock pin nearest that mean at both corners." \
+    [format "# With the derates its clock arrives at %.1f ps (late) and %.1f ps (early) at slow," $slow_late $slow_early] \
+    [format "# and at %.1f ps (late) and %.1f ps (early) at fast. Maximum input delays count" $fast_late $fast_early] \
+    "# from the late arrival at slow, maximum output delays from the early one there," \
+    "# minimum input delays from the early arrival at fast and minimum output delays" \
+    "# from the late one there."]
   dict set references $name [list $pin $lines]
+  puts [format "REFERENCE %s %s mean %.1f / %.1f ps, slow late %.1f early %.1f, fast late %.1f early %.1f" \
+    $name $pin $slow $fast $slow_late $slow_early $fast_late $fast_early]
 }
 
 # RECORDER
@@ -60,7 +93,7 @@ set sdc_commands {
   set_max_fanout
 }
 set object_commands {get_ports get_pins get_clocks get_cells get_nets get_lib_cells
-  all_inputs all_outputs all_clocks all_registers}
+  all_inputs all_outputs all_clocks all_registers current_design}
 
 set output {}
 set announced {}

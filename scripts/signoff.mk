@@ -12,19 +12,25 @@ CLOCK_MODES := func shift
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
 
 ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check xcheck gate-check scan-shift clock-check vt-share
+ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xcheck gate-check scan-shift clock-check vt-share check-selftests
 
 .PHONY: signoff checks-routed equiv-chain scan-shift clock-check vt-share
 
 # SIGN-OFF
-# Every part runs even when an earlier one fails, and the summary names
-# each result.
+# Every part runs even when an earlier one fails. The summary repeats the
+# command's own verdict line, since SIGNOFF OPEN exits 0 as well and is
+# not signed off.
 signoff: $(FINAL_LAYOUT)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full; \
-	if [ $$? -eq 0 ]; then result=pass; else result=FAIL; status=1; fi; \
+	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full > $(BUILD_DIR)/signoff/full.log 2>&1; \
+	command_status=$$?; \
+	cat $(BUILD_DIR)/signoff/full.log; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD_DIR)/signoff/full.log | tail -n 1); \
+	if [ -z "$$verdict" ]; then verdict="no verdict line"; fi; \
+	if [ $$command_status -ne 0 ] || [ "$${verdict%% *}" != SIGNOFF ]; then status=1; fi; \
 	$(ROUTED_MAKE) checks-routed ROUTED_DIR=$(BUILD_DIR)/final || status=1; \
-	echo "sign-off command: $$result, see $(BUILD_DIR)/signoff/full"; \
+	echo "sign-off command: $$verdict (exit $$command_status), see $(BUILD_DIR)/signoff/full"; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "not signed off: only SIGNOFF PASS is";; esac; \
 	exit $$status
 
 # ROUTED CHECKS
