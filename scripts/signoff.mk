@@ -10,6 +10,7 @@ SCAN_CHAIN_LIST ?= $(BUILD_DIR)/place/chains.txt
 CLOCK_CORNERS := slow fast
 CLOCK_MODES := func shift
 FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
+SIGNOFF_FLAGS ?=
 
 ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xcheck gate-check scan-shift clock-check vt-share check-selftests
@@ -22,7 +23,7 @@ ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xc
 # not signed off.
 signoff: $(FINAL_LAYOUT)
 	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full > $(BUILD_DIR)/signoff/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full > $(BUILD_DIR)/signoff/full.log 2>&1; \
 	command_status=$$?; \
 	cat $(BUILD_DIR)/signoff/full.log; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD_DIR)/signoff/full.log | tail -n 1); \
