@@ -56,7 +56,7 @@ endef
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,pdn,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call stage,scan,$(BUILD_DIR)/pdn/pdn.odb))
-$(eval $(call stage,place,$(BUILD_DIR)/scan/scan.odb,flow/clone_broadcast.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(PLACE_HOOK)))
+$(eval $(call stage,place,$(BUILD_DIR)/scan/scan.odb,flow/clone_broadcast.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(PLACE_HOOK)))
 
 floorplan: $(BUILD_DIR)/scan/scan.odb
 

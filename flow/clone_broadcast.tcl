@@ -198,9 +198,15 @@ proc clone_broadcast {} {
       set copy [odb::dbInst_create $block $master ${name}_copy$number]
       $copy setLocation $cx $cy
       $copy setPlacementStatus PLACED
+      # A copy joins its source's input nets, the scan enable tree's
+      # dont_touch leaf nets among them.
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        set input_net [$iterm getNet]
+        set held [$input_net isDoNotTouch]
+        $input_net setDoNotTouch 0
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+        $input_net setDoNotTouch $held
       }
       set copy_net [odb::dbNet_create $block ${name}_copy${number}_out]
       [$copy findITerm [[$output getMTerm] getName]] connect $copy_net

@@ -6,11 +6,19 @@ read_db $build/scan/scan.odb
 foreach lib $lib_files { read_liberty $lib }
 set ::scan_en_free 1
 read_sdc constraints/func.sdc
+
+# scan_en is held constant in both sign-off modes, so no setup check starts
+# at it here, as in the later stages.
+set_false_path -setup -from [get_ports scan_en]
+
 set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
+# The scan enable gets a tree of its own once the copies exist, so repair
+# leaves its net alone until then.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
 
 # SPARE CELLS
@@ -28,6 +36,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 clone_broadcast
+
+# SCAN ENABLE TREE
+source flow/scan_enable_tree.tcl
+build_enable_tree scan_en
 
 # SCAN CHAINS
 # Stitched by location once every copy exists, so the copies shift too.

@@ -59,6 +59,12 @@ set core_chains 15
 set broadcast_units {u_precompute u_metric_array}
 set broadcast_fanout_limit 24
 
+# SCAN ENABLE TREE
+# Groups of at most 24 pins by median splits, so every level stays under
+# the fanout limit of 32.
+set enable_tree_fanout 24
+set enable_tree_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 # SPARE CELLS
 # Clusters of ten cells for metal-only changes, one in every tile of a
 # 10 x 6 grid that holds rows, and the rest where the metric array and

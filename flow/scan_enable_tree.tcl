@@ -1,0 +1,121 @@
+# Sourced by the placement stage, which calls build_enable_tree once the
+# broadcast copies exist. Needs settings.tcl.
+# The tree's buffers and nets are dont_touch. Repair had strung the
+# enable's buffers into chains of up to 16 cells (1.4 ns at SS), since no
+# mode times a change of scan_en and nothing holds its depth.
+
+proc load_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Splits a list of {x y item} entries at the median of its wider side
+# until no group holds more than the given count.
+proc split_groups {entries size} {
+  if {[llength $entries] <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $wide $entries]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]
+}
+
+# One level of the tree: a buffer at the centre of each group drives the
+# group's pins on a net of its own.
+proc buffer_level {block entries size master_name level prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set made {}
+  set index 0
+  foreach group [split_groups $entries $size] {
+    set name [format "%s_l%d_%d" $prefix $level $index]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry load_x load_y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend made [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $made
+}
+
+# Input pins behind a net, through the buffers and inverters that
+# synthesis and placement put there, which are collected for removal.
+proc enable_sinks {net inverted sinks_name removed_name} {
+  upvar $sinks_name sinks $removed_name removed
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![$inst isDoNotTouch]} {
+      lappend removed $inst
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        enable_sinks [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}] sinks removed
+      }
+    } else {
+      lappend sinks [list $iterm $inverted]
+    }
+  }
+}
+
+proc build_enable_tree {port_name} {
+  global enable_tree_fanout enable_tree_cells
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port_name] getNet]
+  $net setDoNotTouch 0
+  set sinks {}
+  set removed {}
+  enable_sinks $net 0 sinks removed
+  set entries {}
+  foreach sink $sinks {
+    lassign $sink iterm inverted
+    if {$inverted} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes $port_name inverted"
+    }
+    $iterm disconnect
+    lappend entries [list {*}[load_place $iterm] $iterm]
+  }
+  foreach inst $removed {
+    set output_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+  set loads [llength $entries]
+  set level 0
+  set counts {}
+  while {[llength $entries] > $enable_tree_fanout} {
+    set master [lindex $enable_tree_cells [expr {min($level, [llength $enable_tree_cells] - 1)}]]
+    set entries [buffer_level $block $entries $enable_tree_fanout $master $level ${port_name}_tree]
+    lappend counts [llength $entries]
+    incr level
+  }
+  foreach entry $entries {
+    [lindex $entry 2] connect $net
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ${port_name}_tree_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+  puts "ENABLE TREE $port_name: $loads loads, [llength $removed] old buffers removed, buffers by level from the loads up: [join $counts {, }]"
+}
