@@ -48,8 +48,8 @@ row end.
 The keep-out is 25 x 25 um in die coordinates, so only 22.84 x 22.84 um
 of it lies inside the core. Scan flops, timing repair, the broadcast
 copies, the clock tree and hold buffers then add area, and the routed
-block reads 71.4% (cells, taps and SRAMs over the core outside the
-keep-out, final-6).
+block reads 71.7% (cells, taps, spares and SRAMs over the core outside
+the keep-out, final-8).
 
 SRAM placement
 --------------
@@ -164,29 +164,147 @@ timing or the broadcast wires show a need.
 Pins
 ----
 
-Signal pins are on M4 on both edges. West pins lie between 2 um above the
-south SRAM row and 2 um below the north row (y = 46.16 to 105.04 um), so
-they clear the keep-out and leave the SRAM channels free. East pins use
-the same span, which lies between the LL pairs.
+Signal pins are 0.084 x 0.024 um rectangles on M4 at the die edge, placed
+by the floorplan stage at computed positions and fixed, so a rebuild gives
+the same shapes. West pins lie between 2 um above the south SRAM row and
+2 um below the north row (y = 46.16 to 102.88 um), so they clear the
+keep-out and leave the SRAM channels free. East pins use the same span,
+which lies between the LL pairs.
+
+* Interfaces follow the data flow from north to south. The west edge
+  carries the RE input nearest the REG buffer, then ``core_clk`` and
+  ``core_rst_n``, the APB port with its clock and reset, and the scan
+  inputs with ``scan_en``. The east edge carries the LLR output, the
+  class outputs and the scan outputs.
+* Within an interface the handshake comes first and each bus follows in
+  index order, bit 0 southmost.
+* Pins of one interface stand four M4 tracks apart (0.192 um), and
+  interfaces 16 tracks apart (0.768 um). Every pin is centred on an M4
+  track.
+* Each edge's set is centred in the span.
+
+Four tracks leave three free M4 tracks between neighbouring pins, so the
+router can step each pin's wire up to M5 beside the next pin's wire. Two
+tracks (0.096 um), as the pin placer chose before, kept the 128 bits of
+``re_data`` within 12 um but left no track between wires. Five tracks
+(0.240 um) would need 59.0 um on the west edge, more than the 56.7 um
+span. At four tracks and 16 between interfaces the west edge takes
+1,024 tracks (49.2 um) and the east edge 208 tracks (10.0 um).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
-     - span
-     - M4 tracks per pin
+     - interfaces
+     - extent
    * - west
      - 248
-     - 58.88 um
-     - about 5
+     - 4
+     - 49.152 um, y = 49.932 to 99.084 um (pin centres)
    * - east
      - 47
-     - 58.88 um
-     - about 26
+     - 3
+     - 9.984 um, y = 69.516 to 79.500 um (pin centres)
 
-The pin placer orders pins within each span, and the integration notes
-list which port is on which edge.
+The floorplan check (``make floorplan-check``) holds every pin to its
+edge, its place in this order, its pitch, its track and its fixed
+status, and refuses a floorplan with two bits of ``re_data`` exchanged
+(``make check-selftests``). The integration notes give each
+interface's first and last pin.
+
+Spare cells
+-----------
+
+Spare cells let a late logic fix go in by a change of the metal layers
+alone. They are added after global placement
+(``flow/spare_cells.tcl``), in clusters of ten cells, each with a low tie
+cell of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - serves
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity, the select of the multiplexer below
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - a repeater or a delay on a long or fast net
+   * - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1`` (LVT)
+     - 1 each
+     - a gated condition or an added term
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 multiplexer with one inverter, since the kit has no
+       multiplexer cell
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - a compare or parity bit
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register bit, as the design's own registers
+
+The gates are LVT because a late fix most often sits on a path that is
+short of time. The count follows the placed design. One percent of the
+87,712 placed cells of release 1.0 is 877, so we place 88 clusters, 880
+spare cells and 88 tie cells.
+
+* The core is cut into a 10 x 6 grid of tiles of 22.0 x 24.1 um. Every
+  tile whose rows cover at least half of it gets one cluster (47 tiles),
+  so no row lies far from a spare.
+* The other 41 clusters go to the tiles in proportion to their cells of
+  the metric array and the classifier, where late fixes are likeliest.
+  A tile there holds up to three clusters.
+* Every input of a spare gate and the D, SE and SI pins of a spare flop
+  take the cluster's ``TIELOx1``. Outputs are left open.
+* A spare flop's clock pin is on ``core_clk``, ahead of every clock
+  gate, so the tree builder balances it with the registers and an ECO
+  that uses it needs no clock wire. Its SE and SI are tied low, so it
+  captures D in both modes and stays off the scan chains, whose order
+  the test patterns follow.
+* Gates and tie cells are ``dont_touch``, so that repair neither resizes
+  nor removes them. Flops are not, because the tree builder stops at a
+  ``dont_touch`` sink.
+* Every spare is named ``spare_c<column>_r<row>_<cluster>_<function><index>``,
+  for example ``spare_c05_r03_1_nand3``, and its tie cell
+  ``spare_c05_r03_1_tie``. ``get_cells spare_*`` finds them all.
+
+``make spare-check`` reads the routed database and reports the count, the
+mix, the wiring and the spread. It fails unless the spares make 0.9% to
+1.5% of the placed cells, every cluster holds the full mix, every input
+is tied or clocked as above, every output is open, the ``dont_touch``
+marks are as above, no row point lies more than 30 um from a cluster,
+and tiles where the metric array and the classifier hold most cells
+carry more spares than the rest. It refuses a database without spares
+(``make check-selftests``).
+
+Electrical limits
+-----------------
+
+Both modes set a fanout limit of 32 on every net, clock nets included,
+and sign-off's electrical check judges it. The limit sits above the 24
+loads that the broadcast registers of the precompute and the array may
+drive, which placement meets by copying those registers, so it leaves
+them as they are.
+
+* A clock leaf of 32 flop clock pins loads 14.3 fF (0.45 fF each) before
+  its wire. The tree builder fills its clusters up to the limit, where
+  it had filled them with up to 56 sinks, and its ``BUFx6f`` to
+  ``BUFx10`` leaf buffers keep every register clock pin at or below
+  43.1 ps of slew at SS (final-8), inside the tree's aim.
+* In release 1.0, 161 logic nets and 187 clock nets drove more than 32
+  loads (final-6). Synthesis and repair now buffer the logic nets, and
+  the synthesized netlist grows by 649 cells (77,134 against 76,485).
+* ``scan_en`` reaches about 19,000 SE pins, and no mode times a change
+  of it, so repair alone had strung its buffers into chains of 17 cells
+  under the limit. Placement therefore builds it a tree of its own once
+  the broadcast copies exist: median splits into groups of at most 24
+  pins, with ``BUFx4f`` leaves, ``BUFx8`` and ``BUFx12f`` above them,
+  all kept from repair (``flow/scan_enable_tree.tcl``). The integration
+  notes give its delay.
 
 Routing layers
 --------------
@@ -263,9 +381,8 @@ form a mesh whose M9 straps are the block's supply pins.
   error if one does.
 * The static drop must stay within 3% on each rail, with each SRAM at
   2 mW. Sign-off judges it at the typical corner, where 3% of 0.7 V is
-  21 mV. On the workload the block draws 105.1 mW, 53.3 mW of it in the
-  SRAMs, and the drop reads 1.71% (12.0 mV on VSS, in the metric array's
-  centre, signoff-4). The grid at 21.6 um read 3.91% on the frozen die
+  21 mV. On the workload the block draws 105.2 mW, and the drop reads
+  1.73% (12.1 mV on VDD, in the metric array, signoff-6). The grid at 21.6 um read 3.91% on the frozen die
   (closure record, IR drop).
 
 Clocks
@@ -278,15 +395,16 @@ balances them with the registers. Each SRAM clock pin loads 25 fF, which
 is about 40 flop clock pins.
 
 * Skew at SS aims at 30 ps, the skew allowance of the stage budget
-  below. The routed tree spreads the arrivals at all 18,181 core_clk
-  register and SRAM clock pins over 31.3 ps at SS (288.6 to 319.9 ps,
-  final-6), and sign-off reads 30.2 ps of skew and a latency of 286 ps
-  (signoff-4).
+  below. The routed tree spreads the late arrivals at all 18,265
+  core_clk register and SRAM clock pins over 31.0 ps at SS (277.2 to
+  308.2 ps, mean 295.6 ps, final-8, own clock check), and sign-off finds
+  every port register within 9.6 ps of the mean at every corner
+  (signoff-6).
 * Both modes' constraints limit clock-path transition to 60 ps, at every
   tree pin. The tree aims at 40 ps on estimates that follow the
   extraction rules, and clock gates with more than 33 registers behind
   them take ``ICGx3`` before the tree is built. The worst clock slew is
-  52.0 ps at SS and 35.7 ps at FF (final-6, own clock check).
+  54.9 ps at SS and 40.6 ps at FF (final-8, own clock check).
 * Clock gates are ``pdcch_clock_gate`` wrappers around ``ICGx1`` (266 in
   the place-4 netlist), one for each register bank with its own
   valid, each lane and each SRAM. Their test enable is ``scan_en``, so
@@ -393,7 +511,7 @@ the flop costs 115 ps as budgeted. Its logic and wire take about 590 ps
 with the derate, 564 ps without it, which is about 40 ps over the
 525 ps of the budget. The skew allowance and the clock-branch derate (about 44 ps) are
 not yet spent at placement. After the tree and routing, repair closed
-the block at +21.7 ps of setup slack at SS (signoff-4), with SLVT flops
+the block at +25.2 ps of setup slack at SS (signoff-6), with SLVT flops
 at the ends of the near paths, so the estimate
 of about -30 ps was too pessimistic. An LVT capture flop would give back
 11 to 18 ps more.
@@ -412,15 +530,17 @@ Status of the figures
      - derived from the flow's settings and the place-4 netlist
    * - utilization of 62.0% and 66%, routing demand, worst paths
      - place-4, placed with ideal clocks and estimated wires
-   * - setup +21.7 ps and hold +8.9 ps, routed and extracted
-     - signoff-4
+   * - setup +25.2 ps and hold +9.1 ps, routed and extracted
+     - signoff-6
    * - flop delays and setup
      - read from the kit's Liberty at the loads above
    * - derate of 45 ps, unshared branch of 140 ps
      - budget estimate
    * - SRAM clock to output, P1 budget, hold buffer count
      - estimate, because the SRAM has a typical view only
-   * - insertion delay 286 ps, skew 30.2 ps, clock slew 52.0 ps at SS
-     - signoff-4 and final-6
-   * - static drop 1.71%
-     - signoff-4, an estimate on the SRAM's views
+   * - insertion delay 295.6 ps, spread 31.0 ps, clock slew 54.9 ps at SS
+     - final-8 (own clock check)
+   * - static drop 1.73%
+     - signoff-6, an estimate on the SRAM's views
+   * - pin positions, spare count and tiles
+     - final-8 (floorplan and spare checks)

@@ -85,15 +85,16 @@ committed.
 * The abstract is written from the final database. The script refuses to
   write it if any cell, wire or supply shape lies outside the outline or
   in the keep-out, or if a signal wire uses M8 or M9.
-* The M4 obstruction leaves three openings at the signal pins, one along
-  the west pins and two on the east edge (the scan outputs, and the class
-  and LLR outputs together). Each reaches 0.072 um around every pin,
-  which is the spacing that the router keeps from an obstruction. Metal
-  of other nets that the block's router put inside an opening stays
-  obstructed (two pieces in final-6). In a trial on final-6, a top with
-  the block at (21.6, 21.6) um and a port on every signal pin routed all
-  295 nets with no DRC marker. With the block at (20, 20) um the router
-  found no access to any of the pins.
+* The M4 obstruction leaves seven openings at the signal pins, one for
+  each interface of the pin table below. Each reaches 0.072 um around
+  every pin, which is the spacing that the router keeps from an
+  obstruction. Metal of other nets that the block's router put inside an
+  opening stays obstructed (six pieces in final-8).
+* In a trial on release 1.0's layout (final-6), a top with the block at
+  (21.6, 21.6) um and a port on every signal pin routed all 295 nets with
+  no DRC marker, and with the block at (20, 20) um the router found no
+  access to any of the pins. The pins have moved since, and the trial
+  was not repeated on final-8.
 * Each Liberty view is written in a session of its own, from the
   constraints without their ``set_driving_cell`` lines. With both
   corners loaded, one corner's clock to output leaks into the other's
@@ -113,63 +114,104 @@ committed.
 Pins
 ----
 
-Every signal pin is a 0.084 x 0.024 um rectangle on M4, on every second
-M4 track (0.096 um pitch), at the die edge. The pins of one interface lie
-together, but bus bits are not in numeric order (from the south,
-``re_data`` starts with bits 9, 99, 98 and 97), so the LEF gives each
-position. The spans below are from final-6, from the lower edge of the
-southmost pin to the upper edge of the northmost.
+Every signal pin is a 0.084 x 0.024 um rectangle on M4 at the die edge,
+centred on an M4 track and fixed. The floorplan stage computes each
+position from the pin order below, so every rebuild gives the same
+shapes, and the floorplan check holds side, order and pitch. Interfaces
+run from north to south on each edge, pins of one interface stand
+0.192 um apart and interfaces 0.768 um apart. Every bus rises northward
+from bit 0, after its interface's single-bit ports. The y values are pin
+centres (final-8), and a span runs from the lower edge of the last pin to
+the upper edge of the first.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - ports
      - edge
-     - y span (um)
-   * - scan input
-     - ``scan_in[15:0]``
-     - west
-     - 79.104 to 80.568
-   * - scan enable, resets, clocks
-     - ``scan_en``, ``core_rst_n``, ``core_clk``, ``apb_rst_n``,
-       ``apb_clk``
-     - west
-     - 80.640 to 81.048
-   * - APB
-     - ``apb_paddr[11:0]``, ``apb_penable``, ``apb_prdata[31:0]``,
-       ``apb_pready``, ``apb_psel``, ``apb_pslverr``,
-       ``apb_pwdata[31:0]``, ``apb_pwrite``
-     - west
-     - 81.120 to 88.824
+     - pins from north to south
+     - first pin, y (um)
+     - last pin, y (um)
+     - span (um)
    * - RE input
-     - ``re_valid``, ``re_tag[15:0]``, ``re_ready``, ``re_data[127:0]``
      - west
-     - 88.896 to 102.840
-   * - scan output
-     - ``scan_out[15:0]``
-     - east
-     - 46.176 to 47.640
-   * - class and status
-     - ``cls_class[1:0]``, ``cls_error``, ``cls_margin[7:0]``,
-       ``cls_valid``
-     - east
-     - 99.936 to 101.016
+     - ``re_valid``, ``re_ready``, ``re_tag[15:0]``, ``re_data[127:0]``
+     - ``re_valid``, 99.084
+     - ``re_data[0]``, 71.244
+     - 27.864
+   * - core clock and reset
+     - west
+     - ``core_clk``, ``core_rst_n``
+     - ``core_clk``, 70.476
+     - ``core_rst_n``, 70.284
+     - 0.216
+   * - APB
+     - west
+     - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``, 69.516
+     - ``apb_pslverr``, 53.772
+     - 15.768
+   * - scan input
+     - west
+     - ``scan_en``, ``scan_in[15:0]``
+     - ``scan_en``, 53.004
+     - ``scan_in[0]``, 49.932
+     - 3.096
    * - LLR output
-     - ``llr_data[15:0]``, ``llr_last``, ``llr_ready``, ``llr_valid``
      - east
-     - 101.088 to 102.840
+     - ``llr_valid``, ``llr_ready``, ``llr_last``, ``llr_data[15:0]``
+     - ``llr_valid``, 79.500
+     - ``llr_data[0]``, 76.044
+     - 3.480
+   * - class and status
+     - east
+     - ``cls_valid``, ``cls_class[1:0]``, ``cls_margin[7:0]``,
+       ``cls_error``
+     - ``cls_valid``, 75.276
+     - ``cls_error``, 73.164
+     - 2.136
+   * - scan output
+     - east
+     - ``scan_out[15:0]``
+     - ``scan_out[15]``, 72.396
+     - ``scan_out[0]``, 69.516
+     - 2.904
 
-The pin placer may move pins within the spans of the floorplan
-(y = 46.16 to 102.88 um on both edges) when the layout is rebuilt, so the
-release LEF is the reference.
+Spare cells
+-----------
+
+The block carries 88 clusters of spare cells for changes of the metal
+layers alone: 176 ``INVx2``, 88 each of ``BUFx4``, ``NAND2x1``,
+``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` and ``XNOR2x1`` (all
+LVT), and 88 ``SDFHx1_ASAP7_75t_R`` flops, 880 cells and 88 tie cells
+(final-8). Each cluster lies together in one tile of the core, and the
+metric array and the classifier hold more of them. The floorplan note
+derives the count, mix and spread.
+
+* Names start with ``spare_``, so ``get_cells spare_*`` finds them. A
+  cluster's tie cell is ``spare_c<column>_r<row>_<cluster>_tie`` and its
+  net ``..._low``.
+* Every gate input is on the cluster's ``TIELOx1`` and every output is
+  open. The gates and tie cells are ``dont_touch``.
+* A spare flop's clock pin is on the ``core_clk`` tree, ahead of every
+  clock gate, and balanced with the registers. Its D, SE and SI are
+  tied low, so it stays off the scan chains and holds 0 after the first
+  edge. Using it takes a new D and a new Q wire, and stitching it into a
+  chain would change the test patterns.
+* The final netlist holds the spares, and the synthesized one does not.
+  The equivalence chain leaves the spare flops out because they drive
+  nothing (``tools/copy_hints.py``).
+* ``make spare-check`` lists the spares of a database with their tile
+  map.
 
 Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, and no power
 switch. The supply is 0.63 V at SS and 0.7 V at TT. The supply pins of
-final-6 are listed below.
+final-8 are listed below, the same as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -213,19 +255,16 @@ from the M9 pins:
      - worst static drop
      - where
    * - VDD
-     - 11.8 mV, 1.69%
-     - metric array centre, near (161, 75) um
+     - 12.1 mV, 1.73%
+     - metric array, near (145, 96) um
    * - VSS
-     - 12.0 mV, 1.71%
-     - metric array centre, near (160, 76) um
+     - 11.7 mV, 1.66%
+     - metric array, near (145, 96) um
 
-The block thus takes 1.71% of the 3% (signoff-4, final-6). For the drop
+The block thus takes 1.73% of the 3% (signoff-6, final-8). For the drop
 each SRAM counts 2 mW at full rate on top of what its typical view gives
-on the workload (3.8 mW for each REG buffer and LL SRAM, 0.3 mW for each
-estimate store SRAM). On the workload the block draws 105.1 mW, 53.3 mW
-of it in the SRAMs on that count, 8.4 mW in the clock network and
-1.6 mW of leakage at TT (signoff-4). These are estimates on the SRAM's
-typical-only views.
+on the workload. On the workload the block draws 105.2 mW at TT
+(signoff-6). These are estimates on the SRAM's typical-only views.
 
 Clocks
 ------
@@ -237,17 +276,17 @@ Clocks
      - function
      - shift
      - setup / hold uncertainty
-     - mean arrival at the registers, SS / FF (final-6)
+     - mean arrival at the registers, SS / FF (final-8)
    * - ``core_clk``
      - 741 ps
      - 10 ns
      - 22 / 8 ps
-     - 284.5 / 167.5 ps
+     - 274.8 / 163.7 ps
    * - ``apb_clk``
      - 10 ns
      - 10 ns
      - 22 / 8 ps
-     - 134.2 / 77.2 ps
+     - 136.9 / 79.5 ps
 
 * The clocks have no phase relation. Every crossing inside is a
   two-flop synchronizer on a level of a four-phase handshake, or data
@@ -262,12 +301,13 @@ Clocks
   written from.
 * Both modes hold every pin of both clock trees, from the port to the
   clock pins, to 60 ps of transition at each corner. The worst pin of
-  final-6 reads 52.1 ps at SS and 35.7 ps at FF.
+  final-8 reads 54.9 ps at SS and 40.6 ps at FF (own clock check).
 * Each SRAM clock pin loads 25 fF and is a sink of the register tree,
   which balances it with the registers. The three SRAMs of the estimate
-  store sit behind their clock gate like the registers there. In final-6
-  the eleven SRAM clock pins see ``core_clk`` 270.4 to 294.3 ps after the
-  port at SS, around the registers' mean of 284.5 ps.
+  store sit behind their clock gate like the registers there. In final-8
+  the eleven SRAM clock pins see ``core_clk`` 277.2 to 302.7 ps after the
+  port at SS (late arrivals, with the derate), where the registers' late
+  arrivals lie between 277.2 and 308.2 ps.
 
 Port budgets
 ------------
@@ -320,19 +360,70 @@ setup uncertainty, before derates.
      - 3 ns
      -
 
+The block is signed off against the reference pin's own arrivals, and
+the derates of 5% move them off the mean that the budgets name. The timer
+launches an input from the reference pin's late arrival for setup and its
+early arrival for hold, and captures an output at its early arrival for
+setup and its late arrival for hold. Each handed-over SDC states these
+arrivals in its comments, and the table gives them for final-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival
+     - late arrival
+     - early arrival
+   * - ``core_clk``
+     - SS
+     - 274.8 ps
+     - 296.2 ps (+21.4)
+     - 253.4 ps (-21.4)
+   * - ``core_clk``
+     - FF
+     - 163.7 ps
+     - 175.9 ps (+12.2)
+     - 151.4 ps (-12.3)
+   * - ``apb_clk``
+     - SS
+     - 136.9 ps
+     - 149.8 ps (+12.9)
+     - 124.8 ps (-12.1)
+   * - ``apb_clk``
+     - FF
+     - 79.5 ps
+     - 86.0 ps (+6.5)
+     - 72.5 ps (-7.0)
+
+Counted from the mean, the block was therefore timed with 21.4 ps less
+than each ``core_clk`` budget at SS, and about 12 ps less at FF.
+
+* An input meets its setup inside the block when its data reaches the
+  pin up to the budget plus 21.4 ps after the mean arrival at SS (for
+  ``re_data``, 321.4 ps), and its hold when it changes no earlier than
+  12.3 ps before the mean at FF.
+* An output is valid at the pin by the period less its budget less
+  21.4 ps after the mean at SS (for ``llr_data``, 384.6 ps), and holds
+  until 12.2 ps after the mean at FF.
+* A top that times the block from the handed-over SDC or the Liberty
+  views gets these figures, and neither gains nor loses margin. A top
+  that plans with the budgets against the mean arrival, as the tables
+  above give them, gives away 21.4 ps at SS and about 12 ps at FF on
+  every ``core_clk`` port path (about 12 and 7 ps on ``apb_clk``).
+
 * Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. Every
   output is timed into 5 fF, and the APB outputs into 10 fF. A larger
   load on the chip side needs a buffer there.
-* The registers on port paths are clocked close to the mean arrival. In
-  final-6 at SS, the ``core_clk`` input registers see the clock 20 to
-  32 ps before the mean and the output registers 9 to 21 ps after it
-  (14 to 20 ps and 6 to 12 ps at FF). With the handed-over SDC, every
-  ``core_clk`` port path meets its function budget at SS, the worst with
-  54.6 ps to spare. Sign-off's clocks check bounds this spread on ASAP7,
-  and the release run gives its verdict on final-6.
+* The registers on port paths are clocked close to the mean arrival.
+  Sign-off's clocks check finds the 351 ``core_clk`` port registers
+  within 9.6 ps of their mean at every corner, against 37 ps allowed,
+  and the 300 ``apb_clk`` port registers within 3.6 ps (signoff-6).
+  The worst function output path at SS has 80.8 ps to spare
+  (``cls_error``, signoff-6).
 * ``re_valid``, ``re_data`` and ``re_tag`` go straight to a register,
   through its load enable. ``llr_ready`` passes the output stage's
-  control logic first (seven gates on its longest path in final-6).
+  control logic first.
   Every stream output leaves a register and passes at most its reset
   gate.
 * The reset pins are asynchronous. The assertion path from each is
@@ -391,13 +482,13 @@ The block has full scan in 16 chains. Chain ``k`` runs from
 
    * - chains
      - clock
-     - flops per chain (final-6)
-   * - 0 to 3, 5 to 8, 10 to 13
+     - flops per chain (final-8)
+   * - 0
+     - ``core_clk``
+     - 1,210
+   * - 1 to 14
      - ``core_clk``
      - 1,211
-   * - 4, 9, 14
-     - ``core_clk``
-     - 1,212
    * - 15
      - ``apb_clk``
      - 625
@@ -409,7 +500,8 @@ The block has full scan in 16 chains. Chain ``k`` runs from
 * Every scan input takes the previous flop's ``QN``, so the data inverts
   at every stage of a chain.
 * The four reset synchronizer flops have asynchronous clears and no
-  scan twin, so they stay off the chains. The tester must reset the
+  scan twin, and the 88 spare flops have SE and SI tied low, so all of
+  them stay off the chains. The tester must reset the
   block once and then hold both resets high through shift and capture.
 * The chains are stitched by placement, so their order changes with
   every layout. The placement stage lists each chain's length and its
@@ -423,10 +515,12 @@ Timing of ``scan_en``
 The constraints hold ``scan_en`` at 0 in function and at 1 in shift by
 case analysis, so neither mode times a change of it. Its input delay in
 both files is 30% of the period (222.3 ps in function, 3 ns in shift),
-but with the case analysis nothing is timed from it. Through its
-buffer tree it reaches the last of the 18,793 scan flops 337.3 ps after
-the pin at SS and 232.7 ps at FF (final-6, driven by a
-``BUFx4_ASAP7_75t_R``). A change therefore settles well within one 10 ns
+but with the case analysis nothing is timed from it. Placement gives it
+a tree of its own (1,024 ``BUFx4f`` leaves of at most 24 pins, 64
+``BUFx8`` and 4 ``BUFx12f``), through which it reaches the last of its
+19,143 scan-enable pins 425.5 ps after the pin at SS and 226.6 ps at FF
+(final-8, driven by a ``BUFx4_ASAP7_75t_R``), with at most 118 ps of
+slew. A change therefore settles well within one 10 ns
 shift period. Because no mode times a change against the 741 ps
 ``core_clk`` cycle, ``scan_en`` may only change while both clocks run at
 the shift period or are stopped.
@@ -445,7 +539,7 @@ whatever the slew and load.
 * Every figure on a path into or out of an SRAM is an estimate. That
   covers stage P1 of the stage-balance report, which holds the paths
   from the SRAM read data, the hold buffers in front of the SRAM inputs
-  (203 on the 814 input pins in final-6), and the power and drop
+  (149 on the 814 input pins in final-8), and the power and drop
   figures, which take 2 mW for each SRAM.
 * The kit's simulation model ORs a write into the old word. The
   project's own model replaces the word and gives unknown output in
@@ -458,7 +552,8 @@ Open items
 ----------
 
 The block is not signed off. The whole sign-off run ends SIGNOFF OPEN
-with one item open, and the release run fails on it.
+with one item open (signoff-6), and the release run of release 1.1
+fails on it alone (release-3).
 
 * The mutant draw catches 25 of 30 where 26 are needed. The five
   survivors change no port: two hold a clock gate open, one leaves a
@@ -473,8 +568,9 @@ with one item open, and the release run fails on it.
 * Sign-off's rtl check leaves 65 compare points of the LL field
   registers and one estimator product bit to random cycles. The
   equivalence chain proves them.
-* The GDS has no SRAM layout, no test protocol file is delivered, and
-  the pins of a bus are not in numeric order.
+* The GDS has no SRAM layout, and no test protocol file is delivered.
+* The top-level routing trial at the pins has not been repeated since
+  the pins moved to their fixed positions.
 
 ``signoff/pending`` lists the open items of the sign-off checks with
 their current figures.

@@ -266,6 +266,62 @@ and class sum registers, and ``llr_data``. The estimator's inner
 stages, the precompute's product and term registers and the APB side
 are not checked.
 
+Layout checks
+-------------
+
+Sign-off does not measure every target, so short project scripts check
+the routed database (``make checks-routed``, run by ``make signoff`` and
+CI). Each passes only when it exits 0 with its PASS line last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - holds
+   * - ``stage-balance``
+     - worst routed path of each stage P1 to T2 within 111 ps of the
+       slowest
+   * - ``fanout``
+     - at most 24 loads on every flop of the precompute and the array,
+       through buffers and inverters
+   * - ``equiv-chain``
+     - RTL to synthesized and synthesized to final netlist, both proved
+   * - ``floorplan-check``
+     - outline, keep-out, utilization, macros and channels, routing
+       layers, scan chains, and every pin on its edge, in its order, at
+       its pitch, on a track and fixed
+   * - ``spare-check``
+     - spares 0.9% to 1.5% of the placed cells, the full mix in every
+       cluster, inputs tied, flop clocks on ``core_clk``, outputs open,
+       ``dont_touch`` on gates and tie cells only, every row point within
+       30 um of a cluster, denser over the metric array and the
+       classifier
+   * - ``xcheck``
+     - no control output unknown after reset, in the four-state simulator
+   * - ``gate-check``
+     - the clock-gating rule at every checked gate
+   * - ``scan-shift``
+     - every chain of the final netlist shifts its pattern with the
+       traced parity, and spare flops stay off the chains
+   * - ``clock-check``
+     - 60 ps of slew at every clock tree pin, func and shift, SS and FF
+   * - ``vt-share``
+     - at most 32% SLVT cells
+   * - ``check-selftests``
+     - the floorplan check refuses the floorplan with ``re_data[3]`` and
+       ``re_data[4]`` exchanged, and the spare check refuses the grid
+       stage's database, which holds no spares
+
+The last item runs the bad inputs of the pin order and the spares on
+every build. The other checks were each seen to fail once on a planted
+input: the scan shift on a netlist with one flop of chain 3 skipped
+(``CHECK_PLANT=3``), the clock check with ideal clocks, the SLVT share
+on a DEF with every R cell renamed to SL, the gate check with
+``+gate_selftest``, and the equivalence chain on a flop with its scan
+enable tied high. Stage balance, fanout and the four-state check failed
+on planted inputs when they were written, which their records do not
+detail.
+
 Open points
 -----------
 

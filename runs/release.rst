@@ -1,5 +1,117 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c8b08a3, the frozen block with fixed, ordered pins,
+spare cells, the fanout limit of 32 and its own scan enable tree
+(final-8). A clean clone of that commit, with ``build/`` on an empty cache
+folder, ran ``make signoff SIGNOFF_FLAGS=--record`` (signoff-6, 20.8
+minutes) and then ``signoff run signoff/odawara_pdcch.toml --release``
+(release-3, 17.5 minutes) and ``make handoff`` (81 s). The records of the
+changes are in ``runs/pins_spares.rst``.
+
+::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  equiv        6 of 6 items passed
+  FAIL  mutants      1 of 2 items passed
+  PASS  record       16 of 16 items passed
+  figures: setup_slack_ns=0.025173 hold_slack_ns=0.009057 power_mw=105.24 die_area_um2=33480 bench_cycles_per_re=3
+  SIGNOFF FAIL odawara_pdcch (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block is not signed off, for the mutant draw alone (25 of 30 caught,
+26 needed), which the whole run without ``--release`` reports as open
+from ``signoff/pending`` (signoff-6). The row stays as it is under the
+rule of three attempts. The record check passes against the figures that
+signoff-6 wrote to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1 (1.0, final-6)
+     - release-3 (1.1, final-8)
+   * - setup slack, worst of func and shift at SS, TT and FF
+     - +21.7 ps
+     - +25.2 ps (func, SS)
+   * - hold slack
+     - +8.9 ps
+     - +9.1 ps (func and shift, FF)
+   * - placed cells without taps and fill
+     - 87,712
+     - 88,477, of which 968 spare and tie cells
+   * - static IR drop
+     - 1.71%
+     - 1.73% (12.1 mV)
+   * - power on the workload
+     - 105.1 mW
+     - 105.2 mW
+   * - stage balance spread (own check)
+     - 92.9 ps
+     - 45.0 ps (M3 663.8 ps, M1 618.8 ps)
+   * - register fanout (own check)
+     - 24, 149 copies of 42 flops
+     - 24, 145 copies of 39 flops
+   * - largest net fanout (sign-off electrical)
+     - 64, no limit set
+     - 32, limit 32
+   * - clock tree slew, SS / FF (own check)
+     - 52.0 / 35.7 ps
+     - 54.9 / 40.6 ps
+   * - SLVT share
+     - 10.45%
+     - 9.39%
+   * - pins
+     - placed by the pin placer
+     - fixed, in order, 0.192 um pitch
+   * - spare cells
+     - none
+     - 880 in 88 clusters, 0.99%
+
+``make signoff`` in the clone printed::
+
+  routed checks on build/final/final.odb
+  stage-balance    pass CHECK STAGE_BALANCE PASS
+  fanout           pass CHECK FANOUT PASS
+  equiv-chain      pass CHECK EQUIV PASS
+  floorplan-check  pass CHECK FLOORPLAN PASS
+  spare-check      pass CHECK SPARES PASS
+  xcheck           pass CHECK XCHECK PASS
+  gate-check       pass CHECK GATES PASS
+  scan-shift       pass CHECK SCAN_SHIFT PASS
+  clock-check      pass CHECK CLOCK PASS
+  vt-share         pass CHECK VT_SHARE PASS
+  check-selftests  pass CHECK SELFTESTS PASS
+  0 failed checks are listed in signoff/pending
+  11 passed, 0 failed
+  sign-off command: SIGNOFF OPEN odawara_pdcch (not signed off): 27 passed; open: mutants; ... (exit 0), see build/signoff/full
+  not signed off: only SIGNOFF PASS is
+
+``make handoff`` in the same clone built the GDS, the LEF abstract with
+the 295 fixed pins and seven pin openings, Liberty at SS and FF, the
+netlist with the spares, the SPEF, plain SDC for both modes with the
+reference pins' derated arrivals, and the stage-balance and fanout
+reports, which end with both equivalence verdicts EQUIVALENT.
+
+Before the scan enable tree, commit 0a5fb64 went through the same steps
+on final-7 (signoff-5: SIGNOFF OPEN, 27 passed, own checks 11 of 11;
+release-2: SIGNOFF FAIL on the mutant draw alone). Its figures are in
+``runs/runs.csv``. Release 1.1 replaces it because its ``scan_en`` took
+1.4 ns through chains of buffers.
+
+Release 1.0 still builds from commit 94cbbf9 (tag ``v1.0``). A clean
+clone of it ran ``make layout`` and gave the flow's figures of final-6
+(setup +14.68 ps at SS, hold +8.91 ps at FF).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 94cbbf9, the frozen block on the frozen outline
 (final-6, rebuilt from that commit with the same DEF). The release run
@@ -8,7 +120,7 @@ bars allow nothing open, and the project's own checks ran on the same
 build (``make checks-routed``, ``make handoff``).
 
 Verdict
--------
+~~~~~~~
 
 ::
 
@@ -35,7 +147,7 @@ mutant draw). The figures equal signoff-4's, which judged the same
 layout, and the record check passes against them.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +172,7 @@ Figures
      - 3.000 cycles per input RE
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make checks-routed`` on the release build, 9 passed, 0 failed:
 

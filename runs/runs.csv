@@ -25,3 +25,17 @@ signoff-3,closure.rst,sign-off,76474,18648,87159,220.32x144.72,,22.0,0,22.0,9.1,
 final-6,closure.rst,detailed route,76485,18648,,220.32x144.72,70,14.7,0,14.7,8.9,,0,0,,SRAM clock pins left on the register tree; arrival spread 31.3 ps over all clock pins; worst clock slew 52.0 ps SS and 35.7 ps FF
 signoff-4,closure.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,whole run on final-6 with --record: SIGNOFF OPEN; 27 pass; mutants open; IR drop 1.71%; power 105.1 mW
 release-1,release.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,release run (--release) on commit 94cbbf9 and final-6: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 9 of 9 pass
+synth-2,pins_spares.rst,synthesis,77134,18648,,,,,,,,,,,,synthesis under set_max_fanout 32 in the constraints; 649 cells more than the release 1.0 netlist (76485)
+trial-pins,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,5.9,not run,,,not run,,fixed ordered pins alone; release 1.0 netlist; no spares
+trial-spares,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,8.1,not run,,,not run,,88 spare clusters alone; pin placer; release 1.0 netlist
+trial-fanout,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,19.9,0,19.9,9.3,,,0,,fixed pins and fanout limit without spares; -0.4 ps at placement
+place-8,pins_spares.rst,placement,77134,18648,82501,220.32x144.72,69,-18.9,-91.2,-18.9,not run,,,not run,14149,fixed pins; spares; fanout limit 32; worst path a lane carry chain
+final-7,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,22.2,0,22.2,9.0,,0,0,,fixed pins; spares; fanout limit; no net over 32 loads; scan_en strung into chains (1442 ps at SS)
+signoff-5,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,make signoff from a clean clone of 0a5fb64 on final-7: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.55%; power 104.95 mW; 17.5 min
+release-2,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,release run on 0a5fb64 and final-7: SIGNOFF FAIL; 28 pass; mutants fail; superseded by release-3 for the scan enable tree
+trial-enable-cut,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.0,0,18.0,9.9,,,0,,setup cut from scan_en at placement: scan_en chains longer (1823 ps at SS)
+trial-enable-early,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.6,0,18.6,7.2,,,0,,own scan_en tree right after global placement: chains under its leaves (1379 ps at SS)
+place-9,pins_spares.rst,placement,77134,18648,82817,220.32x144.72,69,0,0,5.9,not run,,,not run,14206,scan_en tree of its own built once the copies exist
+final-8,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,scan_en 425.5 ps at SS through 3 tree levels; overflow only in the reserve on 6 gcell edges
+signoff-6,pins_spares.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,make signoff from a clean clone of c8b08a3 on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%; power 105.24 mW; 20.8 min
+release-3,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,release 1.1: release run on c8b08a3 and final-8 in a clean clone: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 11 of 11; make handoff passes

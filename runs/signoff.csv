@@ -1,15 +1,15 @@
 name,figure,value
 odawara_pdcch,bench_cycles_per_re,3
-odawara_pdcch,cell_area_um2,14542.7
+odawara_pdcch,cell_area_um2,14627.4
 odawara_pdcch,core_area_um2,31884.7
 odawara_pdcch,die_area_um2,33480.3
 odawara_pdcch,excepted_endpoints,1328
 odawara_pdcch,exceptions,16
-odawara_pdcch,hold_slack_ns,0.008883
+odawara_pdcch,hold_slack_ns,0.009057
 odawara_pdcch,max_delays_ns,10.741
 odawara_pdcch,period_ns,0.741
-odawara_pdcch,power_mw,105.065
-odawara_pdcch,setup_slack_ns,0.021706
-odawara_pdcch,synth_cells,76474
-odawara_pdcch,timed_endpoints,77490
-odawara_pdcch,wire_length_um,632883
+odawara_pdcch,power_mw,105.244
+odawara_pdcch,setup_slack_ns,0.025173
+odawara_pdcch,synth_cells,77123
+odawara_pdcch,timed_endpoints,77474
+odawara_pdcch,wire_length_um,613515
