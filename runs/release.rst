@@ -100,6 +100,28 @@ netlist with the spares, the SPEF, plain SDC for both modes with the
 reference pins' derated arrivals, and the stage-balance and fanout
 reports, which end with both equivalence verdicts EQUIVALENT.
 
+CI
+~~
+
+``.ci/run`` in a clean clone of commit d47e713 (the release commit with
+the tool notes updated), with an empty ``HOME`` and ``build/`` empty,
+passed in 543 s, against 41 minutes for the steps one after another in
+release 1.0 (aa81fec). The function sign-off ran beside model, cases and
+the flow, and the four routed steps side by side::
+
+  == ci-function  pass   201 s
+  == ci-model     pass     9 s
+  == ci-cases     pass    11 s
+  == ci-flow      pass   197 s
+  == ci-layout    pass   326 s
+  == ci-early     pass   161 s
+  == ci-equiv     pass    46 s
+  == ci-checks    pass    54 s
+  8 passed, 0 failed, 543 s
+
+ci-checks ran the ten routed checks other than the equivalence chain,
+which ci-equiv ran. The mutant draw is open there, as in signoff-6.
+
 Before the scan enable tree, commit 0a5fb64 went through the same steps
 on final-7 (signoff-5: SIGNOFF OPEN, 27 passed, own checks 11 of 11;
 release-2: SIGNOFF FAIL on the mutant draw alone). Its figures are in
