@@ -49,10 +49,11 @@ equiv-synth: $(NETLIST)
 # every clock gate passes the clock in reset, so the first edge of the reset
 # brings each copy to its source's value.
 EQUIV_DIR := $(BUILD_DIR)/equiv
+EQUIV_FINAL ?= $(BUILD_DIR)/final/$(DESIGN).v
 
 equiv: $(BUILD_DIR)/final/final.odb $(NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	sed $(FINAL_SCAN_OFF) $(BUILD_DIR)/final/$(DESIGN).v > $(EQUIV_DIR)/in/net.v
+	sed $(FINAL_SCAN_OFF) $(EQUIV_FINAL) > $(EQUIV_DIR)/in/net.v
 	grep -q '^ wire \[15:0\] scan_out;$$' $(EQUIV_DIR)/in/net.v
 	! grep -q '^ *scan_out);$$' $(EQUIV_DIR)/in/net.v
 	sed $(SYNTH_SCAN_OFF) $(NETLIST) > $(EQUIV_DIR)/in/synth.v
@@ -63,3 +64,17 @@ equiv: $(BUILD_DIR)/final/final.odb $(NETLIST)
 	cd "$$(readlink -f $(EQUIV_DIR))" && $(EQCHECK) $(EQCHECK_OPTIONS) job.yaml > run.log 2>&1 \
 	  || (tail -5 run.log; exit 1)
 	@grep -h "Verdict" $(EQUIV_DIR)/run.log
+
+# A PROOF THAT MUST FAIL
+# The same job on a netlist that is known to differ, such as an older
+# release's against a changed RTL. It passes only when the checker finds
+# a difference, and prints the first output and the registers that it
+# names.
+.PHONY: equiv-refused
+
+equiv-refused:
+	@if $(MAKE) --no-print-directory equiv > $(EQUIV_DIR).log 2>&1; then \
+	  echo "equiv-refused: $(EQUIV_FINAL) was proven equivalent, so the proof cannot see the change"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_DIR)/run.log \
+	  || { tail -5 $(EQUIV_DIR).log; echo "equiv-refused: the job ended without a difference"; exit 1; }
+	@grep -h "Found difference for PO\|diagnosis: suspect\|Verdict" $(EQUIV_DIR)/run.log | cut -d' ' -f4- | cut -c1-200
