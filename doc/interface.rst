@@ -100,7 +100,7 @@ Ports
      - out
      - 16
      - east
-     - ``LLR0`` in 7:0, ``LLR1`` in 15:8
+     - ``LLR0`` in 7:0, ``LLR1`` in 15:8, two's complement
    * - ``llr_last``
      - out
      - 1
@@ -149,6 +149,18 @@ be high with ``re_valid`` low. Once ``llr_valid`` is high it stays high,
 with ``llr_data``, ``llr_last``, ``cls_class``, ``cls_margin`` and
 ``cls_valid`` stable, until the beat is taken or ``core_rst_n`` asserts.
 ``cls_error`` is never high in a cycle where ``llr_valid`` is high.
+
+The range of each LLR on ``llr_data`` depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``LLR0`` and ``LLR1``
+   * - 1.1
+     - -128 to +127
+   * - 1.2
+     - -127 to +127, an LLR of -128 leaves as -127 (0x81)
 
 APB
 ---
@@ -289,3 +301,20 @@ A port accepts no transfer while the logic behind it is in reset. After
 released the core and either context is loaded. An RE with
 ``cce_first`` that names a context not loaded yet is taken and waits in
 the input stage, with ``re_ready`` low, until that context loads.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - base
+     - change at the ports
+   * - 1.1
+     - commit c8b08a3
+     - as described here, with LLRs from -128 to +127
+   * - 1.2
+     - metal-only change on the base layers of release 1.1
+     - LLRs on ``llr_data`` from -127 to +127, with every other port,
+       the timing and the handshakes as in release 1.1

@@ -394,6 +394,15 @@ first beat, in every cycle in which that beat is offered. For an aborted
 CCE, ``cls_error`` is high for one cycle, after the previous CCE's last
 beat was taken and before the next CCE's first beat is offered.
 
+In release 1.2 each LLR passes an output clamp on its way to
+``llr_data``, so that every LLR on the port lies in [-127, +127]. An LLR
+of -128 leaves as -127 (byte 0x80 becomes 0x81), and every other value
+leaves as it is. The decoder negates LLRs and works in sign and
+magnitude, where -128 has no counterpart. The clamp acts on the output
+stream alone. The LL store keeps the 8-bit saturated value, and the
+likelihoods, the decision and ``cls_margin`` do not change. Release 1.1
+sends the stored value, -128 included.
+
 Throughput and latency
 ----------------------
 
@@ -587,3 +596,20 @@ in turn, from entry 0 after each reset.
 No other register is gated. The two pin registers of the input stage
 use a plain load enable instead, so that the capture of primary inputs
 has no gate in its clock path.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - base
+     - change
+   * - 1.1
+     - commit c8b08a3
+     - the function as stated here, without the output clamp
+   * - 1.2
+     - metal-only change on the base layers of release 1.1
+     - the output clamp of LLRs (Output), with ports, latency,
+       throughput and handshakes unchanged

@@ -236,6 +236,82 @@ the five survivors shows at the ports:
 * one changes only bundle code 3, which the APB refuses,
 * one changes the pass-0 entry of lane 18, which pass 0 does not clock.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 clamps the LLRs at the output (specification, Output). The
+sources of release 1.1 stay as they are, and the change reaches the
+bench through a patched copy under the build folder. ``make eco-src``
+copies the RTL, the model, the testbench and the case generator, applies
+the patches of ``eco/`` with no fuzz, regenerates the cases in the copy
+and writes a design file for it. The patches are:
+
+* the RTL: the clamp ahead of the ``llr_data`` register,
+* the model: the clamp on the output stream, and a self-test of it
+  (-128 leaves as -127, -127 and +127 as they are, the LL word keeps
+  -128),
+* the generator: the case ``llr_full_scale``, and a count of the output
+  LLRs that release 1.1 sends as -128,
+* the testbench: ``+case_dir=DIR`` names the case folder (default
+  ``tests/cases``), and ``llr_full_scale`` joins the function run.
+
+``llr_full_scale`` holds 12 CCEs of strong QPSK at 25 dB through both
+contexts, with LLR scales 255 and 200, so that LLRs of either sign
+saturate. Every other case comes back from the patched generator with
+its stimulus unchanged and with its expected beats changed only where a
+byte of 0x80 becomes 0x81, which ``make eco-model`` checks after the
+self-test. The clamp changes these LLRs of the cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - LLRs of -128 in release 1.1
+     - CCEs
+   * - ``snr_low``
+     - function
+     - 2
+     - 1
+   * - ``llr_full_scale``
+     - function
+     - 142
+     - 7
+   * - ``class_ties``
+     - stall
+     - 1
+     - 1
+   * - ``clamps_hot``
+     - errors
+     - 793
+     - 15
+   * - all 28 cases
+     -
+     - 938
+     - 24
+
+``make eco-bench`` runs the nine entries of the copy's design file on the
+patched RTL in the four-state simulator, with ``+period_ns=0.741`` last,
+and every run must end with BENCH PASS and exit 0. The random start is
+given a random two-state start there, as in the Simulators section.
+``make eco-bench-base`` runs the same entries on the RTL of release 1.1,
+which must fail, and only on beats where it sends 0x80 and the patched
+model expects 0x81. A run whose cases hold no -128 passes, and any other
+failure, a crash or a cut run fails the target, as does a release 1.1
+RTL that passes.
+
+On the patched RTL all nine runs pass. Release 1.1 fails the function
+run in 8 records, the stall run in 1 and the errors run in 15, which are
+the 24 CCEs above, and passes the other six. Its first failure is in the
+function run, ``snr_low`` record 8, beat 11, with ``llr_data`` 0x8d80
+where 0x8d81 is expected. Sign-off's design and bench checks, which build
+the bench in Verilator, also pass on the copy's design file.
+
+Each of these checks was seen to fail once on a bad input: the copy on a
+patch that needs fuzz, the case comparison with the model patch left
+out, ``eco-bench`` on the release 1.1 RTL, and ``eco-bench-base`` on the
+patched RTL (which passes) and on a clamp to 0x82 (another reason).
+
 Clock gating
 ------------
 
