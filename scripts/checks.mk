@@ -57,8 +57,10 @@ xcheck:
 
 # CLOCK GATES
 GATE_TESTS = workload errors reset_alone sweep_core
+GATE_BENCH ?= tb/odawara_pdcch_tb.sv
+GATE_PLUSARGS ?=
 GATE_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
-	tb/odawara_pdcch_tb.sv tests/gating/pdcch_gate_tb.sv
+	$(GATE_BENCH) tests/gating/pdcch_gate_tb.sv
 
 .PHONY: gate-check
 
@@ -69,7 +71,7 @@ gate-check:
 	@failed=0; \
 	for test in $(GATE_TESTS); do \
 	  report=$(CHECKS_DIR)/gates_$$test.txt; \
-	  $(SIM) $(SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report +period_ns=0.741 > $$report 2>&1; \
+	  $(SIM) $(SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report $(GATE_PLUSARGS) +period_ns=0.741 > $$report 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $$report | grep -q "^GATES PASS"; then \
 	    echo "gate-check $$test: pass"; \
@@ -91,11 +93,12 @@ spare-check: $(CHECK_LAYOUT)
 
 # BAD INPUTS
 # Each check must refuse a database that breaks its rule: the floorplan
-# with two bits of re_data exchanged, and the grid stage, which holds no
-# spare cells yet.
+# with two bits of re_data exchanged, the grid stage, which holds no spare
+# cells yet, and the final layout with a spare gate wired into logic whose
+# output drives nothing.
 .PHONY: check-selftests
 
-check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb
+check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $(BUILD_DIR)/final/final.odb
 	@mkdir -p $(CHECKS_DIR)/selftest
 	@CHECK_DB=$(BUILD_DIR)/floorplan/floorplan.odb SHUFFLED_DB=$(CHECKS_DIR)/selftest/shuffled.odb \
 	$(PNR) $(PNR_OPTIONS) tests/floorplan/shuffle_pins.tcl > $(CHECKS_DIR)/selftest/shuffle.log 2>&1 \
@@ -113,4 +116,13 @@ check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb
 	elif grep -q "^CHECK SPARES FAIL: no spare cells" $(CHECKS_DIR)/selftest/spares.txt; then \
 	  echo "spare check refuses a database without spares: $$(grep '^CHECK SPARES FAIL' $(CHECKS_DIR)/selftest/spares.txt)"; \
 	else echo "spare check failed for another reason, see $(CHECKS_DIR)/selftest/spares.txt"; failed=1; fi; \
+	CHECK_DB=$(BUILD_DIR)/final/final.odb SPARES_DB=$(CHECKS_DIR)/selftest/open_output.odb SPARES_BAD=open_output \
+	$(PNR) $(PNR_OPTIONS) tests/spares/use_spares.tcl > $(CHECKS_DIR)/selftest/use_spares.log 2>&1 \
+	  || { echo "spare edit not written, see $(CHECKS_DIR)/selftest/use_spares.log"; failed=1; }; \
+	if $(MAKE) --no-print-directory spare-check CHECK_LAYOUT=$(CHECKS_DIR)/selftest/open_output.odb \
+	    CHECKS_DIR=$(CHECKS_DIR)/selftest > /dev/null 2>&1; then \
+	  echo "spare check passed a used spare whose output drives nothing"; failed=1; \
+	elif grep -q "^CHECK SPARES FAIL: used spares wired wrongly: .* drives nothing" $(CHECKS_DIR)/selftest/spares.txt; then \
+	  echo "spare check refuses a used spare that drives nothing: $$(grep '^CHECK SPARES FAIL' $(CHECKS_DIR)/selftest/spares.txt)"; \
+	else echo "spare check failed the open output for another reason, see $(CHECKS_DIR)/selftest/spares.txt"; failed=1; fi; \
 	if [ $$failed -eq 0 ]; then echo "CHECK SELFTESTS PASS"; else echo "CHECK SELFTESTS FAIL"; exit 1; fi
