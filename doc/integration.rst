@@ -90,11 +90,20 @@ committed.
   every pin, which is the spacing that the router keeps from an
   obstruction. Metal of other nets that the block's router put inside an
   opening stays obstructed (six pieces in final-8).
-* In a trial on release 1.0's layout (final-6), a top with the block at
-  (21.6, 21.6) um and a port on every signal pin routed all 295 nets with
-  no DRC marker, and with the block at (20, 20) um the router found no
-  access to any of the pins. The pins have moved since, and the trial
-  was not repeated on final-8.
+* ``make pin-access`` places the abstract in a small top with a port on
+  every signal pin and routes the top on M2 to M7. On release 1.1's fixed
+  pins (final-8, commit c8b08a3), with the block at (21.6, 21.6) um, all
+  295 nets route with no DRC marker and every pin has access, both with
+  the ports facing the pins and with the ports moved off the west and
+  east edges, so that every wire turns onto another layer (run record,
+  Top-level pin access).
+* Pin access needs only the block's y origin on the chip's 0.048 um M4
+  pitch. With the block at (20, 20) um the router finds no access to any
+  of the 295 pins, because every pin centre then lies 0.032 um above one
+  M4 track and 0.016 um below the next, so no track crosses its 0.024 um
+  shape. The 2.16 um grid of the origin rule above is the step on which
+  the M4 tracks and the rows' sites (0.054 x 0.27 um) meet, and both
+  origins tried on it, (21.6, 21.6) and (23.76, 23.76) um, route cleanly.
 * Each Liberty view is written in a session of its own, from the
   constraints without their ``set_driving_cell`` lines. With both
   corners loaded, one corner's clock to output leaks into the other's
@@ -569,8 +578,6 @@ fails on it alone (release-3).
   registers and one estimator product bit to random cycles. The
   equivalence chain proves them.
 * The GDS has no SRAM layout, and no test protocol file is delivered.
-* The top-level routing trial at the pins has not been repeated since
-  the pins moved to their fixed positions.
 
 ``signoff/pending`` lists the open items of the sign-off checks with
 their current figures.
