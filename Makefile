@@ -47,11 +47,18 @@ $(NETLIST): $(call stamp,$(SYNTH_INPUTS)) $(STAMPS)/rtl_files.sha
 # .odb and as DEF.
 STAGE_SETTINGS := flow/settings.tcl flow/config.mk constraints/func.sdc tools/tools.mk
 
+# A build folder that holds a finished layout of its own, such as the
+# ECO's, is read with LAYOUT_FROZEN set: its stages then have no rules, so
+# that no step there can start the flow again from its netlist.
+ifdef LAYOUT_FROZEN
+stage =
+else
 define stage
 $(BUILD_DIR)/$(1)/$(1).odb: $(call stamp,$(2) flow/$(1).tcl $(3) $(STAGE_SETTINGS))
 	@rm -rf $(BUILD_DIR)/$(1) && mkdir -p $(BUILD_DIR)/$(1)
 	$(PNR) $(PNR_OPTIONS) flow/$(1).tcl > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/$(1).log; rm -f $$@; exit 1)
 endef
+endif
 
 $(eval $(call stage,floorplan,$(NETLIST)))
 $(eval $(call stage,pdn,$(BUILD_DIR)/floorplan/floorplan.odb))
@@ -100,9 +107,9 @@ include scripts/signoff.mk
 # fails, and the last line counts them. Thread counts are pinned by the
 # stage scripts, the checks and the equivalence jobs.
 CI_DIR = $(BUILD_DIR)/ci
-CI_BESIDE := ci-function
+CI_BESIDE := ci-function ci-eco-function
 CI_FIRST := ci-model ci-cases ci-flow
-CI_ROUTED := ci-layout ci-early ci-equiv ci-checks
+CI_ROUTED := ci-layout ci-early ci-equiv ci-checks ci-eco
 CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)
 ci_step = ( start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$(1).status )
@@ -149,7 +156,24 @@ ci-early: early
 ci-equiv: equiv-synth
 	@$(MAKE) --no-print-directory equiv
 
+# The ECO's patched model, its bench on the patched RTL, and the same
+# bench refusing release 1.1's RTL.
+ci-eco-function:
+	@$(MAKE) --no-print-directory eco-model eco-bench eco-bench-base
+
+# The ECO stage on the routed layout, both links of its equivalence chain,
+# and sign-off's comparison of the two layouts.
+ci-eco: layout
+	@$(MAKE) --no-print-directory eco-layout eco-synth eco-equiv eco-frozen
+
 # The equivalence chain is the step ci-equiv, so the routed checks leave
 # it out here.
 ci-checks: layout
 	@$(MAKE) --no-print-directory checks-routed ROUTED_CHECKS="$(filter-out equiv-chain,$(ROUTED_CHECKS))"
+
+# RELEASE 1.2
+# The metal-only change on release 1.1: its patched sources and their
+# synthesis, and the stage on the routed database.
+include eco/source.mk
+include eco/layout.mk
+include scripts/pin_access.mk

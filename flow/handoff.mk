@@ -2,9 +2,23 @@
 # Read by the Makefile after the back end. Every view for chip integration
 # is gathered in one folder from the final layout. The LEF, the constraints
 # and the two reports are written here, the rest is copied.
-.PHONY: handoff
+.PHONY: handoff handoff-views
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# Release 1.2, the ECO layout, is handed off unless HANDOFF_RELEASE = 1.1
+# selects release 1.1's own layout. The ECO's views are written by the
+# same rules in the ECO's build folder.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+
+ifeq ($(HANDOFF_RELEASE),1.2)
+handoff: eco-layout eco-synth
+	@$(ECO_MAKE) handoff-views HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RELEASE=built
+else ifeq ($(HANDOFF_RELEASE),1.1)
+handoff:
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD_DIR)/handoff_1.1 HANDOFF_RELEASE=built
+else ifneq ($(HANDOFF_RELEASE),built)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.2 or 1.1)
+endif
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_MODES := func shift
 FINAL_DB := $(BUILD_DIR)/final/final.odb
@@ -15,7 +29,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN), .gds .lef .v .spef _slow.
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
   $(HANDOFF_DIR)/stage_balance.txt $(HANDOFF_DIR)/fanout.txt
 
-handoff: $(HANDOFF_FILES)
+handoff-views: $(HANDOFF_FILES)
 	@echo "hand-off views in $(HANDOFF_DIR):"
 	@ls -l $(HANDOFF_FILES) | awk '{printf "  %12d  %s\n", $$5, $$NF}'
 
