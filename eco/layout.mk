@@ -59,19 +59,20 @@ $(ECO_RECORDS)/timing_before_%.txt: $(ECO_START) $(call stamp,$(ECO_START) eco/t
 	@mkdir -p $(@D)
 	ECO_DB=$(ECO_START) ECO_SPEF=$(BUILD_DIR)/final/$(DESIGN).spef ECO_CORNER=$* \
 	$(PNR) $(PNR_OPTIONS) eco/touched_paths.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
-	@grep "^TIMING\|^PATH\|^WORST" $@.log > $@
+	@grep "^TIMING\|^PATH\|^PORT\|^WORST" $@.log > $@
 
 $(ECO_RECORDS)/timing_after_%.txt: $(ECO_DB) $(call stamp,$(ECO_DB) eco/touched_paths.tcl)
 	@mkdir -p $(@D)
 	ECO_DB=$(ECO_DB) ECO_SPEF=$(ECO_FINAL)/$(DESIGN).spef ECO_CORNER=$* \
 	$(PNR) $(PNR_OPTIONS) eco/touched_paths.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
-	@grep "^TIMING\|^PATH\|^WORST" $@.log > $@
+	@grep "^TIMING\|^PATH\|^PORT\|^WORST" $@.log > $@
 
 eco-records: $(ECO_RECORDS)/route_diff.txt $(ECO_TIMING)
 	@paste $(ECO_RECORDS)/timing_before_slow.txt $(ECO_RECORDS)/timing_after_slow.txt \
 	  $(ECO_RECORDS)/timing_before_fast.txt $(ECO_RECORDS)/timing_after_fast.txt \
-	  | awk '/^PATH/ {printf "%-14s setup %7.1f -> %7.1f ps   hold %6.1f -> %6.1f ps\n", $$2, $$3, $$9, $$15, $$21} \
-	         /^WORST/ {printf "%-14s setup %7.1f -> %7.1f ps   hold %6.1f -> %6.1f ps\n", "whole design", $$3, $$7, $$11, $$15}' \
+	  | awk '/^PATH/ {printf "%-14s D    setup %7.1f -> %7.1f ps   hold %6.1f -> %6.1f ps\n", $$2, $$3, $$9, $$15, $$21} \
+	         /^PORT/ {printf "%-14s port setup %7.1f -> %7.1f ps   hold %6.1f -> %6.1f ps\n", $$2, $$3, $$9, $$15, $$21} \
+	         /^WORST/ {printf "%-19s setup %7.1f -> %7.1f ps   hold %6.1f -> %6.1f ps\n", "whole design", $$3, $$7, $$11, $$15}' \
 	  > $(ECO_RECORDS)/touched_paths.txt
 	@cat $(ECO_RECORDS)/touched_paths.txt
 

@@ -30,5 +30,16 @@ for {set bit 0} {$bit < 16} {incr bit} {
   set start [get_full_name [get_property $path startpoint]]
   puts [format "PATH llr_data\[%d\] %8.1f ps from %s" $bit $slack $start]
 }
+# The port paths after the register, which the clamp leaves alone. Their
+# slack against the output budget is the other place where the clamp
+# could have gone.
+for {set bit 0} {$bit < 16} {incr bit} {
+  set path [find_timing_paths -to [get_ports "llr_data\[$bit\]"] -path_delay $side]
+  if {[llength $path] == 0} {
+    error "no $side path to port llr_data\[$bit\]"
+  }
+  puts [format "PORT llr_data\[%d\] %8.1f ps from %s" $bit [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]]]
+}
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 puts [format "WORST %s %.1f ps" [expr {$side eq "max" ? "setup" : "hold"}] $worst]
