@@ -273,13 +273,19 @@ spare cells and 88 tie cells.
   ``spare_c05_r03_1_tie``. ``get_cells spare_*`` finds them all.
 
 ``make spare-check`` reads the routed database and reports the count, the
-mix, the wiring and the spread. It fails unless the spares make 0.9% to
-1.5% of the placed cells, every cluster holds the full mix, every input
-is tied or clocked as above, every output is open, the ``dont_touch``
-marks are as above, no row point lies more than 30 um from a cluster,
-and tiles where the metric array and the classifier hold most cells
-carry more spares than the rest. It refuses a database without spares
-(``make check-selftests``).
+mix, the wiring and the spread, and for each cluster the spares used by
+a metal-only change and the spares left. A spare counts as used when an
+input leaves its own cluster's tie net or its output drives a load. The
+check fails unless the spares make 0.9% to 1.5% of the placed cells,
+every cluster holds the full mix, every spare left is tied or clocked as
+above with its output open, every used spare has each input on a driven
+net and drives a load, the ``dont_touch`` marks are as above, no row
+point lies more than 30 um from a cluster with spares left, and tiles
+where the metric array and the classifier hold most cells carry more
+spares left than the rest. It refuses a database without spares and one
+in which a used spare drives nothing (``make check-selftests``). Release
+1.1 uses none of them, and release 1.2 uses twelve gates of three
+clusters for its output clamp (ECO record).
 
 Electrical limits
 -----------------
