@@ -10,6 +10,45 @@ SS (0.63 V, 100 C) and ``apb_clk`` at 10 ns, asynchronous to each other.
 The block is not signed off, and the open items are listed at the end.
 Each figure below names the run that made it.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layout
+     - change at the ports
+     - hand-off
+   * - 1.1
+     - final-8, commit c8b08a3
+     - the base release
+     - ``make handoff HANDOFF_RELEASE=1.1``, into ``build/handoff_1.1/``
+   * - 1.2
+     - the ECO layout on final-8
+     - every LLR on ``llr_data`` lies in [-127, +127], a -128 leaves as
+       -127
+     - ``make handoff``, into ``build/handoff/``
+
+Release 1.2 is a metal-only change on release 1.1. Its cells, their
+places and sizes, the base layers, the pins, the outline, the clock tree
+and the M8 and M9 supply are those of release 1.1, which sign-off's
+frozen check holds, and 33 signal nets are routed again. For the chip
+the two releases differ only in the LLR range:
+
+* The LEF abstract, the pins and the supply pins are the same.
+* The clamp lies ahead of the ``llr_data`` register, so the port paths
+  keep their cells and the port budgets are unchanged. The register's D
+  paths of bits 0 and 8 keep 135.5 ps of setup slack at SS (ECO record).
+* The timing views of the two releases differ only through the coupling
+  of the 33 rerouted nets. Compared value by value, the ``llr_data``
+  arcs move by at most 0.49 ps at SS and 0.20 ps at FF, and the largest
+  change of any arc is 1.42 ps at SS and 0.61 ps at FF, on
+  ``llr_ready`` (views of ``make handoff`` for both releases).
+* The netlist holds twelve more used spare gates and twelve new nets
+  (``eco_llr0_*``, ``eco_llr8_*``), and 868 spares stay free for a later
+  change.
+
 Outline and keep-out
 --------------------
 
@@ -213,7 +252,10 @@ derives the count, mix and spread.
   The equivalence chain leaves the spare flops out because they drive
   nothing (``tools/copy_hints.py``).
 * ``make spare-check`` lists the spares of a database with their tile
-  map.
+  map, and per cluster the spares that a change has used and those left.
+  Release 1.2 uses twelve gates of ``spare_c09_r03_0``,
+  ``spare_c09_r03_1`` and ``spare_c09_r02_2``, near the LL store at the
+  east edge.
 
 Power
 -----

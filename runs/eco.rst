@@ -61,8 +61,9 @@ session (``eco/touched_paths.tcl``):
      - 34.1 to 40.5 ps
 
 The D paths have about 70 ps more slack, and a clamp there leaves the
-port paths, and with them the clock-to-output arcs of the hand-off
-views, exactly as in release 1.1. The clamp therefore goes ahead of the
+port paths' cells, and with them the clock-to-output arcs of the
+hand-off views, as in release 1.1. Only the coupling of the rerouted
+nets moves those arcs, by at most 0.49 ps at SS. The clamp therefore goes ahead of the
 register, as the RTL patch has it, and the register keeps its name.
 
 Spares used
