@@ -602,11 +602,13 @@ whatever the slew and load.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run ends SIGNOFF OPEN
-with one item open (signoff-6), and the release run of release 1.1
-fails on it alone (release-3).
+The block is not signed off. The whole sign-off run of each release's
+configuration ends SIGNOFF OPEN with one item open (signoff-8 for
+release 1.1, signoff-9 for release 1.2), and the release runs fail on
+it alone (release-3 for 1.1, release-4 for 1.2, commit 06ee8c6).
 
-* The mutant draw catches 25 of 30 where 26 are needed. The five
+* The mutant draw catches 25 of 30 where 26 are needed, on both
+  releases' RTL. The five
   survivors change no port: two hold a clock gate open, one leaves a
   queue entry unloaded during reset although it is written before it is
   read, and two need inputs that cannot occur (a refused bundle code, a

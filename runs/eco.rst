@@ -238,6 +238,12 @@ the new configuration yet, and the mutant draw catches 25 of 30, the
 same 51 mutants with the same verdicts as release 1.1's draw, which
 ``signoff/pending`` now lists under the ECO's own name.
 
+From a clean clone, ``make signoff`` (signoff-9, with ``--record``)
+rebuilt the same ECO layout and gave the ECO configuration SIGNOFF OPEN
+with 28 checks passing and only the mutant draw open, and the release
+run on commit 06ee8c6 (release-4) SIGNOFF FAIL on the mutant draw alone,
+with 29 checks passing (release record, ``runs/release.rst``).
+
 Equivalence
 -----------
 

@@ -1,8 +1,143 @@
 Releases
 ========
 
+A release is named by its commit. Tags are not kept, because they do not
+reach the landed repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - layout
+     - judged by
+     - release run
+   * - 1.2
+     - 06ee8c6
+     - the ECO layout on final-8 (metal-only)
+     - ``signoff/odawara_pdcch_eco.toml``
+     - release-4: SIGNOFF FAIL on the mutant draw alone, 29 checks pass
+   * - 1.1
+     - c8b08a3
+     - final-8
+     - ``signoff/odawara_pdcch.toml``
+     - release-3: SIGNOFF FAIL on the mutant draw alone
+   * - 1.0
+     - 94cbbf9
+     - final-6
+     - ``signoff/odawara_pdcch.toml`` of that commit
+     - release-1: SIGNOFF FAIL on the mutant draw alone
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 06ee8c6: release 1.1's layout with the output
+clamp of LLRs wired from spare cells, a metal-only change (ECO record,
+``runs/eco.rst``). ``signoff/odawara_pdcch_eco.toml`` judges it, with
+the locked limits, the patched RTL and netlist and a frozen table on
+release 1.1's routed DEF.
+
+A clean clone of 79157fe, with ``build/`` on an empty cache folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` in 43.4 minutes. It rebuilt
+release 1.1's layout and the ECO on it, and ran both configurations with
+the own checks of each layout::
+
+  sign-off command, each configuration:
+  signoff/odawara_pdcch.toml: SIGNOFF OPEN odawara_pdcch (not signed off): 27 passed; open: mutants; ... routed checks pass
+  signoff/odawara_pdcch_eco.toml: SIGNOFF OPEN odawara_pdcch_eco (not signed off): 28 passed; open: mutants; ... routed checks pass
+  not signed off: only SIGNOFF PASS is
+
+Release 1.1's configuration gives the verdict of signoff-6 again
+(signoff-8, its own checks 11 of 11), and its recorded figures did not
+change. The ECO's (signoff-9, own checks 10 of 10) wrote its first row
+to ``runs/signoff.csv``, which commit 06ee8c6 adds; the clone then took
+that commit and ran ``signoff run signoff/odawara_pdcch_eco.toml
+--release`` (release-4)::
+
+  PASS  frozen       9 of 9 items passed, 246 s
+  PASS  slack        42 of 42 items passed, 225 s
+  PASS  equiv        6 of 6 items passed, 422 s
+  PASS  rtl          7 of 7 items passed, 1000 s
+  PASS  drc          3 of 3 items passed, 676 s
+  PASS  lvs          7 of 7 items passed, 363 s
+  PASS  ir           2 of 2 items passed, 757 s
+  PASS  goals        7 of 7 items passed, 0 s
+  FAIL  mutants      1 of 2 items passed, 607 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: setup_slack_ns=0.025177 hold_slack_ns=0.009057 power_mw=105.25 die_area_um2=33480 bench_cycles_per_re=3
+  SIGNOFF FAIL odawara_pdcch_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The release run took 16.9 minutes. Every check passes but the mutant
+draw, which ``--release`` does not take from the pending list, so release
+1.2 is **not signed off**, for the mutant draw alone, as release 1.1. The
+record check passes against the row that signoff-9 wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (signoff-8)
+     - release 1.2 (signoff-9, release-4)
+   * - setup slack, func SS
+     - +25.2 ps
+     - +25.2 ps
+   * - hold slack, FF
+     - +9.1 ps
+     - +9.1 ps
+   * - placed cells
+     - 88,477
+     - 88,477, 12 spares used
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted
+     -
+     - 33 (goal at most 33)
+   * - wire length
+     - 613,520 um
+     - 613,867 um
+   * - static IR drop
+     - 1.73% (12.1 mV)
+     - 1.73% (12.1 mV)
+   * - power on the workload
+     - 105.24 mW
+     - 105.25 mW
+   * - synthesized cells (sign-off count)
+     - 77,123
+     - 77,455 (patched copy)
+   * - rtl check on random cycles
+     - 66 of 57,278 compare points
+     - 57 of 57,278
+   * - mutant draw
+     - 25 of 30
+     - 25 of 30, the same 51 mutants
+
+In the same clone ``make handoff`` built release 1.2's views from the
+ECO layout, with both links of its equivalence chain EQUIVALENT
+(56 s). ``make handoff HANDOFF_RELEASE=1.1`` builds release 1.1's,
+and the two LEF abstracts are identical.
+
+CI (``.ci/run`` in a clean clone of 7eed97f, empty ``HOME``) passed 10
+of 10 steps in 535 s, with the ECO stage, both links of its equivalence
+chain and the frozen check in 267 s and the patched bench beside the
+flow in 52 s::
+
+  == ci-eco-function pass    52 s, see build/ci/ci-eco-function.log
+  == ci-eco       pass   267 s, see build/ci/ci-eco.log
+  10 passed, 0 failed, 535 s
+
+Pin access at a top was repeated on the fixed pins of release 1.1, which
+release 1.2 keeps (pin-access-1, ``runs/pin_access.rst``), and ``make
+pin-access`` passes on the ECO layout as well.
+
 Release 1.1
 -----------
+
+Release 1.1 still builds from its commit. A clean clone of c8b08a3, with
+``build/`` on an empty cache folder, ran ``make layout`` in 149 s
+(rebuild-1.1), and its DEF has the SHA-256 of final-8
+(``623903b6...2b19f0``), as does the database that ``make`` rebuilds in
+the project's own checkout.
 
 Release 1.1 is commit c8b08a3, the frozen block with fixed, ordered pins,
 spare cells, the fanout limit of 32 and its own scan enable tree
@@ -128,7 +263,7 @@ release-2: SIGNOFF FAIL on the mutant draw alone). Its figures are in
 ``runs/runs.csv``. Release 1.1 replaces it because its ``scan_en`` took
 1.4 ns through chains of buffers.
 
-Release 1.0 still builds from commit 94cbbf9 (tag ``v1.0``). A clean
+Release 1.0 still builds from commit 94cbbf9. A clean
 clone of it ran ``make layout`` and gave the flow's figures of final-6
 (setup +14.68 ps at SS, hold +8.91 ps at FF).
 

@@ -39,3 +39,10 @@ place-9,pins_spares.rst,placement,77134,18648,82817,220.32x144.72,69,0,0,5.9,not
 final-8,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,scan_en 425.5 ps at SS through 3 tree levels; overflow only in the reserve on 6 gcell edges
 signoff-6,pins_spares.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,make signoff from a clean clone of c8b08a3 on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%; power 105.24 mW; 20.8 min
 release-3,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,release 1.1: release run on c8b08a3 and final-8 in a clean clone: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 11 of 11; make handoff passes
+rebuild-1.1,release.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,clean clone of c8b08a3: make layout in 149 s; DEF identical to final-8 by SHA-256
+pin-access-1,pin_access.rst,top trial,,,,,,,,,,,,0,,abstract of final-8 in a 270 x 194.4 um top: 295 of 295 nets routed and 0 DRC markers at (21.6; 21.6) um; no pin access at (20; 20) um off the M4 tracks
+eco-1,eco.rst,ECO detailed route,77134,18648,88477,220.32x144.72,70,18.3,0,18.3,9.5,,0,0,,make eco on final-8: clamp from 12 spare gates of 3 clusters; 33 nets rerouted and none outside them; clamped D paths 139.3 and 135.5 ps at SS
+signoff-7,eco.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,ECO configuration on eco-1 in the project's checkout: SIGNOFF FAIL; 28 pass; mutants (25 of 30) and record (no row yet) fail; frozen 9 of 9 with 0 cells added removed moved or resized and 33 nets rerouted; 22 min
+signoff-8,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,make signoff SIGNOFF_FLAGS=--record from a clean clone of 79157fe; release 1.1 configuration on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%
+signoff-9,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,the same make signoff; ECO configuration on the rebuilt ECO layout: SIGNOFF OPEN; 28 pass; mutants open; own checks 10 of 10; frozen 0 cells changed and 33 nets rerouted; 43.4 min for both
+release-4,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,release 1.2: signoff run signoff/odawara_pdcch_eco.toml --release on 06ee8c6 in the clean clone of signoff-9: SIGNOFF FAIL; 29 pass; mutants fail (25 of 30); record 16 of 16; make handoff passes (56 s)
