@@ -126,6 +126,9 @@ flow in 52 s::
   == ci-eco       pass   267 s, see build/ci/ci-eco.log
   10 passed, 0 failed, 535 s
 
+The same in a clean clone of 54f04b8, the commit that records release
+1.2, passed 10 of 10 in 573 s.
+
 Pin access at a top was repeated on the fixed pins of release 1.1, which
 release 1.2 keeps (pin-access-1, ``runs/pin_access.rst``), and ``make
 pin-access`` passes on the ECO layout as well.
