@@ -20,6 +20,7 @@ EKW_K = (0, 2, 10, 18, 26, 34, 50, 58, 74, 98)
 PASS_CLASS = (1, 2, 3, 3)
 PASS_LANES = (5, 16, 32, 32)
 LANES = 32
+LLR_OUT_LOW = -127
 
 # Every named clamp that bites is counted here, so the vector generator can
 # tell ordinary cases from cases that saturate on purpose.
@@ -378,6 +379,13 @@ def llr_word(minima, llr_scale):
     return word
 
 
+def output_beat(beat):
+    """A beat as it leaves on llr_data. Release 1.2 sends a byte of -128 as -127."""
+    llr0 = max(to_signed(beat, 8), LLR_OUT_LOW)
+    llr1 = max(to_signed(beat >> 8, 8), LLR_OUT_LOW)
+    return to_unsigned(llr0, 8) | to_unsigned(llr1, 8) << 8
+
+
 def likelihood(m_c, penalty):
     return min(m_c) + penalty
 
@@ -668,7 +676,7 @@ class Detector:
             words.append(llr_word(minima, cfg["llr_scale"]))
 
         winner, margin = decide(lambdas, cfg["class_enable"])
-        beats = [(word >> (16 * winner)) & 0xFFFF for word in words]
+        beats = [output_beat((word >> (16 * winner)) & 0xFFFF) for word in words]
         self.outputs.append(("cce", winner, margin, beats))
         self.cce_log.append({"status": "decided", "context": cce["context"], "cfg": cfg,
                              "regs": cce["regs"], "bundles": cce["bundles"],

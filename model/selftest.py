@@ -254,6 +254,26 @@ def test_llr_and_decision():
     assert pm.decide([-5000, 50, 65, 200], 0xC) == (2, 8)
 
 
+def test_output_clamp():
+    # -128 leaves as -127 in either byte, every other value as it is
+    assert pm.output_beat(0x8080) == 0x8181
+    assert pm.output_beat(0x7F80) == 0x7F81
+    assert pm.output_beat(0x8001) == 0x8101
+    assert pm.output_beat(0x817F) == 0x817F
+    assert pm.output_beat(0x0000) == 0x0000
+    assert pm.output_beat(0xFFFF) == 0xFFFF
+    for value in range(-127, 128):
+        byte = pm.to_unsigned(value, 8)
+        assert pm.output_beat(byte | byte << 8) == byte | byte << 8
+
+    # the LL word keeps the saturated -128, only the beat changes
+    minima = [[100000, 0, 100000, 0]] * 4
+    assert pm.llr_pair(minima[0], 255) == (0, -128)
+    word = pm.llr_word(minima, 255)
+    assert word >> 8 & 0xFF == 0x80
+    assert pm.output_beat(word & 0xFFFF) == 0x8100
+
+
 # DETECTOR
 
 def _config(**fields):
@@ -328,9 +348,10 @@ def test_detector_stream():
     assert detector.counters["decided"] == 2 and detector.counters["aborted"] == 2
     assert detector.apb_read(pm.ADDR_COUNT0) == 2 | 2 << 16
 
-    # the LLR beats are the winner's bytes of the LL words
+    # the LLR beats are the winner's bytes of the LL words, clamped at the output
     log = detector.cce_log[0]
-    assert detector.outputs[0][3] == [w >> (16 * log["class"]) & 0xFFFF for w in log["ll_words"]]
+    assert detector.outputs[0][3] == [pm.output_beat(w >> (16 * log["class"]) & 0xFFFF)
+                                      for w in log["ll_words"]]
 
 
 def test_commit_takes_effect_at_cce_start():
