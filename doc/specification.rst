@@ -456,9 +456,9 @@ Clock gating
 ------------
 
 Every register group with a valid of its own is clocked through a
-``pdcch_clock_gate``, and so are the estimate store SRAMs. The REG
-buffer and LL SRAMs take ``core_clk`` and are selected by their chip
-enables. Outside reset and scan, a group's clock runs only at an edge
+``pdcch_clock_gate``, and so is every SRAM: the estimate store's three
+share one gate, and each REG buffer bank (two SRAMs) and each LL bank
+has its own, opened by the bank's chip enable. Outside reset and scan, a group's clock runs only at an edge
 where the group takes a value that a later stage or an output will use.
 At every other edge it is stopped and the group holds its last value,
 which no result may use. The clock is therefore stopped:
@@ -515,6 +515,9 @@ in turn, from entry 0 after each reset.
    * - REG buffer
      - bundle status head and next
      - moves a bundle status into the place
+   * -
+     - SRAM bank ``b`` (two SRAMs)
+     - writes an RE into bank ``b`` or reads one from it
    * - metric precompute
      - pending estimate word
      - takes the next REG's estimate from the store
@@ -559,6 +562,9 @@ in turn, from entry 0 after each reset.
    * -
      - LL word field of class ``c``, LL write slot
      - takes pass ``c`` of a data RE (the write slot pass 3)
+   * -
+     - LL SRAM bank ``b``
+     - writes an LL word into bank ``b`` or reads one for the output
    * -
      - likelihood register, C3 stage
      - takes a pass, data RE or marker

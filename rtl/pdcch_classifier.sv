@@ -136,6 +136,7 @@ module pdcch_classifier
   logic [7:0]      wr_addr;
   logic [3:0]      bank_ce;
   logic [3:0]      bank_we;
+  logic [3:0]      bank_clk;
   logic [3:0][7:0] bank_addr;
 
   assign wr_addr = 8'(ll_write_slot.ll_slot) * 8'd14 + 8'(ll_write_slot.index[5:2]);
@@ -145,10 +146,19 @@ module pdcch_classifier
     assign bank_we[b] = bank_busy[b];
     assign bank_ce[b] = bank_busy[b] || (rd_issue && rd_bank == 2'(b));
     assign bank_addr[b] = bank_busy[b] ? wr_addr : rd_addr;
+
+    // The bank's clock runs only at an edge that reads or writes it, since
+    // the macro's clock pin takes its energy at every edge, enabled or not.
+    pdcch_clock_gate u_ram_gate (
+      .clk         (clk),
+      .enable      (bank_ce[b] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[b])
+    );
   end
 
   pdcch_sram_256x64 u_ll0 (
-    .clk   (clk),
+    .clk   (bank_clk[0]),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
@@ -157,7 +167,7 @@ module pdcch_classifier
   );
 
   pdcch_sram_256x64 u_ll1 (
-    .clk   (clk),
+    .clk   (bank_clk[1]),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
@@ -166,7 +176,7 @@ module pdcch_classifier
   );
 
   pdcch_sram_256x64 u_ll2 (
-    .clk   (clk),
+    .clk   (bank_clk[2]),
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_addr[2]),
@@ -175,7 +185,7 @@ module pdcch_classifier
   );
 
   pdcch_sram_256x64 u_ll3 (
-    .clk   (clk),
+    .clk   (bank_clk[3]),
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_addr[3]),

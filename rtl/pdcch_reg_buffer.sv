@@ -72,12 +72,23 @@ module pdcch_reg_buffer
     logic       write_here;
     logic [7:0] address;
 
+    logic       bank_clk;
+
     assign read_here = issue_valid && issue_is_re && issue_addr[0] == 1'(b);
     assign write_here = wr_fire && wr_ptr[0] == 1'(b);
     assign address = read_here ? issue_addr[8:1] : wr_ptr[8:1];
 
+    // The bank's clock runs only at an edge that reads or writes it, since
+    // each macro's clock pin takes its energy at every edge, enabled or not.
+    pdcch_clock_gate u_ram_gate (
+      .clk         (clk),
+      .enable      (read_here || write_here || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     pdcch_sram_256x64 u_low (
-      .clk   (clk),
+      .clk   (bank_clk),
       .ce    (read_here || write_here),
       .we    (!read_here),
       .addr  (address),
@@ -86,7 +97,7 @@ module pdcch_reg_buffer
     );
 
     pdcch_sram_256x64 u_high (
-      .clk   (clk),
+      .clk   (bank_clk),
       .ce    (read_here || write_here),
       .we    (!read_here),
       .addr  (address),
