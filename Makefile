@@ -47,9 +47,10 @@ $(NETLIST): $(call stamp,$(SYNTH_INPUTS)) $(STAMPS)/rtl_files.sha
 # .odb and as DEF.
 STAGE_SETTINGS := flow/settings.tcl flow/config.mk constraints/func.sdc tools/tools.mk
 
-# A build folder that holds a finished layout of its own, such as the
-# ECO's, is read with LAYOUT_FROZEN set: its stages then have no rules, so
-# that no step there can start the flow again from its netlist.
+# A build folder that holds a finished layout of its own, such as that of
+# a metal-only change, is read with LAYOUT_FROZEN set: its stages then
+# have no rules, so that no step there can start the flow again from its
+# netlist.
 ifdef LAYOUT_FROZEN
 stage =
 else
@@ -107,9 +108,9 @@ include scripts/signoff.mk
 # fails, and the last line counts them. Thread counts are pinned by the
 # stage scripts, the checks and the equivalence jobs.
 CI_DIR = $(BUILD_DIR)/ci
-CI_BESIDE := ci-function ci-eco-function
+CI_BESIDE := ci-function
 CI_FIRST := ci-model ci-cases ci-flow
-CI_ROUTED := ci-layout ci-early ci-equiv ci-checks ci-eco
+CI_ROUTED := ci-layout ci-early ci-equiv ci-checks
 CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)
 ci_step = ( start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$(1).status )
@@ -156,24 +157,13 @@ ci-early: early
 ci-equiv: equiv-synth
 	@$(MAKE) --no-print-directory equiv
 
-# The ECO's patched model, its bench on the patched RTL, and the same
-# bench refusing release 1.1's RTL.
-ci-eco-function:
-	@$(MAKE) --no-print-directory eco-model eco-bench eco-bench-base
-
-# The ECO stage on the routed layout, both links of its equivalence chain,
-# and sign-off's comparison of the two layouts.
-ci-eco: layout
-	@$(MAKE) --no-print-directory eco-layout eco-synth eco-equiv eco-frozen
-
 # The equivalence chain is the step ci-equiv, so the routed checks leave
 # it out here.
 ci-checks: layout
 	@$(MAKE) --no-print-directory checks-routed ROUTED_CHECKS="$(filter-out equiv-chain,$(ROUTED_CHECKS))"
 
-# RELEASE 1.2
-# The metal-only change on release 1.1: its patched sources and their
-# synthesis, and the stage on the routed database.
-include eco/source.mk
-include eco/layout.mk
+# METAL-ONLY CHANGES
+# The route comparison and the report of touched paths, for an ECO on a
+# routed database.
+include eco/eco.mk
 include scripts/pin_access.mk

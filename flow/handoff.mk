@@ -4,21 +4,10 @@
 # and the two reports are written here, the rest is copied.
 .PHONY: handoff handoff-views
 
-# Release 1.2, the ECO layout, is handed off unless HANDOFF_RELEASE = 1.1
-# selects release 1.1's own layout. The ECO's views are written by the
-# same rules in the ECO's build folder.
-HANDOFF_RELEASE ?= 1.2
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-ifeq ($(HANDOFF_RELEASE),1.2)
-handoff: eco-layout eco-synth
-	@$(ECO_MAKE) handoff-views HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RELEASE=built
-else ifeq ($(HANDOFF_RELEASE),1.1)
-handoff:
-	@$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD_DIR)/handoff_1.1 HANDOFF_RELEASE=built
-else ifneq ($(HANDOFF_RELEASE),built)
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.2 or 1.1)
-endif
+handoff: handoff-views
+
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_MODES := func shift
 FINAL_DB := $(BUILD_DIR)/final/final.odb
@@ -27,7 +16,7 @@ FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN), .gds .lef .v .spef _slow.lib _fast.lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(HANDOFF_DIR)/stage_balance.txt $(HANDOFF_DIR)/fanout.txt
+  $(HANDOFF_DIR)/stage_balance.txt $(HANDOFF_DIR)/fanout.txt $(HANDOFF_DIR)/pins.txt
 
 handoff-views: $(HANDOFF_FILES)
 	@echo "hand-off views in $(HANDOFF_DIR):"
@@ -52,6 +41,16 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(call stamp,$(FINAL_DB) flow/abstract.tcl flow/se
 	ABSTRACT_LEF=$@ $(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
 	  || (grep "^ABSTRACT" $(HANDOFF_LOGS)/abstract.log; tail -5 $(HANDOFF_LOGS)/abstract.log; rm -f $@; exit 1)
 	@grep "^ABSTRACT" $(HANDOFF_LOGS)/abstract.log
+
+# PINS
+# A chip team takes each release into the same slot, so the abstract's
+# size and signal pins must equal release 1.2's, shape by shape.
+HANDOFF_PIN_TABLE ?= tests/pins/release_1.2.txt
+
+$(HANDOFF_DIR)/pins.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_PIN_TABLE) scripts/lef_pins.py
+	@python3 scripts/lef_pins.py $< --compare $(HANDOFF_PIN_TABLE) > $@.new || (cat $@.new; rm -f $@.new; exit 1)
+	@mv $@.new $@
+	@cat $@
 
 # CONSTRAINTS
 # The mode's file is read on the final layout and written out as plain SDC.

@@ -18,33 +18,25 @@ ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xc
 .PHONY: signoff checks-routed equiv-chain scan-shift clock-check vt-share
 
 # SIGN-OFF
-# Release 1.1's configuration judges its layout, and the ECO's judges the
-# metal-only change on it. Every part runs even when an earlier one fails.
-# The summary repeats each command's own verdict line, since SIGNOFF OPEN
-# exits 0 as well and is not signed off.
-SIGNOFF_RUNS := base eco
-SIGNOFF_CONFIG_base := $(SIGNOFF_CONFIG)
-SIGNOFF_CONFIG_eco := signoff/$(DESIGN)_eco.toml
-SIGNOFF_OUT_base := $(BUILD_DIR)/signoff/full
-SIGNOFF_OUT_eco := $(BUILD_DIR)/signoff/eco
-SIGNOFF_CHECKS_base := checks-routed ROUTED_DIR=$(BUILD_DIR)/final
-SIGNOFF_CHECKS_eco := eco-checks
+# The configuration judges the final layout, and the routed checks run on
+# it even when sign-off fails. The summary repeats the command's own
+# verdict line, since SIGNOFF OPEN exits 0 as well and is not signed off.
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/full
 
-signoff: $(FINAL_LAYOUT) eco-layout eco-synth
+signoff: $(FINAL_LAYOUT)
 	@status=0; mkdir -p $(BUILD_DIR)/signoff; rm -f $(BUILD_DIR)/signoff/verdicts.txt; \
-	$(foreach run,$(SIGNOFF_RUNS), \
-	signoff run $(SIGNOFF_CONFIG_$(run)) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$(run)) > $(SIGNOFF_OUT_$(run)).log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	command_status=$$?; \
-	cat $(SIGNOFF_OUT_$(run)).log; \
-	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_OUT_$(run)).log | tail -n 1); \
+	cat $(SIGNOFF_OUT).log; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_OUT).log | tail -n 1); \
 	if [ -z "$$verdict" ]; then verdict="no verdict line"; fi; \
 	if [ $$command_status -ne 0 ] || [ "$${verdict%% *}" != SIGNOFF ]; then status=1; fi; \
-	$(ROUTED_MAKE) $(SIGNOFF_CHECKS_$(run)) && checks=pass || { checks=FAIL; status=1; }; \
-	echo "$(SIGNOFF_CONFIG_$(run)): $$verdict (exit $$command_status), routed checks $$checks, see $(SIGNOFF_OUT_$(run))" \
-	  >> $(BUILD_DIR)/signoff/verdicts.txt; ) \
-	echo "sign-off command, each configuration:"; \
+	$(ROUTED_MAKE) checks-routed ROUTED_DIR=$(BUILD_DIR)/final && checks=pass || { checks=FAIL; status=1; }; \
+	echo "$(SIGNOFF_CONFIG): $$verdict (exit $$command_status), routed checks $$checks, see $(SIGNOFF_OUT)" \
+	  > $(BUILD_DIR)/signoff/verdicts.txt; \
+	echo "sign-off command:"; \
 	cat $(BUILD_DIR)/signoff/verdicts.txt; \
-	grep -q -v "SIGNOFF PASS" $(BUILD_DIR)/signoff/verdicts.txt && echo "not signed off: only SIGNOFF PASS is"; \
+	grep -q "SIGNOFF PASS" $(BUILD_DIR)/signoff/verdicts.txt || echo "not signed off: only SIGNOFF PASS is"; \
 	exit $$status
 
 # ROUTED CHECKS

@@ -58,3 +58,14 @@ reason = "the holding register is stable from before the commit request until th
 scheme = "qualified"
 from = ["u_cfg_sync.stat_data*"]
 reason = "the status snapshot is stable while the status request is high, and the APB side takes it on the synchronized request"
+
+# Release 1.3 power recovery, on the bench's workload at the typical
+# corner: 10% below release 1.2's 105.2 mW, and leakage at most 60% of
+# its 1.5515 mW (both from the sign-off run signoff-9).
+[[goal]]
+figure = "power_mw"
+max = 94.7
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.9309
