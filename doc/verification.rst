@@ -199,17 +199,54 @@ The bench builds with ``verilator --binary --timing`` and also runs in
 the four-state simulator. Inputs change a fifth of a period after the
 clock edge, and outputs are sampled at the edge. Verilator lets a
 testbench assignment made at the edge itself reach the design's flops at
-that edge, which would turn each transfer into a race. The random start
-runs in the four-state simulator with a random two-state start for
-``odawara_pdcch``, because the RTL's assertions fail on unknown state
-before the first reset.
+that edge, which would turn each transfer into a race. Every run,
+the random start included, runs in four states from an unknown start.
+
+``make bench-four-state`` runs each entry of the bench plusargs in
+``design.json`` in the four-state simulator, from the repository root
+with ``+period_ns=0.741`` last, as sign-off runs them in Verilator. A
+run passes when it exits 0 with BENCH PASS as its last line and no
+BENCH FAIL. A crash, a run cut off after 600 s, a missing log or fewer
+runs than entries fails the target. ``BENCH_RTL_FILES`` can name the RTL
+of another release, and ``BENCH_FOUR_STATE_DIR`` the folder for its
+logs, one log per run.
+
+Assertions before reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From an unknown start the logic holds X until the first reset has acted,
+and the random start runs 200 cycles before it asserts the resets. Every
+RTL assertion therefore waits for its module's reset. Each module with
+assertions has a flag (``armed``) that starts at 0 and is set at a clock
+edge where its reset input is low. An immediate assertion is evaluated
+only while ``armed`` and the reset input are both high, and a concurrent
+one has ``disable iff (!rst_n || !armed)``. A reset input at X neither
+sets the flag nor enables a check. ``disable iff (!rst_n)`` alone would
+not help here, since it does not disable a property while ``rst_n`` is
+X. After the first reset every assertion checks exactly what it checked
+before.
+
+Only the assertions read the flags, so synthesis reports them as unused
+registers and removes them. The synthesized netlist with the flags is
+the same file, byte for byte, as the one without them, and Verilator's
+lint gives the same warnings with and without them. With three
+assertions inverted in a copy of the RTL (one immediate assertion of the
+input stage, one concurrent assertion of the estimator item queue and
+the APB commit check), every run fails, and the random start first fails
+at 165 ns, after its reset.
 
 Results
 -------
 
 On the RTL as it stands, all nine runs pass in Verilator, in about 6 s
-together, and in the four-state simulator, where the random start runs
-with a random two-state start for ``odawara_pdcch``.
+together, and in the four-state simulator (``make bench-four-state``,
+about 6 s). Release 1.2's RTL (commit ``860c800``), run by the same
+target with the same testbench, fails the random start. Its assertions
+fail 2,462 times from 1.732 ns until the resets act at about 151 ns,
+although the bench itself prints BENCH PASS. The first is
+``u_input.a_fill_bound`` at 1.732 ns, with the rest of the input stage's
+checks, the descriptor queue, REG buffer, precompute and output checks
+at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +254,19 @@ with a random two-state start for ``odawara_pdcch``.
    * - run
      - Verilator
      - four-state
+     - four-state, release 1.2 RTL
    * - workload (3.000 cycles per RE)
      - pass
      - pass
-   * - function, stall, errors, apb, reset_alone, reset_both, sweep_core,
-       sweep_apb
+     - pass
+   * - function, stall, errors, apb, reset_alone, sweep_core, sweep_apb
      - pass
      - pass
+     - pass
+   * - reset_both
+     - pass
+     - pass
+     - fail, assertions before reset
 
 The mutant check catches 25 of the 30 mutants drawn over all modules,
 one short of the 85% bar, and 19 of the 20 in control logic. None of
@@ -293,7 +336,8 @@ self-test. The clamp changes these LLRs of the cases:
 ``make eco-bench`` runs the nine entries of the copy's design file on the
 patched RTL in the four-state simulator, with ``+period_ns=0.741`` last,
 and every run must end with BENCH PASS and exit 0. The random start is
-given a random two-state start there, as in the Simulators section.
+given a random two-state start there, because the assertions of release
+1.2 fail on unknown state before the first reset.
 ``make eco-bench-base`` runs the same entries on the RTL of release 1.1,
 which must fail, and only on beats where it sends 0x80 and the patched
 model expects 0x81. A run whose cases hold no -128 passes, and any other
@@ -338,9 +382,51 @@ The check covers the descriptor, estimator item and output queue
 entries, the precompute's pending, active and RE copy registers, the
 array's stage registers, lane stages, tree nodes, minima and absent
 registers, the classifier's C1, side, LL field, likelihood, write, C3
-and class sum registers, and ``llr_data``. The estimator's inner
-stages, the precompute's product and term registers and the APB side
-are not checked.
+and class sum registers, ``llr_data``, the two REG buffer SRAM banks
+and the four LL SRAM banks. The estimator's inner stages and its
+estimate store SRAMs, the precompute's product and term registers and
+the APB side are not checked.
+
+A bank's clock may run only at an edge that writes or reads it. The
+bench finds both from the unit boundaries:
+
+* REG buffer write: the write handshake from the input stage, in the
+  bank given by bit 0 of the write pointer that the buffer reports.
+* REG buffer read: a data RE slot after the edge. The bench keeps the
+  read address, which is 0 after reset, steps by one for each data RE
+  slot and moves at each marker slot to the pointer of the oldest abort
+  status that the buffer has taken from the estimator. The bank is bit 0
+  of that address.
+* LL write: pass 3 of a data RE, at the edge at which the class sums take
+  it, in bank ``r mod 4`` for RE ``r``.
+* LL read: a read request of the output, in bank ``r mod 4`` for the
+  ``r``-th read since reset, counted modulo the 54 words of a CCE.
+
+The bank checks were seen to fail on copies of the RTL with one planted
+fault each, run through ``GATE_FILES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs
+     - workload run
+   * - REG buffer bank gates held open
+     - all four fail
+     - 17,616 faults
+   * - REG buffer gates opened by any data RE read, in both banks
+     - workload and errors fail
+     - 1,793 faults
+   * - LL bank gates held open
+     - workload and errors fail
+     - 40,416 faults
+   * - LL bank gates without the reset term
+     - workload fails
+     - 92 missing in reset
+
+On the RTL as it stands the four gate runs pass with no fault. In the
+workload run the REG buffer banks take 5,230 clock pulses and the LL
+banks 5,276 in 11,423 edges.
 
 Layout checks
 -------------
@@ -393,7 +479,8 @@ every build. The other checks were each seen to fail once on a planted
 input: the scan shift on a netlist with one flop of chain 3 skipped
 (``CHECK_PLANT=3``), the clock check with ideal clocks, the SLVT share
 on a DEF with every R cell renamed to SL, the gate check with
-``+gate_selftest``, and the equivalence chain on a flop with its scan
+``+gate_selftest`` and with the SRAM bank faults above, the four-state
+bench on release 1.2's RTL, and the equivalence chain on a flop with its scan
 enable tied high. Stage balance, fanout and the four-state check failed
 on planted inputs when they were written, which their records do not
 detail.

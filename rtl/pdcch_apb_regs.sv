@@ -307,8 +307,18 @@ module pdcch_apb_regs
   end
 
   // ASSERTIONS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
   always_ff @(posedge apb_clk) begin
-    if (apb_rst_n && commit_start) begin
+    if (!apb_rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (armed && apb_rst_n && commit_start) begin
       a_commit_idle: assert (!busy_q && !ack_sync);
     end
   end

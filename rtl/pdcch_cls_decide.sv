@@ -175,8 +175,18 @@ module pdcch_cls_decide
   assign push_ll_slot = done_ll_slot;
 
   // ASSERTIONS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && done_q && !done_error) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && rst_n && done_q && !done_error) begin
       a_class_enabled: assert (best_valid);
     end
   end

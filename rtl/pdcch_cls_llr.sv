@@ -261,9 +261,19 @@ module pdcch_cls_llr
   end
 
   // ASSERTIONS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   // The passes of a slot follow each other in consecutive cycles.
   always_ff @(posedge clk) begin
-    if (rst_n && c1_valid && c1_class != 2'd3) begin
+    if (armed && rst_n && c1_valid && c1_class != 2'd3) begin
       a_pass_order: assert (result.valid && result.pass == c1_class + 2'd1
                             && result.slot == c1_slot);
     end

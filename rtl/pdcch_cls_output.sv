@@ -262,8 +262,18 @@ module pdcch_cls_output
   end
 
   // ASSERTIONS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && rst_n) begin
       a_queue_room: assert (!(push && queue_count == 5'(LL_PLACES)));
       a_fifo_room: assert (!(rd_pending && fifo_count == 2'(FIFO_DEPTH) && !out_load));
       a_error_alone: assert (!(cls_error && llr_valid));

@@ -63,8 +63,18 @@ module pdcch_desc_queue
   assign rd_cfg_cls = entry[rd_tag_cls];
 
   // INVARIANTS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && rst_n) begin
       a_no_overflow: assert (!(alloc && count == 5'(DESC_ENTRIES)));
       a_no_underflow: assert (!(free && count == 5'd0));
     end

@@ -268,6 +268,16 @@ module pdcch_est_accumulator (
   assign load_reg_seq_next = head_slice[7:0];
 
   // CHECKS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   function automatic logic [2:0] reg_in_bundle(input logic [2:0] reg_in_cce, input logic [1:0] bundle);
     case (bundle)
       2'd0: reg_in_bundle = {2'b00, reg_in_cce[0]};
@@ -276,15 +286,15 @@ module pdcch_est_accumulator (
     endcase
   endfunction
 
-  a_item_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_item_order: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     start_item |-> reg_open == (head_k != 2'd0));
-  a_bundle_start: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bundle_start: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     start_item && !bundle_open |-> starts_bundle(gold_reg_in_cce, gold_bundle));
-  a_bundle_tag: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bundle_tag: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     start_item && bundle_open |-> gold_tag == bundle_tag);
-  a_reg_sequence: assert property (@(posedge clk) disable iff (!rst_n)
+  a_reg_sequence: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     start_item && bundle_open |-> gold_reg_seq - bundle_reg_seq == 8'(reg_in_bundle(gold_reg_in_cce, gold_bundle)));
-  a_no_lost_bundle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_lost_bundle: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     bundle_end |-> !bundle_done);
 
 endmodule

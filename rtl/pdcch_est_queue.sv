@@ -98,7 +98,17 @@ module pdcch_est_queue #(
   end
 
   // CHECKS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
-  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !armed) push |-> !full);
+  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !armed) pop |-> head_valid);
 
 endmodule

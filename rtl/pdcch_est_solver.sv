@@ -370,8 +370,18 @@ module pdcch_est_solver (
   assign bs_reg_seq_next = reg_seq_next;
 
   // CHECKS
-  a_single_load: assert property (@(posedge clk) disable iff (!rst_n) (load_bundle || load_abort) |-> !full);
-  a_det_range: assert property (@(posedge clk) disable iff (!rst_n) phase == DETERMINE |-> !det[12]);
-  a_recip: assert property (@(posedge clk) disable iff (!rst_n) phase == SCALE |-> !quotient[21]);
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  a_single_load: assert property (@(posedge clk) disable iff (!rst_n || !armed) (load_bundle || load_abort) |-> !full);
+  a_det_range: assert property (@(posedge clk) disable iff (!rst_n || !armed) phase == DETERMINE |-> !det[12]);
+  a_recip: assert property (@(posedge clk) disable iff (!rst_n || !armed) phase == SCALE |-> !quotient[21]);
 
 endmodule

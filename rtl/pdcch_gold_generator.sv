@@ -317,8 +317,18 @@ module pdcch_gold_generator
   assign gold_det_floor = fifo_det_floor[fifo_rd];
 
   // CHECKS
-  a_header_free: assert property (@(posedge clk) disable iff (!rst_n) hdr_load |-> !hdr_valid);
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n) gold_pop |-> gold_valid);
-  a_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> fifo_count != 2'(FIFO_DEPTH) || gold_pop);
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  a_header_free: assert property (@(posedge clk) disable iff (!rst_n || !armed) hdr_load |-> !hdr_valid);
+  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n || !armed) gold_pop |-> gold_valid);
+  a_room: assert property (@(posedge clk) disable iff (!rst_n || !armed) push |-> fifo_count != 2'(FIFO_DEPTH) || gold_pop);
 
 endmodule

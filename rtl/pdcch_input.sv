@@ -300,8 +300,18 @@ module pdcch_input
   end
 
   // INVARIANTS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && rst_n) begin
       a_fill_bound: assert (fill_next <= 2'd2);
       a_single_route: assert (!(dm_valid && dm_ready && rb_wr_valid && rb_wr_ready));
       a_fill_position: assert (!(cce_open && position > 4'd12));

@@ -197,6 +197,17 @@ module pdcch_metric_array
   assign result.min    = tree_min;
   assign result.absent = tree_absent;
 
+  // CHECK START
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   // INPUT RANGE
 
   // The lanes sum in 22 bits, which holds every metric while E and W stay
@@ -204,7 +215,7 @@ module pdcch_metric_array
   localparam int EKW_K [10] = '{0, 2, 10, 18, 26, 34, 50, 58, 74, 98};
 
   for (genvar j = 0; j < 10; j++) begin : g_ekw_range
-    a_ekw_range: assert property (@(posedge clk) disable iff (!rst_n)
+    a_ekw_range: assert property (@(posedge clk) disable iff (!rst_n || !armed)
       bcast.valid && bcast.slot.is_re |-> bcast.ekw[j] <= 21'(65535 + EKW_K[j] * 16383));
   end
 
@@ -228,7 +239,7 @@ module pdcch_metric_array
     localparam int KIND  = lane_kind(l);
     localparam int GROUP = l / 4;
 
-    a_lane_fresh: assert property (@(posedge clk) disable iff (!rst_n)
+    a_lane_fresh: assert property (@(posedge clk) disable iff (!rst_n || !armed)
       result.valid && result.slot.is_re && lane_needed(l, result.pass, $past(class_enable, 5))
       |-> $past(enable_m1[KIND], 5) && $past(enable_m2[KIND], 4) && $past(enable_m3[KIND], 3)
           && $past(node_enable[GROUP], 2));

@@ -153,14 +153,24 @@ module pdcch_min_tree #(
 
   // SELECT CHECKS
 
-  a_root_onehot: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  a_root_onehot: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     min_enable |-> $onehot(pass_select));
 
-  a_tap_lanes: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tap_lanes: assert property (@(posedge clk) disable iff (!rst_n || !armed)
     min_enable && root_pass == 2'd1 |-> pass_select[GROUPS-1:TAP_GROUPS] == '0);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_node_check
-    a_node_onehot: assert property (@(posedge clk) disable iff (!rst_n)
+    a_node_onehot: assert property (@(posedge clk) disable iff (!rst_n || !armed)
       node_enable[g] |-> $onehot(g_node[g].pick));
   end
 

@@ -698,8 +698,18 @@ module pdcch_precompute
   );
 
   // INVARIANTS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && rst_n) begin
       a_load_ready: assert (!ch_load || ch_ready);
       a_slot_spacing: assert (!rd_slot_valid || (kind_p2 != KIND_ZI && kind_p3 != KIND_ZI
                                                   && zir_kind != KIND_ZI));

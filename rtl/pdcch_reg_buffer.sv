@@ -389,12 +389,22 @@ module pdcch_reg_buffer
   end
 
   // INVARIANTS
+  // Checks wait for the first reset, because a four-state simulation runs
+  // the logic unknown until the reset has acted.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   logic [9:0] stored;
 
   assign stored = wr_ptr - rd_ptr;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (armed && rst_n) begin
       a_load_taken: assert (!ch_load || ch_ready);
       a_release_inside: assert (!issue_marker || 10'(release_count) <= stored);
       a_cce_end: assert (!(issue_re && last_re) || (reg_re == 4'd8 && last_reg));

@@ -82,6 +82,48 @@ gate-check:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "CHECK GATES PASS"; else echo "CHECK GATES FAIL: see $(CHECKS_DIR)/gates_*.txt"; exit 1; fi
 
+# FOUR-STATE BENCH
+# Every bench run of design.json, as sign-off runs it from the project root
+# with the first clock's period last, but in four states from an unknown
+# start. BENCH_RTL_FILES may name another release's RTL, with
+# BENCH_FOUR_STATE_DIR for its logs.
+BENCH_RTL_FILES ?= $(RTL_FILES)
+BENCH_FOUR_STATE_DIR ?= $(BUILD_DIR)/bench_four_state
+BENCH_MODELS = tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v
+BENCH_RUN_SECONDS ?= 600
+
+.PHONY: bench-four-state
+
+bench-four-state:
+	@rm -rf $(BENCH_FOUR_STATE_DIR) && mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@jq -r '.bench.plusargs[]' design.json > $(BENCH_FOUR_STATE_DIR)/plusargs.txt && \
+	period=$$(jq -er '.clocks[0].period_ns' design.json) && \
+	top=$$(jq -er '.bench.top' design.json) && \
+	bench=$$(jq -er '.bench.files | join(" ")' design.json) && \
+	test -s $(BENCH_FOUR_STATE_DIR)/plusargs.txt || \
+	  { echo "CHECK BENCH_FOUR_STATE FAIL: no bench runs or clock in design.json"; exit 1; }; \
+	failed=0; runs=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(BENCH_FOUR_STATE_DIR)/$$name.log; \
+	  start=$$(date +%s); \
+	  timeout $(BENCH_RUN_SECONDS) $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(BENCH_RTL_FILES) $(BENCH_MODELS) $$bench \
+	    --top $$top $$args +period_ns=$$period < /dev/null > $$log 2>&1; \
+	  status=$$?; runs=$$((runs + 1)); seconds=$$(( $$(date +%s) - start )); \
+	  last=$$(tail -n 1 $$log 2>/dev/null); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench-four-state $$name: pass, $$seconds s"; \
+	  else \
+	    echo "bench-four-state $$name: exit $$status, last line '$$last', see $$log"; \
+	    grep -m 1 -A 1 -E "^ERROR|BENCH FAIL" $$log; \
+	    failed=1; \
+	  fi; \
+	done < $(BENCH_FOUR_STATE_DIR)/plusargs.txt; \
+	expected=$$(grep -c . $(BENCH_FOUR_STATE_DIR)/plusargs.txt); \
+	if [ $$failed -eq 0 ] && [ $$runs -eq $$expected ]; then \
+	  echo "CHECK BENCH_FOUR_STATE PASS: $$runs of $$expected runs"; \
+	else echo "CHECK BENCH_FOUR_STATE FAIL: see $(BENCH_FOUR_STATE_DIR)/*.log"; exit 1; fi
+
 # SPARE CELLS
 .PHONY: spare-check
 

@@ -13,13 +13,16 @@ module pdcch_gate_tb;
   localparam int DESC_ENTRIES = 16;
   localparam int ITEM_ENTRIES = 5;
   localparam int OUT_ENTRIES = 18;
+  localparam int RB_BANKS = 2;
+  localparam int LL_BANKS = 4;
+  localparam int CCE_DATA_RES = 54;
   localparam int HISTORY = 8;
   localparam int SHOWN = 5;
 
   // REGISTER GROUPS
   typedef enum int {
     DESC, ITEM, PENDING, ACTIVE, COPY, STAGE, LANE, NODE, TREE_MIN, ABSENT,
-    C1, SIDE, FIELD, LIKE, WRITE, SUM, C3, OUT_QUEUE, OUT_DATA, KINDS
+    C1, SIDE, FIELD, LIKE, WRITE, SUM, C3, OUT_QUEUE, OUT_DATA, RB_BANK, LL_BANK, KINDS
   } group_t;
 
   localparam string GROUP_NAME [KINDS] = '{
@@ -27,7 +30,7 @@ module pdcch_gate_tb;
     "precompute active word", "precompute RE copy", "array stage register", "lane stage",
     "tree group node", "tree minimum", "tree absent register", "C1 pass minima",
     "C1 side register", "LL word field", "likelihood register", "LL write slot", "class sum",
-    "C3 stage", "output queue entry", "llr_data register"
+    "C3 stage", "output queue entry", "llr_data register", "REG buffer SRAM bank", "LL SRAM bank"
   };
 
   // GATED CLOCKS
@@ -41,6 +44,8 @@ module pdcch_gate_tb;
   logic [3:0]                  field_clk;
   logic [3:0]                  sum_clk;
   logic [OUT_ENTRIES-1:0]      out_clk;
+  logic [RB_BANKS-1:0]         rb_bank_clk;
+  logic [LL_BANKS-1:0]         ll_bank_clk;
 
   for (genvar i = 0; i < DESC_ENTRIES; i++) begin : g_desc
     assign desc_clk[i] = bench.dut.u_input.u_desc_queue.g_entry[i].entry_clk;
@@ -77,6 +82,12 @@ module pdcch_gate_tb;
     assign out_clk[i] = bench.dut.u_classifier.u_output.g_queue[i].entry_clk;
   end
 
+  for (genvar b = 0; b < RB_BANKS; b++) begin : g_rb_bank
+    assign rb_bank_clk[b] = bench.dut.u_reg_buffer.g_bank[b].bank_clk;
+  end
+
+  assign ll_bank_clk = bench.dut.u_classifier.bank_clk;
+
   // PASS SCHEDULE
   // Class that lane k scores in a pass, or -1 where the lane is idle.
   function automatic int lane_class(int lane, int pass);
@@ -91,6 +102,7 @@ module pdcch_gate_tb;
     bit       valid;
     bit       is_re;
     int       pass;
+    int       index;
     bit [3:0] class_enable;
   } pass_set_t;
 
@@ -119,12 +131,18 @@ module pdcch_gate_tb;
   bit out_push;
   bit llr_valid_before;
   bit llr_ready_before;
+  bit rb_write;
+  int rb_write_bank;
+  bit rb_abort_status;
+  int rb_abort_ptr;
+  bit ll_read;
 
   always @(negedge bench.core_clk) begin
     for (int d = HISTORY - 1; d > 0; d--) history[d] = history[d - 1];
     history[0].valid = bench.dut.u_metric_array.bcast.valid === 1'b1;
     history[0].is_re = bench.dut.u_metric_array.bcast.slot.is_re === 1'b1;
     history[0].pass = int'(bench.dut.u_metric_array.bcast.pass);
+    history[0].index = int'(bench.dut.u_metric_array.bcast.slot.index);
     history[0].class_enable = bench.dut.u_metric_array.desc_rd_cfg_arr.class_enable;
     desc_alloc = bench.dut.u_input.u_desc_queue.alloc === 1'b1;
     item_push = bench.dut.u_dmrs_estimator.u_queue.push === 1'b1;
@@ -135,7 +153,22 @@ module pdcch_gate_tb;
     out_push = bench.dut.u_classifier.u_output.push === 1'b1;
     llr_valid_before = bench.llr_valid === 1'b1;
     llr_ready_before = bench.llr_ready === 1'b1;
+    rb_write = bench.dut.u_reg_buffer.rb_wr_valid === 1'b1 && bench.dut.u_reg_buffer.rb_wr_ready === 1'b1;
+    rb_write_bank = int'(bench.dut.u_reg_buffer.rb_wr_ptr[0]);
+    rb_abort_status = bench.dut.u_reg_buffer.bs_valid === 1'b1 && bench.dut.u_reg_buffer.bs_ready === 1'b1
+                      && bench.dut.u_reg_buffer.bs_abort === 1'b1;
+    rb_abort_ptr = int'(bench.dut.u_reg_buffer.bs_rb_ptr);
+    ll_read = bench.dut.u_classifier.u_output.rd_issue === 1'b1;
   end
+
+  // SRAM ADDRESSES
+  // The REG buffer reads its REs in the order written, and the marker of an
+  // aborted CCE moves the read address past that CCE's REs, to the pointer
+  // of its abort status. The output reads the 54 LL words of each decided
+  // CCE in RE order, and RE r lives in LL bank r mod 4.
+  int rb_read_address = 0;
+  int rb_abort_ptrs [$];
+  int ll_reads = 0;
 
   // COUNTS
   int     extra [KINDS];       // clocked while the rule says stopped
@@ -174,6 +207,10 @@ module pdcch_gate_tb;
     bit in_reset;
     bit judged;
     bit llr_valid_after;
+    bit rb_read;
+    bit rb_marker;
+    int rb_read_bank;
+    int ll_read_bank;
 
     if (bench.core_rst_n === 1'b0) begin
       started = 1'b1;
@@ -187,8 +224,14 @@ module pdcch_gate_tb;
     end
     judged = started && bench.scan_en === 1'b0;
 
+    if (rb_abort_status && !in_reset) rb_abort_ptrs.push_back(rb_abort_ptr);
+
     #(bench.period_ns / 10.0);
     llr_valid_after = bench.llr_valid === 1'b1;
+    rb_read = bench.dut.u_reg_buffer.rd_slot_valid === 1'b1 && bench.dut.u_reg_buffer.rd_slot.is_re === 1'b1;
+    rb_marker = bench.dut.u_reg_buffer.rd_slot_valid === 1'b1 && bench.dut.u_reg_buffer.rd_slot.abort === 1'b1;
+    rb_read_bank = rb_read_address % RB_BANKS;
+    ll_read_bank = (ll_reads % CCE_DATA_RES) % LL_BANKS;
 
     if (judged) begin
       edges_judged++;
@@ -242,6 +285,17 @@ module pdcch_gate_tb;
       end
       judge(OUT_DATA, 0, bench.dut.u_classifier.u_output.data_clk === 1'b1,
             in_reset || (llr_valid_after && (!llr_valid_before || llr_ready_before)), in_reset);
+
+      for (int b = 0; b < RB_BANKS; b++) begin
+        judge(RB_BANK, b, rb_bank_clk[b] === 1'b1,
+              in_reset || (rb_write && rb_write_bank == b) || (rb_read && rb_read_bank == b), in_reset);
+      end
+      for (int b = 0; b < LL_BANKS; b++) begin
+        judge(LL_BANK, b, ll_bank_clk[b] === 1'b1,
+              in_reset || (history[7].valid && history[7].is_re && history[7].pass == 3
+                           && history[7].index % LL_BANKS == b)
+                       || (ll_read && ll_read_bank == b), in_reset);
+      end
     end
 
     // entries are written in turn from entry 0 after each reset
@@ -249,10 +303,22 @@ module pdcch_gate_tb;
       desc_next = 0;
       item_next = 0;
       out_next = 0;
+      rb_read_address = 0;
+      rb_abort_ptrs.delete();
+      ll_reads = 0;
     end else begin
       if (desc_alloc) desc_next = (desc_next + 1) % DESC_ENTRIES;
       if (item_push) item_next = (item_next + 1) % ITEM_ENTRIES;
       if (out_push) out_next = (out_next + 1) % OUT_ENTRIES;
+      if (rb_read) rb_read_address++;
+      if (rb_marker) begin
+        if (rb_abort_ptrs.size() == 0) begin
+          $error("GATES REG buffer marker at %0.3f ns without an abort status", $realtime);
+        end else begin
+          rb_read_address = rb_abort_ptrs.pop_front();
+        end
+      end
+      if (ll_read) ll_reads++;
     end
   end
 
