@@ -100,6 +100,7 @@ include flow/handoff.mk
 # OWN CHECKS
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # The function sign-off needs only the sources, so it runs beside the
@@ -108,7 +109,7 @@ include scripts/signoff.mk
 # fails, and the last line counts them. Thread counts are pinned by the
 # stage scripts, the checks and the equivalence jobs.
 CI_DIR = $(BUILD_DIR)/ci
-CI_BESIDE := ci-function
+CI_BESIDE := ci-function bench-four-state
 CI_FIRST := ci-model ci-cases ci-flow
 CI_ROUTED := ci-layout ci-early ci-equiv ci-checks
 CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)

@@ -11,7 +11,7 @@ XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x
 
 .PHONY: checks stage-balance fanout floorplan-check xcheck
 
-checks: stage-balance fanout floorplan-check xcheck gate-check
+checks: stage-balance fanout floorplan-check xcheck gate-check bench-four-state
 
 # A check passes only when it exits 0 with its PASS line last, so that a
 # crash or a report cut short fails as well.

@@ -1,0 +1,59 @@
+# POWER BREAKDOWN
+# Sign-off's power run split by unit, cell class and threshold voltage,
+# with the leakage of the same layout at the slow corner. Both steps read
+# the run's activity, so that state-dependent leakage is weighted alike.
+POWER_RUN ?= $(BUILD_DIR)/signoff/full
+POWER_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+POWER_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+POWER_DIR ?= $(BUILD_DIR)/power
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
+POWER_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+POWER_LEFS ?= $(foreach threshold,L R SL,$(POWER_LEF_DIR)/asap7sc7p5t_28_$(threshold)_1x_220121a.lef) \
+	$(POWER_LEF_DIR)/fakeram_256x64.lef
+POWER_INPUTS = $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+	$(POWER_NETLIST) $(POWER_DEF) $(POWER_LIMITS) $(POWER_LEFS)
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) $(addprefix --lef ,$(POWER_LEFS)) \
+	--limits $(POWER_LIMITS)
+
+.PHONY: power-breakdown power-selftest
+
+power-breakdown:
+	@for input in $(POWER_INPUTS); do \
+	  test -f $$input || { echo "POWER BREAKDOWN FAIL: no $$input"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/leakage_ss.txt $(POWER_DIR)/breakdown.rst
+	@CHECK_DB=$(POWER_DEF) LEAKAGE_ACTIVITY=$(POWER_RUN)/activity/activity.tcl LEAKAGE_REPORT=$(POWER_DIR)/leakage_ss.txt \
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/leakage_ss.tcl > $(POWER_DIR)/leakage_ss.log 2>&1; \
+	status=$$?; grep "^LEAKAGE" $(POWER_DIR)/leakage_ss.log; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(POWER_DIR)/leakage_ss.log | grep -q "^LEAKAGE PASS"; then \
+	  echo "POWER BREAKDOWN FAIL: leakage at SS (exit $$status), see $(POWER_DIR)/leakage_ss.log"; exit 1; \
+	fi
+	@$(POWER_BREAKDOWN) --run $(POWER_RUN) --leakage $(POWER_DIR)/leakage_ss.txt --out $(POWER_DIR)/breakdown.rst
+
+# SELF-TEST
+# The breakdown must refuse a power table cut short in a line and a report
+# whose total is 0.02 mW off the instances.
+POWER_SELFTEST = $(POWER_DIR)/selftest
+
+power-selftest:
+	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)/cut/power $(POWER_SELFTEST)/off/power
+	@cp $(POWER_RUN)/report.json $(POWER_SELFTEST)/cut/
+	@lines=$$(wc -l < $(POWER_RUN)/power/instances.tsv); \
+	head -n $$((lines / 2)) $(POWER_RUN)/power/instances.tsv > $(POWER_SELFTEST)/cut/power/instances.tsv; \
+	sed -n "$$((lines / 2 + 1))p" $(POWER_RUN)/power/instances.tsv | cut -f 1-3 >> $(POWER_SELFTEST)/cut/power/instances.tsv
+	@cp $(POWER_RUN)/power/instances.tsv $(POWER_SELFTEST)/off/power/
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 0.02; \
+	json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN)/report.json $(POWER_SELFTEST)/off/report.json
+	@failed=0; \
+	for case in cut:"fields, not 6" off:"power_mw is"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  $(POWER_BREAKDOWN) --run $(POWER_SELFTEST)/$$name --out $(POWER_SELFTEST)/$$name.rst > $(POWER_SELFTEST)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^POWER BREAKDOWN FAIL: .*$$expected" $(POWER_SELFTEST)/$$name.log; then \
+	    echo "$$name: refused, $$(grep '^POWER BREAKDOWN FAIL' $(POWER_SELFTEST)/$$name.log)"; \
+	  else \
+	    echo "$$name: exit $$status without the expected failure, see $(POWER_SELFTEST)/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
