@@ -4,29 +4,69 @@ Releases
 A release is named by its commit. Tags are not kept, because they do not
 reach the landed repository.
 
+Each release is rebuilt from a clean clone of its own commit, with
+``build/`` linked to an empty folder. Main no longer builds releases 1.0
+to 1.2: their sources were folded or changed after them, and release
+1.2's ECO stage is retired there.
+
 .. list-table::
    :header-rows: 1
 
    * - release
      - commit
-     - layout
-     - judged by
+     - rebuild
+     - judge
      - release run
    * - 1.2
      - 06ee8c6
-     - the ECO layout on final-8 (metal-only)
-     - ``signoff/odawara_pdcch_eco.toml``
+     - ``make eco`` (release 1.1's layout, then the metal-only change in
+       ``build/eco``)
+     - ``make signoff`` (both configurations), or ``signoff run
+       signoff/odawara_pdcch_eco.toml``
      - release-4: SIGNOFF FAIL on the mutant draw alone, 29 checks pass
    * - 1.1
      - c8b08a3
-     - final-8
-     - ``signoff/odawara_pdcch.toml``
+     - ``make layout``
+     - ``make signoff``, or ``signoff run signoff/odawara_pdcch.toml``
      - release-3: SIGNOFF FAIL on the mutant draw alone
    * - 1.0
      - 94cbbf9
-     - final-6
-     - ``signoff/odawara_pdcch.toml`` of that commit
+     - ``make layout``
+     - ``signoff run signoff/odawara_pdcch.toml``
      - release-1: SIGNOFF FAIL on the mutant draw alone
+
+The lock now holds release 1.2's bench, which came into ``tb/`` only with
+the fold, so the lock check of all three fails when they are judged
+again (``tb/odawara_pdcch_tb.sv`` changed, seen on the rebuilds of 1.1
+and 1.2). Their release runs above were made under the earlier lock.
+
+The rebuilds of rebuild-2 ran in clean clones of the three commits, one
+after the other on 8 threads, and each gave the DEF of its release
+exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - command
+     - time
+     - DEF SHA-256 (first 16 digits)
+     - layout it equals
+   * - 1.0
+     - ``make layout``
+     - 145 s
+     - ``a581ae7ea69a8395``
+     - final-6
+   * - 1.1
+     - ``make layout``
+     - 179 s
+     - ``623903b6f69f7af8``
+     - final-8
+   * - 1.2
+     - ``make eco``
+     - 245 s
+     - ``d49bc26bbb1c3a15`` (``build/eco/final``), with final-8 under it
+     - eco-1
 
 Release 1.2
 -----------
