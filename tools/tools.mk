@@ -15,8 +15,6 @@ SIM := poppy
 SIM_OPTIONS := sim
 SCAN_SIM_OPTIONS := +nospecify --threads 4
 BENCH_SIM_OPTIONS := --threads 4
-# Two-state start from a random state, seed 6
-BENCH_RANDOM_START_OPTIONS := --x-initial 0 -initreg random:6
 
 # EQUIVALENCE
 EQCHECK := eqcheck
