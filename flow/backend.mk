@@ -2,16 +2,18 @@
 # Read by the Makefile after the placement stages. The final stage keeps
 # the database as final.odb and writes the hand-off files under the
 # design's name, which the sign-off configuration reads.
-.PHONY: cts groute droute final gds views layout equiv
+.PHONY: cts groute droute vtswap final gds views layout equiv
 
 $(eval $(call stage,cts,$(BUILD_DIR)/place/place.odb))
 $(eval $(call stage,groute,$(BUILD_DIR)/cts/cts.odb))
 $(eval $(call stage,droute,$(BUILD_DIR)/groute/groute.odb))
-$(eval $(call stage,final,$(BUILD_DIR)/droute/droute.odb))
+$(eval $(call stage,vtswap,$(BUILD_DIR)/droute/droute.odb))
+$(eval $(call stage,final,$(BUILD_DIR)/vtswap/vtswap.odb))
 
 cts: $(BUILD_DIR)/cts/cts.odb
 groute: $(BUILD_DIR)/groute/groute.odb
 droute: $(BUILD_DIR)/droute/droute.odb
+vtswap: $(BUILD_DIR)/vtswap/vtswap.odb
 final: $(BUILD_DIR)/final/final.odb
 
 # GDS

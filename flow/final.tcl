@@ -5,7 +5,7 @@ set out $build/final
 # CORNERS
 # Timing here is sign-off's function mode, with scan_en held at 0.
 define_corners slow fast
-read_db $build/droute/droute.odb
+read_db $build/vtswap/vtswap.odb
 foreach lib $lib_files { read_liberty -corner slow $lib }
 foreach lib $lib_files { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
 set ::clock_tree_built 1
