@@ -2,7 +2,7 @@
 # Read by the Makefile after the back end. Every view for chip integration
 # is gathered in one folder from the final layout. The LEF, the constraints
 # and the two reports are written here, the rest is copied.
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views views-compare
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
@@ -51,6 +51,20 @@ $(HANDOFF_DIR)/pins.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_PIN_TABLE) scrip
 	@python3 scripts/lef_pins.py $< --compare $(HANDOFF_PIN_TABLE) > $@.new || (cat $@.new; rm -f $@.new; exit 1)
 	@mv $@.new $@
 	@cat $@
+
+# VIEWS AGAINST AN EARLIER RELEASE
+# Every timing table of both corners is read at the earlier view's index
+# points and at the sign-off operating point (40 ps, 5 fF), and the
+# largest change per port and table is listed.
+VIEWS_BEFORE ?=
+
+views-compare: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+	@test -n "$(VIEWS_BEFORE)" || { echo "views-compare: set VIEWS_BEFORE to the earlier release's hand-off folder"; exit 1; }
+	@for corner in slow fast; do \
+	  python3 scripts/lib_compare.py $(VIEWS_BEFORE)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	    > $(HANDOFF_DIR)/views_$$corner.txt || exit 1; \
+	  echo "== $$corner"; head -n 12 $(HANDOFF_DIR)/views_$$corner.txt; \
+	done
 
 # CONSTRAINTS
 # The mode's file is read on the final layout and written out as plain SDC.

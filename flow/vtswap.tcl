@@ -289,9 +289,52 @@ proc refusal {from to} {
   return $reason
 }
 
+# INTERFACE PATHS
+# Cells between the core_clk ports and their registers keep their
+# threshold, so that the block's timing views and the slack behind its
+# port budgets move only with the placement.
+set interface_cells [dict create]
+set interface_count 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![regexp {^(re_|llr_|cls_)} $port]} continue
+  incr interface_count
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set io [[$iterm getMTerm] getIoType]
+      if {[$bterm getIoType] eq "INPUT" ? $io ne "INPUT" : $io ne "OUTPUT"} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      dict set interface_cells $name 1
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      # Forward from an input through the cell's outputs, back from an
+      # output through its inputs.
+      foreach next [$inst getITerms] {
+        set next_io [[$next getMTerm] getIoType]
+        set next_net [$next getNet]
+        if {$next_net eq "NULL" || [$next_net getSigType] ne "SIGNAL"} continue
+        if {[$bterm getIoType] eq "INPUT" ? $next_io eq "OUTPUT" : $next_io eq "INPUT"} {
+          lappend nets $next_net
+        }
+      }
+    }
+  }
+}
+if {$interface_count == 0} {
+  error "no interface ports found"
+}
+puts "VTSWAP [dict size $interface_cells] cells on the paths of $interface_count interface ports"
+
 # CANDIDATES
-# Every standard cell outside the clock network takes part, flip-flops and
-# hold buffers included. Flip-flops of the synchronizers keep their
+# Every standard cell outside the clock network and the interface paths
+# takes part, flip-flops and hold buffers included. Flip-flops of the synchronizers keep their
 # threshold, because a higher one lengthens the resolution time of the
 # first stage.
 set left_alone [dict create]
@@ -331,6 +374,8 @@ foreach inst [$block getInsts] {
     set why "tie cell"
   } elseif {[$master isSequential] && [regexp {(^|\.)u_sync_[^.]*\.|_reset_sync\.} $name]} {
     set why "synchronizer"
+  } elseif {[dict exists $interface_cells $name]} {
+    set why "interface path"
   } elseif {$threshold eq "R"} {
     set why "RVT already"
   } else {
