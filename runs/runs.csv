@@ -1,48 +1,48 @@
-run,record,stage,netlist_cells,registers,placed_cells,core_um,utilization_pct,wns_ps,tns_ps,worst_slack_ps,hold_ps,congestion_peak_pct,tracks_over_115pct,drc,cell_area_um2,note
-synth-1,synthesis.rst,synthesis,77216,18874,,,,,,,,,,,12257,first full-size netlist at medium effort
-place-1,placement.rst,placement,77216,18874,82463,not recorded,66,0,0,16.0,not run,108,3,not run,14218,one copy pass; 2 flops over 24 loads after repair; core size not recorded (first recorded as the later frozen die)
-place-2,placement.rst,placement,77216,18874,,not recorded,,0,0,7.7,not run,103,0,not run,,second copy pass behind repair; largest fanout 24; core size not recorded (first recorded as the later frozen die)
-trial-d060,placement.rst,placement,76618,18860,82899,not recorded,66,0,0,10.3,not run,104,3,not run,14221,placement density 0.60; core size not recorded (first recorded as the later frozen die)
-trial-d065,placement.rst,placement,76618,18860,82562,not recorded,65,0,0,8.2,not run,102,0,not run,14201,placement density 0.65; core size not recorded (first recorded as the later frozen die)
-trial-d070,placement.rst,placement,76618,18860,,not recorded,65,-4.3,-4.3,-4.3,not run,,,not run,14193,placement density 0.70 (kept); core size not recorded (first recorded as the later frozen die)
-trial-d075,placement.rst,placement,76618,18860,82352,not recorded,66,0,0,10.8,not run,109,2,not run,14219,placement density 0.75; core size not recorded (first recorded as the later frozen die)
-trial-mn,placement.rst,placement,75326,18653,80650,,67,0,0,11.7,not run,105,1,not run,13978,synthesis medium effort and placement normal effort
-trial-hn,placement.rst,placement,73768,18653,78697,,66,0,0,12.3,not run,111,1,not run,13762,synthesis high and placement normal (kept)
-trial-mh,placement.rst,placement,75326,18653,80683,,67,0,0,7.5,not run,106,1,not run,13973,synthesis medium and placement high
-trial-hh,placement.rst,placement,73768,18653,78698,,66,0,0,9.3,not run,114,14,not run,13734,synthesis high and placement high
-place-3,placement.rst,placement,73996,18653,,220.32x146.88,66,-0.1,-0.1,-0.1,not run,118,27,not run,13781,scan chains stitched; hot spot at the LL2 pin corner
-place-4,placement.rst,placement,73996,18653,79269,220.32x146.88,66,0,0,11.9,not run,109,0,not run,13784,soft blockage along every SRAM pin edge
-place-5,placement.rst,placement,75721,18648,81082,220.32x146.88,67,0,0,9.8,not run,101,0,not run,13985,same flow on later RTL
-place-6,placement.rst,placement,73377,18648,78977,220.32x146.88,66,-7.3,-7.3,-7.3,not run,107,0,not run,13742,pins grouped by interface; later RTL
-place-7,placement.rst,placement,73889,18648,78969,220.32x146.88,66,0,0,7.7,not run,107,0,not run,13768,copy nets renamed; structure and crossings pass
-final-1,backend.rst,detailed route,76485,18648,,not recorded,69,9.5,0,9.5,7.4,,0,0,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction; core size not recorded (first recorded as the later frozen die)
-signoff-1,signoff.rst,sign-off,76474,18648,,not recorded,,12.7,0,12.7,7.9,,0,0,14570,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail; core size not recorded (first recorded as the later frozen die)
-final-2,signoff.rst,detailed route,76485,18648,88649,222.48x146.88,69,6.1,0,6.1,5.3,,0,0,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps; laid out on a 226.80 x 151.20 um die made before the freeze (corrected: first recorded as the frozen outline)
-final-3,signoff.rst,detailed route,76485,18648,,220.32x144.72,69,3.6,0,3.6,4.4,,0,0,,rebuild from the frozen outline; same placement as a second build; worst clock slew at SS 85.8 ps at a lane clock gate
-final-4,closure.rst,detailed route,76485,18648,,220.32x144.72,70,17.6,0,17.6,9.1,,0,0,,clock-path limit 60 ps; estimates from the extraction rules; tree aim 40 ps; SLVT end flops; repair margins; worst clock slew 53.9 ps SS and 47.0 ps FF
-final-5,closure.rst,detailed route,76485,18648,,220.32x144.72,70,11.7,0,11.7,9.1,,0,0,,supply grid M7 to M9 at 10.8 um and SRAM M5 straps
-signoff-3,closure.rst,sign-off,76474,18648,87159,220.32x144.72,,22.0,0,22.0,9.1,,0,0,14493,whole run on final-5: IR drop 1.59%; fails only record (figures of signoff-2); mutants open
-final-6,closure.rst,detailed route,76485,18648,,220.32x144.72,70,14.7,0,14.7,8.9,,0,0,,SRAM clock pins left on the register tree; arrival spread 31.3 ps over all clock pins; worst clock slew 52.0 ps SS and 35.7 ps FF
-signoff-4,closure.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,whole run on final-6 with --record: SIGNOFF OPEN; 27 pass; mutants open; IR drop 1.71%; power 105.1 mW
-release-1,release.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,release run (--release) on commit 94cbbf9 and final-6: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 9 of 9 pass
-synth-2,pins_spares.rst,synthesis,77134,18648,,,,,,,,,,,,synthesis under set_max_fanout 32 in the constraints; 649 cells more than the release 1.0 netlist (76485)
-trial-pins,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,5.9,not run,,,not run,,fixed ordered pins alone; release 1.0 netlist; no spares
-trial-spares,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,8.1,not run,,,not run,,88 spare clusters alone; pin placer; release 1.0 netlist
-trial-fanout,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,19.9,0,19.9,9.3,,,0,,fixed pins and fanout limit without spares; -0.4 ps at placement
-place-8,pins_spares.rst,placement,77134,18648,82501,220.32x144.72,69,-18.9,-91.2,-18.9,not run,,,not run,14149,fixed pins; spares; fanout limit 32; worst path a lane carry chain
-final-7,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,22.2,0,22.2,9.0,,0,0,,fixed pins; spares; fanout limit; no net over 32 loads; scan_en strung into chains (1442 ps at SS)
-signoff-5,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,make signoff from a clean clone of 0a5fb64 on final-7: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.55%; power 104.95 mW; 17.5 min
-release-2,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,release run on 0a5fb64 and final-7: SIGNOFF FAIL; 28 pass; mutants fail; superseded by release-3 for the scan enable tree
-trial-enable-cut,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.0,0,18.0,9.9,,,0,,setup cut from scan_en at placement: scan_en chains longer (1823 ps at SS)
-trial-enable-early,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.6,0,18.6,7.2,,,0,,own scan_en tree right after global placement: chains under its leaves (1379 ps at SS)
-place-9,pins_spares.rst,placement,77134,18648,82817,220.32x144.72,69,0,0,5.9,not run,,,not run,14206,scan_en tree of its own built once the copies exist
-final-8,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,scan_en 425.5 ps at SS through 3 tree levels; overflow only in the reserve on 6 gcell edges
-signoff-6,pins_spares.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,make signoff from a clean clone of c8b08a3 on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%; power 105.24 mW; 20.8 min
-release-3,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,release 1.1: release run on c8b08a3 and final-8 in a clean clone: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 11 of 11; make handoff passes
-rebuild-1.1,release.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,clean clone of c8b08a3: make layout in 149 s; DEF identical to final-8 by SHA-256
-pin-access-1,pin_access.rst,top trial,,,,,,,,,,,,0,,abstract of final-8 in a 270 x 194.4 um top: 295 of 295 nets routed and 0 DRC markers at (21.6; 21.6) um; no pin access at (20; 20) um off the M4 tracks
-eco-1,eco.rst,ECO detailed route,77134,18648,88477,220.32x144.72,70,18.3,0,18.3,9.5,,0,0,,make eco on final-8: clamp from 12 spare gates of 3 clusters; 33 nets rerouted and none outside them; clamped D paths 139.3 and 135.5 ps at SS
-signoff-7,eco.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,ECO configuration on eco-1 in the project's checkout: SIGNOFF FAIL; 28 pass; mutants (25 of 30) and record (no row yet) fail; frozen 9 of 9 with 0 cells added removed moved or resized and 33 nets rerouted; 22 min
-signoff-8,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,make signoff SIGNOFF_FLAGS=--record from a clean clone of 79157fe; release 1.1 configuration on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%
-signoff-9,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,the same make signoff; ECO configuration on the rebuilt ECO layout: SIGNOFF OPEN; 28 pass; mutants open; own checks 10 of 10; frozen 0 cells changed and 33 nets rerouted; 43.4 min for both
-release-4,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,release 1.2: signoff run signoff/odawara_pdcch_eco.toml --release on 06ee8c6 in the clean clone of signoff-9: SIGNOFF FAIL; 29 pass; mutants fail (25 of 30); record 16 of 16; make handoff passes (56 s)
+run,record,stage,netlist_cells,registers,placed_cells,core_um,utilization_pct,wns_ps,tns_ps,worst_slack_ps,hold_ps,congestion_peak_pct,tracks_over_115pct,drc,cell_area_um2,power_mw,leakage_mw,note
+synth-1,synthesis.rst,synthesis,77216,18874,,,,,,,,,,,12257,,,first full-size netlist at medium effort
+place-1,placement.rst,placement,77216,18874,82463,not recorded,66,0,0,16.0,not run,108,3,not run,14218,,,one copy pass; 2 flops over 24 loads after repair; core size not recorded (first recorded as the later frozen die)
+place-2,placement.rst,placement,77216,18874,,not recorded,,0,0,7.7,not run,103,0,not run,,,,second copy pass behind repair; largest fanout 24; core size not recorded (first recorded as the later frozen die)
+trial-d060,placement.rst,placement,76618,18860,82899,not recorded,66,0,0,10.3,not run,104,3,not run,14221,,,placement density 0.60; core size not recorded (first recorded as the later frozen die)
+trial-d065,placement.rst,placement,76618,18860,82562,not recorded,65,0,0,8.2,not run,102,0,not run,14201,,,placement density 0.65; core size not recorded (first recorded as the later frozen die)
+trial-d070,placement.rst,placement,76618,18860,,not recorded,65,-4.3,-4.3,-4.3,not run,,,not run,14193,,,placement density 0.70 (kept); core size not recorded (first recorded as the later frozen die)
+trial-d075,placement.rst,placement,76618,18860,82352,not recorded,66,0,0,10.8,not run,109,2,not run,14219,,,placement density 0.75; core size not recorded (first recorded as the later frozen die)
+trial-mn,placement.rst,placement,75326,18653,80650,,67,0,0,11.7,not run,105,1,not run,13978,,,synthesis medium effort and placement normal effort
+trial-hn,placement.rst,placement,73768,18653,78697,,66,0,0,12.3,not run,111,1,not run,13762,,,synthesis high and placement normal (kept)
+trial-mh,placement.rst,placement,75326,18653,80683,,67,0,0,7.5,not run,106,1,not run,13973,,,synthesis medium and placement high
+trial-hh,placement.rst,placement,73768,18653,78698,,66,0,0,9.3,not run,114,14,not run,13734,,,synthesis high and placement high
+place-3,placement.rst,placement,73996,18653,,220.32x146.88,66,-0.1,-0.1,-0.1,not run,118,27,not run,13781,,,scan chains stitched; hot spot at the LL2 pin corner
+place-4,placement.rst,placement,73996,18653,79269,220.32x146.88,66,0,0,11.9,not run,109,0,not run,13784,,,soft blockage along every SRAM pin edge
+place-5,placement.rst,placement,75721,18648,81082,220.32x146.88,67,0,0,9.8,not run,101,0,not run,13985,,,same flow on later RTL
+place-6,placement.rst,placement,73377,18648,78977,220.32x146.88,66,-7.3,-7.3,-7.3,not run,107,0,not run,13742,,,pins grouped by interface; later RTL
+place-7,placement.rst,placement,73889,18648,78969,220.32x146.88,66,0,0,7.7,not run,107,0,not run,13768,,,copy nets renamed; structure and crossings pass
+final-1,backend.rst,detailed route,76485,18648,,not recorded,69,9.5,0,9.5,7.4,,0,0,,,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction; core size not recorded (first recorded as the later frozen die)
+signoff-1,signoff.rst,sign-off,76474,18648,,not recorded,,12.7,0,12.7,7.9,,0,0,14570,,,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail; core size not recorded (first recorded as the later frozen die)
+final-2,signoff.rst,detailed route,76485,18648,88649,222.48x146.88,69,6.1,0,6.1,5.3,,0,0,,,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps; laid out on a 226.80 x 151.20 um die made before the freeze (corrected: first recorded as the frozen outline)
+final-3,signoff.rst,detailed route,76485,18648,,220.32x144.72,69,3.6,0,3.6,4.4,,0,0,,,,rebuild from the frozen outline; same placement as a second build; worst clock slew at SS 85.8 ps at a lane clock gate
+final-4,closure.rst,detailed route,76485,18648,,220.32x144.72,70,17.6,0,17.6,9.1,,0,0,,,,clock-path limit 60 ps; estimates from the extraction rules; tree aim 40 ps; SLVT end flops; repair margins; worst clock slew 53.9 ps SS and 47.0 ps FF
+final-5,closure.rst,detailed route,76485,18648,,220.32x144.72,70,11.7,0,11.7,9.1,,0,0,,,,supply grid M7 to M9 at 10.8 um and SRAM M5 straps
+signoff-3,closure.rst,sign-off,76474,18648,87159,220.32x144.72,,22.0,0,22.0,9.1,,0,0,14493,,,whole run on final-5: IR drop 1.59%; fails only record (figures of signoff-2); mutants open
+final-6,closure.rst,detailed route,76485,18648,,220.32x144.72,70,14.7,0,14.7,8.9,,0,0,,,,SRAM clock pins left on the register tree; arrival spread 31.3 ps over all clock pins; worst clock slew 52.0 ps SS and 35.7 ps FF
+signoff-4,closure.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,,,whole run on final-6 with --record: SIGNOFF OPEN; 27 pass; mutants open; IR drop 1.71%; power 105.1 mW
+release-1,release.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,,,release run (--release) on commit 94cbbf9 and final-6: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 9 of 9 pass
+synth-2,pins_spares.rst,synthesis,77134,18648,,,,,,,,,,,,,,synthesis under set_max_fanout 32 in the constraints; 649 cells more than the release 1.0 netlist (76485)
+trial-pins,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,5.9,not run,,,not run,,,,fixed ordered pins alone; release 1.0 netlist; no spares
+trial-spares,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,8.1,not run,,,not run,,,,88 spare clusters alone; pin placer; release 1.0 netlist
+trial-fanout,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,19.9,0,19.9,9.3,,,0,,,,fixed pins and fanout limit without spares; -0.4 ps at placement
+place-8,pins_spares.rst,placement,77134,18648,82501,220.32x144.72,69,-18.9,-91.2,-18.9,not run,,,not run,14149,,,fixed pins; spares; fanout limit 32; worst path a lane carry chain
+final-7,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,22.2,0,22.2,9.0,,0,0,,,,fixed pins; spares; fanout limit; no net over 32 loads; scan_en strung into chains (1442 ps at SS)
+signoff-5,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,,,make signoff from a clean clone of 0a5fb64 on final-7: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.55%; power 104.95 mW; 17.5 min
+release-2,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,,,release run on 0a5fb64 and final-7: SIGNOFF FAIL; 28 pass; mutants fail; superseded by release-3 for the scan enable tree
+trial-enable-cut,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.0,0,18.0,9.9,,,0,,,,setup cut from scan_en at placement: scan_en chains longer (1823 ps at SS)
+trial-enable-early,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.6,0,18.6,7.2,,,0,,,,own scan_en tree right after global placement: chains under its leaves (1379 ps at SS)
+place-9,pins_spares.rst,placement,77134,18648,82817,220.32x144.72,69,0,0,5.9,not run,,,not run,14206,,,scan_en tree of its own built once the copies exist
+final-8,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,,,scan_en 425.5 ps at SS through 3 tree levels; overflow only in the reserve on 6 gcell edges
+signoff-6,pins_spares.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,make signoff from a clean clone of c8b08a3 on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%; power 105.24 mW; 20.8 min
+release-3,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,release 1.1: release run on c8b08a3 and final-8 in a clean clone: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 11 of 11; make handoff passes
+rebuild-1.1,release.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,,,clean clone of c8b08a3: make layout in 149 s; DEF identical to final-8 by SHA-256
+pin-access-1,pin_access.rst,top trial,,,,,,,,,,,,0,,,,abstract of final-8 in a 270 x 194.4 um top: 295 of 295 nets routed and 0 DRC markers at (21.6; 21.6) um; no pin access at (20; 20) um off the M4 tracks
+eco-1,eco.rst,ECO detailed route,77134,18648,88477,220.32x144.72,70,18.3,0,18.3,9.5,,0,0,,,,make eco on final-8: clamp from 12 spare gates of 3 clusters; 33 nets rerouted and none outside them; clamped D paths 139.3 and 135.5 ps at SS
+signoff-7,eco.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,ECO configuration on eco-1 in the project's checkout: SIGNOFF FAIL; 28 pass; mutants (25 of 30) and record (no row yet) fail; frozen 9 of 9 with 0 cells added removed moved or resized and 33 nets rerouted; 22 min
+signoff-8,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,make signoff SIGNOFF_FLAGS=--record from a clean clone of 79157fe; release 1.1 configuration on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%
+signoff-9,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,the same make signoff; ECO configuration on the rebuilt ECO layout: SIGNOFF OPEN; 28 pass; mutants open; own checks 10 of 10; frozen 0 cells changed and 33 nets rerouted; 43.4 min for both
+release-4,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,release 1.2: signoff run signoff/odawara_pdcch_eco.toml --release on 06ee8c6 in the clean clone of signoff-9: SIGNOFF FAIL; 29 pass; mutants fail (25 of 30); record 16 of 16; make handoff passes (56 s)
