@@ -63,7 +63,7 @@ views-compare: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.l
 	@for corner in slow fast; do \
 	  python3 scripts/lib_compare.py $(VIEWS_BEFORE)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
 	    > $(HANDOFF_DIR)/views_$$corner.txt || exit 1; \
-	  echo "== $$corner"; head -n 12 $(HANDOFF_DIR)/views_$$corner.txt; \
+	  echo "== $$corner"; head -n 13 $(HANDOFF_DIR)/views_$$corner.txt; \
 	done
 
 # CONSTRAINTS
