@@ -23,31 +23,49 @@ Releases
    * - 1.1
      - final-8, commit c8b08a3
      - the base release
-     - ``make handoff HANDOFF_RELEASE=1.1``, into ``build/handoff_1.1/``
+     - ``make handoff HANDOFF_RELEASE=1.1`` at commit 06ee8c6
    * - 1.2
-     - the ECO layout on final-8
+     - the ECO layout on final-8, commit 06ee8c6
      - every LLR on ``llr_data`` lies in [-127, +127], a -128 leaves as
        -127
+     - ``make handoff`` at commit 06ee8c6
+   * - 1.3
+     - final-11, commit da80328
+     - none
      - ``make handoff``, into ``build/handoff/``
 
-Release 1.2 is a metal-only change on release 1.1. Its cells, their
-places and sizes, the base layers, the pins, the outline, the clock tree
-and the M8 and M9 supply are those of release 1.1, which sign-off's
-frozen check holds, and 33 signal nets are routed again. For the chip
-the two releases differ only in the LLR range:
+Release 1.3 is a new layout with release 1.2's function, built for
+power. The chip takes it into the same slot:
 
-* The LEF abstract, the pins and the supply pins are the same.
-* The clamp lies ahead of the ``llr_data`` register, so the port paths
-  keep their cells and the port budgets are unchanged. The register's D
-  paths of bits 0 and 8 keep 135.5 ps of setup slack at SS (ECO record).
-* The timing views of the two releases differ only through the coupling
-  of the 33 rerouted nets. Compared value by value, the ``llr_data``
-  arcs move by at most 0.49 ps at SS and 0.20 ps at FF, and the largest
-  change of any arc is 1.42 ps at SS and 0.61 ps at FF, on
-  ``llr_ready`` (views of ``make handoff`` for both releases).
-* The netlist holds twelve more used spare gates and twelve new nets
-  (``eco_llr0_*``, ``eco_llr8_*``), and 868 spares stay free for a later
-  change.
+* The outline, the keep-out, the 295 signal pins and the M8 and M9
+  supply pins are those of release 1.2. The hand-off compares the
+  abstract's size and every signal pin shape with release 1.2's pin
+  table and stops on any difference (``build/handoff/pins.txt``).
+* On the bench's workload the block draws 80.4 mW at TT, against 105.2 mW
+  for release 1.2 (signoff-11, signoff-9), and leaks 1.504 mW against
+  1.552 mW. The REG buffer and LL SRAMs are now clocked through clock
+  gates, so they draw their clock energy only in cycles that read or
+  write them (power record, ``runs/power.rst``).
+* The timing views change, because every cell is placed and routed
+  again. At SS, read at a 40 ps input slew and 5 fF, the clock-to-output
+  arcs of the ``core_clk`` outputs move by up to 86 ps (``llr_valid``,
+  earlier) and 71 ps (``llr_data``, later), the setup and hold arcs of
+  the ``core_clk`` inputs by up to 74 ps (``re_data``), the scan outputs
+  by 205 ps (earlier) and the APB arcs by up to 76 ps. At FF the same
+  arcs move by at most about half as much. Every port still meets the
+  budgets below, since sign-off's slack check times them. A top timed
+  with release 1.2's views must be timed again with release 1.3's, and
+  ``make views-compare VIEWS_BEFORE=DIR`` lists the change of every
+  arc against another release's hand-off folder.
+* The threshold swap left the cells between the ``core_clk`` ports and
+  their registers at the thresholds that routing gave them, so the
+  slack behind the port budgets is that of the new placement.
+* Scan chains are stitched again by location, so their order differs
+  from release 1.2's and test patterns must be generated anew. The
+  chains are 16 as before, on the same ports.
+* The spare cells are the same 880 of the same mix and tiling, at new
+  places, and all are free: release 1.2's clamp is now logic of the
+  netlist.
 
 Outline and keep-out
 --------------------
@@ -169,8 +187,9 @@ shapes, and the floorplan check holds side, order and pitch. Interfaces
 run from north to south on each edge, pins of one interface stand
 0.192 um apart and interfaces 0.768 um apart. Every bus rises northward
 from bit 0, after its interface's single-bit ports. The y values are pin
-centres (final-8), and a span runs from the lower edge of the last pin to
-the upper edge of the first.
+centres (final-8, and the same in every later release, which the
+hand-off's pin comparison holds), and a span runs from the lower edge of
+the last pin to the upper edge of the first.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +253,8 @@ The block carries 88 clusters of spare cells for changes of the metal
 layers alone: 176 ``INVx2``, 88 each of ``BUFx4``, ``NAND2x1``,
 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` and ``XNOR2x1`` (all
 LVT), and 88 ``SDFHx1_ASAP7_75t_R`` flops, 880 cells and 88 tie cells
-(final-8). Each cluster lies together in one tile of the core, and the
+(final-8 and final-11). The threshold swap leaves them at these
+thresholds. Each cluster lies together in one tile of the core, and the
 metric array and the classifier hold more of them. The floorplan note
 derives the count, mix and spread.
 
@@ -253,16 +273,18 @@ derives the count, mix and spread.
   nothing (``tools/copy_hints.py``).
 * ``make spare-check`` lists the spares of a database with their tile
   map, and per cluster the spares that a change has used and those left.
-  Release 1.2 uses twelve gates of ``spare_c09_r03_0``,
+  Release 1.2 used twelve gates of ``spare_c09_r03_0``,
   ``spare_c09_r03_1`` and ``spare_c09_r02_2``, near the LL store at the
-  east edge.
+  east edge. In release 1.3 all 880 are free (1.00% of 88,335 placed
+  cells, own spare check on final-11).
 
 Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``, and no power
 switch. The supply is 0.63 V at SS and 0.7 V at TT. The supply pins of
-final-8 are listed below, the same as in release 1.0.
+final-11 are listed below, the same as in releases 1.0 to 1.2 (the
+abstracts' ``VDD`` and ``VSS`` pins are identical to release 1.2's).
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +328,17 @@ from the M9 pins:
      - worst static drop
      - where
    * - VDD
-     - 12.1 mV, 1.73%
-     - metric array, near (145, 96) um
+     - 11.2 mV, 1.60%
+     - metric array, near (154, 76) um
    * - VSS
-     - 11.7 mV, 1.66%
-     - metric array, near (145, 96) um
+     - 11.2 mV, 1.61%
+     - metric array, near (169, 73) um
 
-The block thus takes 1.73% of the 3% (signoff-6, final-8). For the drop
-each SRAM counts 2 mW at full rate on top of what its typical view gives
-on the workload. On the workload the block draws 105.2 mW at TT
-(signoff-6). These are estimates on the SRAM's typical-only views.
+The block thus takes 1.61% of the 3% (release-5, final-11), where
+release 1.2 took 1.73%. For the drop each SRAM counts 2 mW at full rate
+on top of what its typical view gives on the workload. On the workload
+the block draws 80.4 mW at TT (signoff-11, release-5), and 105.2 mW in
+release 1.2. These are estimates on the SRAM's typical-only views.
 
 Clocks
 ------
@@ -327,17 +350,17 @@ Clocks
      - function
      - shift
      - setup / hold uncertainty
-     - mean arrival at the registers, SS / FF (final-8)
+     - mean arrival at the registers, SS / FF (final-11)
    * - ``core_clk``
      - 741 ps
      - 10 ns
      - 22 / 8 ps
-     - 274.8 / 163.7 ps
+     - 259.4 / 154.8 ps
    * - ``apb_clk``
      - 10 ns
      - 10 ns
      - 22 / 8 ps
-     - 136.9 / 79.5 ps
+     - 147.6 / 83.9 ps
 
 * The clocks have no phase relation. Every crossing inside is a
   two-flop synchronizer on a level of a four-phase handshake, or data
@@ -352,13 +375,14 @@ Clocks
   written from.
 * Both modes hold every pin of both clock trees, from the port to the
   clock pins, to 60 ps of transition at each corner. The worst pin of
-  final-8 reads 54.9 ps at SS and 40.6 ps at FF (own clock check).
+  final-11 reads 52.4 ps at SS and 39.3 ps at FF in both modes (own
+  clock check, signoff-11).
 * Each SRAM clock pin loads 25 fF and is a sink of the register tree,
-  which balances it with the registers. The three SRAMs of the estimate
-  store sit behind their clock gate like the registers there. In final-8
-  the eleven SRAM clock pins see ``core_clk`` 277.2 to 302.7 ps after the
-  port at SS (late arrivals, with the derate), where the registers' late
-  arrivals lie between 277.2 and 308.2 ps.
+  which balances it with the registers. Since release 1.3 every SRAM
+  sits behind a clock gate: the three of the estimate store share one,
+  and each REG buffer bank and each LL bank has its own, opened by the
+  bank's chip enable. Sign-off's clocks check reads 25.3 ps of skew
+  over all clock pins at SS in final-11 (signoff-11).
 
 Port budgets
 ------------
@@ -416,7 +440,7 @@ the derates of 5% move them off the mean that the budgets name. The timer
 launches an input from the reference pin's late arrival for setup and its
 early arrival for hold, and captures an output at its early arrival for
 setup and its late arrival for hold. Each handed-over SDC states these
-arrivals in its comments, and the table gives them for final-8.
+arrivals in its comments, and the table gives them for final-11.
 
 .. list-table::
    :header-rows: 1
@@ -428,26 +452,26 @@ arrivals in its comments, and the table gives them for final-8.
      - early arrival
    * - ``core_clk``
      - SS
-     - 274.8 ps
-     - 296.2 ps (+21.4)
-     - 253.4 ps (-21.4)
+     - 259.4 ps
+     - 280.3 ps (+20.9)
+     - 238.5 ps (-20.9)
    * - ``core_clk``
      - FF
-     - 163.7 ps
-     - 175.9 ps (+12.2)
-     - 151.4 ps (-12.3)
+     - 154.8 ps
+     - 166.6 ps (+11.8)
+     - 143.1 ps (-11.7)
    * - ``apb_clk``
      - SS
-     - 136.9 ps
-     - 149.8 ps (+12.9)
-     - 124.8 ps (-12.1)
+     - 147.6 ps
+     - 160.1 ps (+12.5)
+     - 135.0 ps (-12.6)
    * - ``apb_clk``
      - FF
-     - 79.5 ps
-     - 86.0 ps (+6.5)
-     - 72.5 ps (-7.0)
+     - 83.9 ps
+     - 90.6 ps (+6.7)
+     - 77.3 ps (-6.6)
 
-Counted from the mean, the block was therefore timed with 21.4 ps less
+Counted from the mean, the block was therefore timed with 20.9 ps less
 than each ``core_clk`` budget at SS, and about 12 ps less at FF.
 
 * An input meets its setup inside the block when its data reaches the
@@ -460,18 +484,20 @@ than each ``core_clk`` budget at SS, and about 12 ps less at FF.
 * A top that times the block from the handed-over SDC or the Liberty
   views gets these figures, and neither gains nor loses margin. A top
   that plans with the budgets against the mean arrival, as the tables
-  above give them, gives away 21.4 ps at SS and about 12 ps at FF on
-  every ``core_clk`` port path (about 12 and 7 ps on ``apb_clk``).
+  above give them, gives away 20.9 ps at SS and about 12 ps at FF on
+  every ``core_clk`` port path (about 12.5 and 7 ps on ``apb_clk``,
+  final-11).
 
 * Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. Every
   output is timed into 5 fF, and the APB outputs into 10 fF. A larger
   load on the chip side needs a buffer there.
 * The registers on port paths are clocked close to the mean arrival.
-  Sign-off's clocks check finds the 351 ``core_clk`` port registers
-  within 9.6 ps of their mean at every corner, against 37 ps allowed,
-  and the 300 ``apb_clk`` port registers within 3.6 ps (signoff-6).
-  The worst function output path at SS has 80.8 ps to spare
-  (``cls_error``, signoff-6).
+  Sign-off's clocks check finds the 352 ``core_clk`` port registers
+  within 10.4 ps of their mean at every corner, against 37 ps allowed,
+  and the 300 ``apb_clk`` port registers within 3.8 ps (signoff-11).
+  In release 1.1 the worst function output path at SS had 80.8 ps to
+  spare (``cls_error``, signoff-6); that figure was not read again for
+  release 1.3, whose port paths sign-off's slack check passes.
 * ``re_valid``, ``re_data`` and ``re_tag`` go straight to a register,
   through its load enable. ``llr_ready`` passes the output stage's
   control logic first.
@@ -533,7 +559,7 @@ The block has full scan in 16 chains. Chain ``k`` runs from
 
    * - chains
      - clock
-     - flops per chain (final-8)
+     - flops per chain (final-11, as in final-8)
    * - 0
      - ``core_clk``
      - 1,210
@@ -571,7 +597,9 @@ a tree of its own (1,024 ``BUFx4f`` leaves of at most 24 pins, 64
 ``BUFx8`` and 4 ``BUFx12f``), through which it reaches the last of its
 19,143 scan-enable pins 425.5 ps after the pin at SS and 226.6 ps at FF
 (final-8, driven by a ``BUFx4_ASAP7_75t_R``), with at most 118 ps of
-slew. A change therefore settles well within one 10 ns
+slew. The same placement step builds the tree of final-11, whose
+arrivals were not measured again; sign-off's electrical check holds its
+slew within 320 ps (signoff-11). A change therefore settles well within one 10 ns
 shift period. Because no mode times a change against the 741 ps
 ``core_clk`` cycle, ``scan_en`` may only change while both clocks run at
 the shift period or are stopped.
@@ -602,13 +630,17 @@ whatever the slew and load.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run of each release's
-configuration ends SIGNOFF OPEN with one item open (signoff-8 for
-release 1.1, signoff-9 for release 1.2), and the release runs fail on
-it alone (release-3 for 1.1, release-4 for 1.2, commit 06ee8c6).
+The block is not signed off. The whole sign-off run of release 1.3 ends
+SIGNOFF OPEN with two items open (signoff-11), and its release run fails
+on those two alone (release-5, commit da80328). Releases 1.1 and 1.2
+had the mutant draw alone open (signoff-8, signoff-9, release-3,
+release-4).
 
-* The mutant draw catches 25 of 30 where 26 are needed, on both
-  releases' RTL. The five
+* The leakage goal of release 1.3, at most 0.9309 mW at TT, is missed
+  at 1.504 mW, because the SRAMs' view alone leaks 1.418 mW. The
+  power goal is met (80.4 mW against at most 94.7 mW).
+* The mutant draw catches 25 of 30 where 26 are needed, on the RTL of
+  every release since 1.1. The five
   survivors change no port: two hold a clock gate open, one leaves a
   queue entry unloaded during reset although it is written before it is
   read, and two need inputs that cannot occur (a refused bundle code, a
@@ -619,8 +651,8 @@ it alone (release-3 for 1.1, release-4 for 1.2, commit 06ee8c6).
   reset rests on the netlist's structure, which a script checks, and not
   on the checker.
 * Sign-off's rtl check leaves 65 compare points of the LL field
-  registers and one estimator product bit to random cycles. The
-  equivalence chain proves them.
+  registers to random cycles (signoff-11). The equivalence chain proves
+  them.
 * The GDS has no SRAM layout, and no test protocol file is delivered.
 
 ``signoff/pending`` lists the open items of the sign-off checks with

@@ -458,8 +458,9 @@ Clock gating
 Every register group with a valid of its own is clocked through a
 ``pdcch_clock_gate``, and so is every SRAM: the estimate store's three
 share one gate, and each REG buffer bank (two SRAMs) and each LL bank
-has its own, opened by the bank's chip enable. Outside reset and scan, a group's clock runs only at an edge
-where the group takes a value that a later stage or an output will use.
+has its own, opened by the bank's chip enable. Outside reset and scan,
+a group's clock runs only at an edge where the group takes a value that
+a later stage or an output will use.
 At every other edge it is stopped and the group holds its last value,
 which no result may use. The clock is therefore stopped:
 
@@ -619,3 +620,8 @@ Revisions
      - metal-only change on the base layers of release 1.1
      - the output clamp of LLRs (Output), with ports, latency,
        throughput and handshakes unchanged
+   * - 1.3
+     - new layout in release 1.2's outline and pins
+     - release 1.2's function; the REG buffer and LL SRAM banks are
+       clocked through gates (Clock gating), with nothing changed at the
+       ports

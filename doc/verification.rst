@@ -282,6 +282,12 @@ the five survivors shows at the ports:
 Release 1.2 bench
 -----------------
 
+Since release 1.3 the clamp is part of the sources: the patches below
+were applied to ``rtl/``, ``model/``, the case generator and ``tb/``, the
+cases were generated again, and the bench is the locked one. The targets
+named in this section are retired on main and run from commit 06ee8c6,
+where the text below describes them as they were.
+
 Release 1.2 clamps the LLRs at the output (specification, Output). The
 sources of release 1.1 stay as they are, and the change reaches the
 bench through a patched copy under the build folder. ``make eco-src``

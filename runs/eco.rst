@@ -298,3 +298,10 @@ Not checked
   needed one.
 * The pictures show the clamp's nets and the whole routed layout; the
   GDS was checked by sign-off's DRC and LVS only.
+
+Since release 1.3 the clamp is in the sources, and the ECO stage with
+its patches is retired on main. It still runs from commit 06ee8c6
+(``make eco``). ``runs/eco_clamp.png`` is the picture that ``make
+eco-picture`` writes there, unchanged (1000 x 1401 pixels). The route
+comparison and the report of touched paths stay on main as general tools
+(``make route-diff``, ``make touched-paths``).

@@ -17,6 +17,12 @@ to 1.2: their sources were folded or changed after them, and release
      - rebuild
      - judge
      - release run
+   * - 1.3
+     - da80328
+     - ``make layout``
+     - ``make signoff``, or ``signoff run signoff/odawara_pdcch.toml``
+     - release-5: SIGNOFF FAIL on the mutant draw and the leakage goal,
+       27 checks pass
    * - 1.2
      - 06ee8c6
      - ``make eco`` (release 1.1's layout, then the metal-only change in
@@ -67,6 +73,102 @@ exactly:
      - 245 s
      - ``d49bc26bbb1c3a15`` (``build/eco/final``), with final-8 under it
      - eco-1
+
+Release 1.3
+-----------
+
+Release 1.3 is commit da80328: a new layout with release 1.2's function,
+the SRAM bank gates and the threshold swap, in the same outline and with
+the same pins (power record, ``runs/power.rst``). The main configuration
+``signoff/odawara_pdcch.toml`` judges it, with the power goals of the
+release added to it.
+
+A clean clone of 041a174, with ``build/`` on an empty cache folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` in 25.9 minutes (signoff-11). It
+built the layout with the DEF of the project's own build (SHA-256
+``b9f8dd50869ee03e``...), ran the sign-off command and the own checks::
+
+  OPEN  goals        3 of 4 items passed, 0 s
+          fail leakage_power_mw: 1.5041 (at most 0.9309) [open: ...]
+  OPEN  mutants      1 of 2 items passed, 853 s
+  figures: ... power_mw=80.381 period_ns=0.741 setup_slack_ns=0.021658 hold_slack_ns=0.008748 ...
+  SIGNOFF OPEN odawara_pdcch (not signed off): 26 passed; open: mutants, goals; ...
+  11 passed, 0 failed
+  not signed off: only SIGNOFF PASS is
+
+Commit da80328 adds the row that signoff-11 wrote to ``runs/signoff.csv``.
+The clone then took that commit and ran ``signoff run
+signoff/odawara_pdcch.toml --release`` (release-5, 20.9 minutes)::
+
+  PASS  slack        42 of 42 items passed, 320 s
+  PASS  lvs          7 of 7 items passed, 388 s
+  PASS  equiv        6 of 6 items passed, 462 s
+  FAIL  mutants      1 of 2 items passed, 876 s
+  PASS  power        4 of 4 items passed, 882 s
+  PASS  drc          3 of 3 items passed, 889 s
+  PASS  ir           2 of 2 items passed, 991 s
+  PASS  clocks       16 of 16 items passed, 1020 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 is therefore **not signed off**, for the mutant draw and the
+leakage goal, both listed with three attempts each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (signoff-9, release-4)
+     - release 1.3 (signoff-11, release-5)
+   * - power on the workload
+     - 105.25 mW
+     - 80.38 mW
+   * - leakage, TT
+     - 1.5515 mW
+     - 1.5041 mW
+   * - setup slack, func SS
+     - +25.2 ps
+     - +21.7 ps
+   * - hold slack, FF
+     - +9.1 ps
+     - +8.7 ps
+   * - placed cells
+     - 88,477
+     - 88,346
+   * - cell area
+     - 14,627.4 um2
+     - 14,580.6 um2
+   * - wire length
+     - 613,867 um
+     - 634,665 um
+   * - static IR drop
+     - 1.73% (12.1 mV)
+     - 1.61% (11.2 mV)
+   * - synthesized cells (sign-off count)
+     - 77,455 (patched copy)
+     - 76,461
+   * - rtl check on random cycles
+     - 57 of 57,278 compare points
+     - 65 of 57,281
+   * - mutant draw
+     - 25 of 30
+     - 25 of 30
+
+In the same clone ``make handoff`` built every view of release 1.3 in
+82 s, with both links of the equivalence chain EQUIVALENT and the pin
+comparison passing (``CHECK PINS PASS: size and 295 signal pins equal the
+table, 295 shapes``). ``make views-compare`` against release 1.2's
+hand-off folder wrote ``runs/views_1.2_1.3_slow.txt`` and
+``runs/views_1.2_1.3_fast.txt``; the integration notes summarize them.
+
+CI (``.ci/run`` in a clean clone of da80328, empty ``HOME``) passed 9 of
+9 steps in 617 s::
+
+  == ci-function  pass   204 s, see build/ci/ci-function.log
+  == bench-four-state pass     6 s, see build/ci/bench-four-state.log
+  == ci-flow      pass   255 s, see build/ci/ci-flow.log
+  == ci-layout    pass   338 s, see build/ci/ci-layout.log
+  9 passed, 0 failed, 617 s
 
 Release 1.2
 -----------

@@ -44,5 +44,18 @@ pin-access-1,pin_access.rst,top trial,,,,,,,,,,,,0,,,,abstract of final-8 in a 2
 eco-1,eco.rst,ECO detailed route,77134,18648,88477,220.32x144.72,70,18.3,0,18.3,9.5,,0,0,,,,make eco on final-8: clamp from 12 spare gates of 3 clusters; 33 nets rerouted and none outside them; clamped D paths 139.3 and 135.5 ps at SS
 signoff-7,eco.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,ECO configuration on eco-1 in the project's checkout: SIGNOFF FAIL; 28 pass; mutants (25 of 30) and record (no row yet) fail; frozen 9 of 9 with 0 cells added removed moved or resized and 33 nets rerouted; 22 min
 signoff-8,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,make signoff SIGNOFF_FLAGS=--record from a clean clone of 79157fe; release 1.1 configuration on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%
-signoff-9,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,the same make signoff; ECO configuration on the rebuilt ECO layout: SIGNOFF OPEN; 28 pass; mutants open; own checks 10 of 10; frozen 0 cells changed and 33 nets rerouted; 43.4 min for both
-release-4,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,release 1.2: signoff run signoff/odawara_pdcch_eco.toml --release on 06ee8c6 in the clean clone of signoff-9: SIGNOFF FAIL; 29 pass; mutants fail (25 of 30); record 16 of 16; make handoff passes (56 s)
+signoff-9,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,105.25,1.5515,the same make signoff; ECO configuration on the rebuilt ECO layout: SIGNOFF OPEN; 28 pass; mutants open; own checks 10 of 10; frozen 0 cells changed and 33 nets rerouted; 43.4 min for both
+release-4,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,105.25,1.5515,release 1.2: signoff run signoff/odawara_pdcch_eco.toml --release on 06ee8c6 in the clean clone of signoff-9: SIGNOFF FAIL; 29 pass; mutants fail (25 of 30); record 16 of 16; make handoff passes (56 s)
+fold-1,release.rst,function sign-off,,,,,,,,,,,,,,,,clean clone of 860c800 (release 1.2's function folded into the sources): lock design bench coverage pass; rtl model tb cases and generator equal release 1.2's patched copy (diff -r)
+rebuild-2,release.rst,detailed route,,,,,,,,,,,,,,,,clean clones of 94cbbf9 c8b08a3 06ee8c6: make layout or make eco give the DEFs of final-6 final-8 and eco-1 exactly (145 179 245 s)
+final-9,power.rst,detailed route,76472,18648,,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,SRAM bank gates (e2e6671); flow figures
+power-1,power.rst,sign-off power,76461,18648,,220.32x144.72,,,,,,,,,,81.27,1.5761,sign-off power group on final-9: SRAM gates alone take 23.98 mW
+final-10,power.rst,threshold swap,76472,18648,,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,threshold swap on every cell (588e7ba); standard-cell leakage at SS 1092.9 -> 654.0 uW
+signoff-10,power.rst,sign-off,76461,18648,88346,220.32x144.72,,21.7,0,21.7,8.7,,,0,14581,80.38,1.5033,whole sign-off on final-10 in the checkout: SIGNOFF FAIL on the leakage goal and the record before rows were written; mutants open; port paths lost their slack to the swap
+final-11,power.rst,threshold swap,76472,18648,88346,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,swap leaves the 1161 interface-path cells alone (2c62fc1); leakage at SS 658.5 uW; release layout
+attempt-1,power.rst,sign-off power and slack,76461,18648,88346,220.32x144.72,,21.7,0,21.7,8.7,,,,,80.38,1.5041,final-11 in a clone: leakage attempt 1 (threshold swap)
+attempt-2,power.rst,sign-off power and slack,76461,18648,,220.32x144.72,,21.7,0,21.7,8.7,,,,,80.39,1.5046,power recovery in repair at global routing ahead of the swap; not taken
+attempt-3,power.rst,sign-off power and slack,77823,18648,,220.32x144.72,,18.5,0,18.5,9.1,,,,,79.36,1.4636,SLVT barred from synthesis ahead of the swap; starts at 64.16% utilization against 63% +- 1 so the floorplan check fails; not taken
+signoff-11,release.rst,sign-off,76461,18648,88346,220.32x144.72,70.3,21.7,0,21.7,8.7,,,0,14581,80.38,1.5041,make signoff SIGNOFF_FLAGS=--record in a clean clone of 041a174 on final-11: SIGNOFF OPEN; 26 pass; mutants and leakage goal open; own checks 11 of 11; IR drop 1.61%; 25.9 min
+release-5,release.rst,sign-off,76461,18648,88346,220.32x144.72,70.3,21.7,0,21.7,8.7,,,0,14581,80.38,1.5041,release 1.3: signoff run --release on da80328 in the clone of signoff-11: SIGNOFF FAIL; 27 pass; mutants and leakage goal fail; record 16 of 16; make handoff passes (82 s)
+ci-13,release.rst,CI,,,,,,,,,,,,,,,,.ci/run in a clean clone of da80328 with an empty HOME: 9 passed 0 failed in 617 s
