@@ -83,6 +83,14 @@ the same pins (power record, ``runs/power.rst``). The main configuration
 ``signoff/odawara_pdcch.toml`` judges it, with the power goals of the
 release added to it.
 
+The fold of release 1.2's function is commit 860c800. In a clean clone
+of it, ``diff -r`` finds ``rtl/``, ``model/``, ``tb/``, ``tests/cases``
+and ``tests/gen_cases.py`` equal to the patched copy that ``make
+eco-src`` wrote for release 1.2 (signoff-9's clone of 06ee8c6), and
+``signoff run signoff/odawara_pdcch.toml --only lock,design,bench,coverage``
+passes all four (lock 3 of 3 with the locked bench, bench 13 of 13;
+fold-1).
+
 A clean clone of 041a174, with ``build/`` on an empty cache folder, ran
 ``make signoff SIGNOFF_FLAGS=--record`` in 25.9 minutes (signoff-11). It
 built the layout with the DEF of the project's own build (SHA-256
