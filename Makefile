@@ -1,10 +1,16 @@
 include tools/tools.mk
 
 include flow/config.mk
-BUILD_DIR ?= build
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is no speed grade, use one of $(GRADES))
+endif
+CORE_PERIOD_PS := $(GRADE_PERIOD_PS.$(GRADE))
+export CORE_PERIOD_PS
+BUILD_DIR ?= $(if $(GRADE_SUFFIX.$(GRADE)),build/grade$(GRADE_SUFFIX.$(GRADE)),build)
 export BUILD_DIR
 RTL_FILES ?= rtl/pdcch_pkg.sv $(filter-out rtl/pdcch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX.$(GRADE)).toml
+DESIGN_FILE := design$(GRADE_SUFFIX.$(GRADE)).json
 OPENROAD ?= openroad
 
 .PHONY: all synth floorplan place picture early validate lock clean FORCE
@@ -28,6 +34,13 @@ $(STAMPS)/rtl_files.sha: FORCE
 	@new=$@.$$$$; echo $(RTL_FILES) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
+# The grade's period reaches the constraints from the environment, so it
+# has a stamp of its own.
+$(STAMPS)/grade.sha: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; echo $(CORE_PERIOD_PS) | sha256sum | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
 # SYNTHESIS
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -35,7 +48,7 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 synth: $(NETLIST)
 
-$(NETLIST): $(call stamp,$(SYNTH_INPUTS)) $(STAMPS)/rtl_files.sha
+$(NETLIST): $(call stamp,$(SYNTH_INPUTS)) $(STAMPS)/rtl_files.sha $(STAMPS)/grade.sha
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_SDC=constraints/func.sdc RTL_FILES="$(RTL_FILES)" \
@@ -55,7 +68,7 @@ ifdef LAYOUT_FROZEN
 stage =
 else
 define stage
-$(BUILD_DIR)/$(1)/$(1).odb: $(call stamp,$(2) flow/$(1).tcl $(3) $(STAGE_SETTINGS))
+$(BUILD_DIR)/$(1)/$(1).odb: $(call stamp,$(2) flow/$(1).tcl $(3) $(STAGE_SETTINGS)) $(STAMPS)/grade.sha
 	@rm -rf $(BUILD_DIR)/$(1) && mkdir -p $(BUILD_DIR)/$(1)
 	$(PNR) $(PNR_OPTIONS) flow/$(1).tcl > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/$(1).log; rm -f $$@; exit 1)
 endef

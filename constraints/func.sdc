@@ -1,5 +1,10 @@
 # CORE CLOCK
+# The speed grade sets the period in CORE_PERIOD_PS: 741 ps for the
+# 1,350 MHz grade, which is also the default, and 666.7 ps for 1,500 MHz.
 set core_period 741
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 22 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

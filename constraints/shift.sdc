@@ -81,6 +81,9 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # them. The functional crossings keep the bound of one core period that
 # they meet in function, and hold has no meaning between unrelated edges.
 set crossing_bound 741
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set crossing_bound $::env(CORE_PERIOD_PS)
+}
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -71,7 +71,7 @@ gate-check:
 	@failed=0; \
 	for test in $(GATE_TESTS); do \
 	  report=$(CHECKS_DIR)/gates_$$test.txt; \
-	  $(SIM) $(SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report $(GATE_PLUSARGS) +period_ns=0.741 > $$report 2>&1; \
+	  $(SIM) $(SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report $(GATE_PLUSARGS) +period_ns=$$(jq -er '.clocks[0].period_ns' $(DESIGN_FILE)) > $$report 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $$report | grep -q "^GATES PASS"; then \
 	    echo "gate-check $$test: pass"; \
@@ -83,7 +83,7 @@ gate-check:
 	if [ $$failed -eq 0 ]; then echo "CHECK GATES PASS"; else echo "CHECK GATES FAIL: see $(CHECKS_DIR)/gates_*.txt"; exit 1; fi
 
 # FOUR-STATE BENCH
-# Every bench run of design.json, as sign-off runs it from the project root
+# Every bench run of the grade's design file, as sign-off runs it from the project root
 # with the first clock's period last, but in four states from an unknown
 # start. BENCH_RTL_FILES may name another release's RTL, with
 # BENCH_FOUR_STATE_DIR for its logs.
@@ -96,12 +96,12 @@ BENCH_RUN_SECONDS ?= 600
 
 bench-four-state:
 	@rm -rf $(BENCH_FOUR_STATE_DIR) && mkdir -p $(BENCH_FOUR_STATE_DIR)
-	@jq -r '.bench.plusargs[]' design.json > $(BENCH_FOUR_STATE_DIR)/plusargs.txt && \
-	period=$$(jq -er '.clocks[0].period_ns' design.json) && \
-	top=$$(jq -er '.bench.top' design.json) && \
-	bench=$$(jq -er '.bench.files | join(" ")' design.json) && \
+	@jq -r '.bench.plusargs[]' $(DESIGN_FILE) > $(BENCH_FOUR_STATE_DIR)/plusargs.txt && \
+	period=$$(jq -er '.clocks[0].period_ns' $(DESIGN_FILE)) && \
+	top=$$(jq -er '.bench.top' $(DESIGN_FILE)) && \
+	bench=$$(jq -er '.bench.files | join(" ")' $(DESIGN_FILE)) && \
 	test -s $(BENCH_FOUR_STATE_DIR)/plusargs.txt || \
-	  { echo "CHECK BENCH_FOUR_STATE FAIL: no bench runs or clock in design.json"; exit 1; }; \
+	  { echo "CHECK BENCH_FOUR_STATE FAIL: no bench runs or clock in $(DESIGN_FILE)"; exit 1; }; \
 	failed=0; runs=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \

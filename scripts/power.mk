@@ -6,7 +6,7 @@ POWER_RUN ?= $(BUILD_DIR)/signoff/full
 POWER_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 POWER_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
 POWER_DIR ?= $(BUILD_DIR)/power
-POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
+POWER_LIMITS ?= signoff/$(DESIGN)$(GRADE_SUFFIX.$(GRADE)).limits.toml
 POWER_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 POWER_LEFS ?= $(foreach threshold,L R SL,$(POWER_LEF_DIR)/asap7sc7p5t_28_$(threshold)_1x_220121a.lef) \
 	$(POWER_LEF_DIR)/fakeram_256x64.lef

@@ -9,13 +9,16 @@ gds = "build/final/odawara_pdcch.gds"
 [timing]
 max_fanout = 32
 
+# The grade's core period reaches both constraint files from here.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "741" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "741" }
 
 [[macro]]
 name = "fakeram_256x64"
