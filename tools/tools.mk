@@ -24,3 +24,11 @@ EQCHECK_OPTIONS := --config
 # Reports of the router's own at the end of the placement stage.
 PLACE_HOOK := tools/hooks/place_reports.tcl
 export PLACE_HOOK
+
+# REPAIR PRICE
+# Percent of cell area that the router's repair may spend for one percent
+# of the period, by speed grade. Unset keeps the router's default.
+REPAIR_HOOK := tools/hooks/repair_price.tcl
+REPAIR_AREA_PER_PERIOD.1500 := 10
+REPAIR_AREA_PER_PERIOD = $(REPAIR_AREA_PER_PERIOD.$(GRADE))
+export REPAIR_HOOK REPAIR_AREA_PER_PERIOD

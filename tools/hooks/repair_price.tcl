@@ -1,0 +1,6 @@
+# Sourced by the placement, tree and routing stages when REPAIR_HOOK names
+# it. A grade may set the share of cell area that repair gives for one
+# percent of the period, which the router prices at 1.2 by default.
+if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && $::env(REPAIR_AREA_PER_PERIOD) ne ""} {
+  set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
+}
