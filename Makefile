@@ -34,11 +34,11 @@ $(STAMPS)/rtl_files.sha: FORCE
 	@new=$@.$$$$; echo $(RTL_FILES) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-# The grade's period reaches the constraints from the environment, so it
-# has a stamp of its own.
+# The grade's period and repair price reach the scripts from the
+# environment, so they have a stamp of their own.
 $(STAMPS)/grade.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; echo $(CORE_PERIOD_PS) | sha256sum | cut -d' ' -f1 > $$new; \
+	@new=$@.$$$$; echo $(CORE_PERIOD_PS) $(REPAIR_AREA_PER_PERIOD) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS
@@ -58,7 +58,7 @@ $(NETLIST): $(call stamp,$(SYNTH_INPUTS)) $(STAMPS)/rtl_files.sha $(STAMPS)/grad
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, as
 # .odb and as DEF.
-STAGE_SETTINGS := flow/settings.tcl flow/config.mk constraints/func.sdc tools/tools.mk
+STAGE_SETTINGS := flow/settings.tcl flow/config.mk constraints/func.sdc tools/tools.mk $(REPAIR_HOOK)
 
 # A build folder that holds a finished layout of its own, such as that of
 # a metal-only change, is read with LAYOUT_FROZEN set: its stages then

@@ -19,6 +19,9 @@ set_false_path -setup -from [get_ports scan_en]
 
 set_parasitics
 set_dont_use $dont_use_cells
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

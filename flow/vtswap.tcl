@@ -531,6 +531,9 @@ proc blamed_cells {path side batch} {
 # Broken floors and new limit violations, as {kind pin deficit path}
 proc faults {} {
   global setup_margin hold_floor tolerance setup_ends_before hold_ends_before limits_before known_violators out
+  # Port budgets count from the registers' mean clock arrival, which moves
+  # as flops change threshold, so the constraints are read again.
+  read_sdc constraints/func.sdc
   set found {}
   foreach {corner side limit before} [list slow max $setup_margin $setup_ends_before fast min $hold_floor $hold_ends_before] {
     dict for {pin entry} [ends_below $corner $side $limit] {

@@ -9,7 +9,10 @@ import argparse
 import json
 import sys
 
-GRADES = {"1500": 0.6667}
+# The bench steps its clock in whole picoseconds and predicts its edges
+# from the period, so the period must be a whole number of picoseconds:
+# 667 ps, the grade's limit, while the constraints time 666.7 ps.
+GRADES = {"1500": 0.667}
 CLOCK = "core_clk"
 
 
