@@ -421,6 +421,139 @@ is about 40 flop clock pins.
   period without clock latency, and its hold check is cut.
 * In shift both clocks run at 10 ns, and no chain crosses between them.
 
+Cell libraries
+--------------
+
+The block is timed with the kit's NLDM Liberty at two corners. The flow
+reads the SS files of its settings for the slow corner and the same names
+with ``_SS_`` replaced by ``_FF_`` for the fast corner, in one session in
+which the SS cells are linked. Sign-off times each corner in a session of
+its own, so there the FF cells are linked at FF.
+
+The kit's RVT combinational file at FF,
+``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``, is a link to a later
+characterization (library ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``).
+Every other FF file comes from the same release as its SS twin. We
+compared the timing groups of all 606 cells of the fifteen file pairs by
+related pin, timing type, sense, ``when`` and ``sdf_cond`` conditions and
+table kinds (``scripts/liberty_arcs.py``). Seven RVT cells differ:
+XNOR2x1, XNOR2x2, XOR2x1 and XOR2x2, and also XNOR2xp5, XOR2xp5 and
+HAxp5, which are on the don't-use list and are not placed. The LVT and
+SLVT versions have the same groups at both corners. The release 1.3
+layout contains 2,016 of the four RVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - group on input A
+     - SS
+     - FF
+   * - XNOR2x1, XNOR2x2
+     - ``positive_unate``, when ``B``
+     - yes
+     - yes
+   * - XNOR2x1, XNOR2x2
+     - ``negative_unate``, when ``!B``
+     - yes
+     - yes
+   * - XNOR2x1, XNOR2x2
+     - ``non_unate``, no condition
+     - no
+     - yes
+   * - XOR2x1, XOR2x2
+     - ``positive_unate``, when ``!B``
+     - yes
+     - yes
+   * - XOR2x1, XOR2x2
+     - ``negative_unate``, when ``B``
+     - yes
+     - yes
+   * - XOR2x1, XOR2x2
+     - ``non_unate``, no condition
+     - no
+     - yes
+
+Input B has the same groups with A and B exchanged. Every group is
+``combinational`` and holds ``cell_rise``, ``cell_fall``,
+``rise_transition`` and ``fall_transition`` tables.
+
+The extra FF group is the default for all input states. For each output
+edge its tables are copies of one of the two conditional groups (in
+XNOR2x1 those of the negative-unate group, in XNOR2x2 the rise of the
+negative-unate and the fall of the positive-unate group). Because it is
+non-unate, it also pairs an input edge with the faster table of the other
+sense. In instance ``remap6228`` (XNOR2x1) it times A rising to Y rising
+in 15.7 ps at FF, where the positive-unate group gives 22.4 ps.
+
+We timed release 1.3's routed layout with both timers in both kinds of
+session:
+
+* In the flow's two-corner session the timing graph is built from the
+  linked SS cell. A to Y and B to Y keep their two conditional groups,
+  and the fast corner reads the FF file's own conditional tables for
+  them. The default group is left out. For example, XNOR2x2's A rising to
+  Y falling gives 31.5 ps at 40 ps and 0.72 fF at FF, which is the
+  negative-unate FF table and not the default group's 26.4 ps. The
+  router's timer warns once per cell type and names only input A
+  (STA-1122, four lines in each log). OpenROAD warns with STA-1111 for
+  both inputs of all seven cells.
+* In a session with the FF files alone, which is how sign-off runs, both
+  inputs have all three groups, and the default group is timed because
+  default arcs are enabled (``sta_cond_default_arcs_enabled`` is 1).
+  Sign-off's FF log of release 1.3 has no arc warning.
+
+Hold at FF on release 1.3, with the final SPEF and no derate except in
+the last row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - hold endpoints
+     - of them in the fan-out of an A pin
+     - worst hold through an A pin
+   * - two corners, router's timer
+     - 38,475
+     - 3,507
+     - 22.9 ps
+   * - two corners, OpenROAD
+     - 38,475
+     - 3,507
+     - 22.9 ps
+   * - FF alone, router's timer
+     - 38,475
+     - 3,507
+     - 22.9 ps
+   * - FF alone, OpenROAD
+     - 38,475
+     - 3,507
+     - 22.9 ps
+   * - sign-off FF, 5% OCV and its own SPEF
+     - 38,475
+     - 3,507
+     - 21.7 ps (worst of these endpoints)
+
+The same 38,475 endpoints have hold checks at SS and at FF in every
+session, and each of the 3,507 endpoints in the fan-out of the A pins has
+a hold path through an A pin at FF. No hold check goes unchecked through
+these cells, so no cell has to be kept off a path and no gap is listed.
+
+The two-corner session misses only the faster pairings of the default
+group. With them, 552 endpoints lose hold slack on their paths through an
+A pin (588 in OpenROAD), by 0.5 ps at the median and 11.1 ps at most, and
+the least of them keeps 26.1 ps. Through B, 642 endpoints lose up to
+8.5 ps and keep 29.9 ps or more. The worst hold path through either input
+does not change. Sign-off times the default group, so its FF figures
+include this loss. Note that the flow's hold repair sees the conditional
+delays only, so a later netlist can show up to about 11 ps less hold
+slack on these paths at sign-off than the flow reports.
+
+About 600 paths that start or end at ports also move between the two
+kinds of session, by up to 10.2 ps. They do not pass through these cells.
+Their port delays refer to a register clock pin, and the two kinds of
+session pick different pins.
+
 Timing budget
 -------------
 
