@@ -309,8 +309,14 @@ them as they are.
   under the limit. Placement therefore builds it a tree of its own once
   the broadcast copies exist: median splits into groups of at most 24
   pins, with ``BUFx4f`` leaves, ``BUFx8`` and ``BUFx12f`` above them,
-  all kept from repair (``flow/scan_enable_tree.tcl``). The integration
-  notes give its delay.
+  all kept from repair (``flow/scan_enable_tree.tcl``). The routed
+  check ``make scan-enable-check`` measures it at SS on every layout.
+  On release 1.3 it reaches all 19,060 SE pins (18,788 scan flops and
+  272 clock gates) 198.3 to 539.4 ps after the port (mean 374.9 ps),
+  with at most 135.1 ps of slew against the kit's 320 ps. Release 1.1
+  had measured 425.5 ps. The difference is the two repair buffers
+  (``BUFx2``) in series on the port net ahead of the tree, which add
+  up to 242 ps to the three top buffers behind them.
 
 Routing layers
 --------------

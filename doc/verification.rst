@@ -473,6 +473,11 @@ CI). Each passes only when it exits 0 with its PASS line last.
        traced parity, and spare flops stay off the chains
    * - ``clock-check``
      - 60 ps of slew at every clock tree pin, func and shift, SS and FF
+   * - ``scan-enable-check``
+     - every SE pin of a scan flop or clock gate is reached from
+       ``scan_en`` through the tree, within its Liberty slew limit
+       (320 ps at SS), with shift setup met; the report gives the
+       arrival and slew at SS
    * - ``vt-share``
      - at most 32% SLVT cells
    * - ``check-selftests``
@@ -486,8 +491,10 @@ input: the scan shift on a netlist with one flop of chain 3 skipped
 (``CHECK_PLANT=3``), the clock check with ideal clocks, the SLVT share
 on a DEF with every R cell renamed to SL, the gate check with
 ``+gate_selftest`` and with the SRAM bank faults above, the four-state
-bench on release 1.2's RTL, and the equivalence chain on a flop with its scan
-enable tied high. Stage balance, fanout and the four-state check failed
+bench on release 1.2's RTL, the equivalence chain on a flop with its scan
+enable tied high, and the scan-enable check on a copy of release 1.3's
+database with the SE pin of ``u_apb_regs.apb_prdata[0]`` moved to a tie
+net (``1 SE pins not reached from scan_en``). Stage balance, fanout and the four-state check failed
 on planted inputs when they were written, which their records do not
 detail.
 

@@ -13,9 +13,9 @@ FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
 SIGNOFF_FLAGS ?=
 
 ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xcheck gate-check scan-shift clock-check vt-share check-selftests
+ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xcheck gate-check scan-shift clock-check scan-enable-check vt-share check-selftests
 
-.PHONY: signoff checks-routed equiv-chain scan-shift clock-check vt-share
+.PHONY: signoff checks-routed equiv-chain scan-shift clock-check scan-enable-check vt-share
 
 # SIGN-OFF
 # The configuration judges the final layout, and the routed checks run on
@@ -95,6 +95,17 @@ clock-check: $(ROUTED_DB) $(ROUTED_SPEF)
 	  done; \
 	done; \
 	if [ -z "$$failed" ]; then echo "CHECK CLOCK PASS"; else echo "CHECK CLOCK FAIL:$$failed, see $(CHECKS_DIR)/clock_*.txt"; exit 1; fi
+
+# SCAN ENABLE TREE
+# CHECK_DB and CHECK_SPEF take another layout than the routed one.
+SCAN_ENABLE_DB = $(or $(CHECK_DB),$(ROUTED_DB))
+SCAN_ENABLE_SPEF = $(or $(CHECK_SPEF),$(ROUTED_SPEF))
+
+scan-enable-check: $(SCAN_ENABLE_DB) $(SCAN_ENABLE_SPEF)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(SCAN_ENABLE_DB) CHECK_SPEF=$(SCAN_ENABLE_SPEF) CHECK_SDC=constraints/shift.sdc \
+	$(PNR) $(PNR_OPTIONS) scripts/scan_enable_check.tcl > $(CHECKS_DIR)/scan_enable.txt 2>&1; \
+	$(call verdict,SCAN_ENABLE,$(CHECKS_DIR)/scan_enable.txt)
 
 # THRESHOLD SHARE
 vt-share: $(ROUTED_DB)
