@@ -371,27 +371,83 @@ at the gates themselves. It runs as a project check (``make
 gate-check``) and not in sign-off, because it reaches inside the
 design, which the sign-off bench must not do.
 
-At every ``core_clk`` edge outside scan the bench samples the gated
-clock of each checked group and compares it with the rule. The events
-come from the unit boundaries: the broadcast slot with its pass,
-``is_re`` and the CCE's ``class_enable``, descriptor allocations, item
-and output queue pushes, estimate loads and REG buffer slots. Each
-array and classifier stage takes its slot from the broadcast by the
-fixed stage delays, and each queue entry follows from the bench's own
-count of writes since reset. A clock pulse that the rule does not allow
-is a fault, and so is a gate that stays closed at an edge of the
-synchronized reset. Every fault is an ``$error``, so the run fails, and
-``+gate_report`` prints the counts by group. ``+gate_selftest`` holds
-the enable of array stage 0 on, and the run must then fail.
+The bench checks every one of the 272 ``pdcch_clock_gate`` instances of
+the elaborated design. At every ``core_clk`` edge it samples the gated
+clock of each core gate, and at every ``apb_clk`` edge that of each APB
+gate, and compares it with the rule. A clock pulse that the rule does
+not allow is a fault, and so is a gate that stays closed at an edge of
+its synchronized reset or at an edge with ``scan_en`` high. The core
+status snapshot, the commit holding registers and their mask must
+instead stay closed in reset. Every fault is an ``$error``, so the run
+fails, and ``+gate_report`` prints the pulse and fault counts by group.
+``+gate_selftest`` holds the enable of array stage 0 on, and the run
+must then fail.
 
-The check covers the descriptor, estimator item and output queue
-entries, the precompute's pending, active and RE copy registers, the
-array's stage registers, lane stages, tree nodes, minima and absent
-registers, the classifier's C1, side, LL field, likelihood, write, C3
-and class sum registers, ``llr_data``, the two REG buffer SRAM banks
-and the four LL SRAM banks. The estimator's inner stages and its
-estimate store SRAMs, the precompute's product and term registers and
-the APB side are not checked.
+The events come from the unit boundaries, or from the ports between the
+sub-units of a unit. Each array and classifier stage takes its slot
+from the broadcast by the fixed stage delays, and each queue entry
+follows from the bench's own count of writes since reset. The other
+groups follow these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clocked at an edge that
+   * - estimate store SRAMs
+     - has ``est_write`` from the solver, or after which ``ch_load``
+       to the precompute is high (the load follows its granted read by
+       one edge)
+   * - Gold header, engine and result entries
+     - has ``hdr_load`` for the header. The engine and the entries
+       follow the bench's model of the generator, driven by
+       ``hdr_load`` and ``gold_pop``: a header starts when the result
+       queue will have room, the engine runs for the 12 edges after the
+       start and pushes at the last into the entries in turn
+   * - bundle record, antenna stage, sum ring
+     - starts an item, known from its pop (``head_pop`` without
+       ``head_abort``) three edges later. The antenna stage runs for the
+       item's four edges and the ring one edge behind it. The record
+       takes the first item after reset or after a bundle or an abort
+       went to the solver
+   * - solver sums and record
+     - has ``load_bundle`` (the record also ``load_abort``)
+   * - determinant, divider
+     - is one or two edges after ``load_bundle`` or one after
+       ``load_abort`` (determinant), or 2 to 14 edges after
+       ``load_bundle`` (divider)
+   * - product stages S0, S1, S2, M1, M2 and estimate word
+     - is 0 to 4 edges after the product's ``issue_valid``, or has its
+       ``result_valid`` (word)
+   * - bundle status head and next
+     - moves a status into the place, from the status handshake and the
+       scheduler's pop
+   * - precompute product stages, result and sum registers, REG term
+       banks, scale lanes
+     - carries an item of the kind in the bench's model, driven by
+       ``rd_slot_valid`` and ``ch_load``: a slot enters P1 as zi and one
+       edge later as zs, and after each load rho, Ei and Es enter at the
+       next edges that neither holds. P2 is one edge behind P1, zi and
+       zs two, rho, Ei and the E and W1 terms three, the first alpha and
+       beta four. A scale job runs as soon as its sum is ready and the
+       lanes are free of zi, and its terms land one edge later, in the
+       bank chosen at the load
+   * - slot hold, pass slot, pass terms, TI and TQ, broadcast
+     - is 0, 3, 3 to 6, 3 to 5 or 4 to 7 edges after a slot
+   * - winner and runner-up, decision
+     - follows the edge at which C3 took a pass of the last data RE of a
+       CCE that was not aborted, or pass 3 of a last slot (decision)
+   * - LL read FIFO entry
+     - follows a read request of the output, in turn from entry 0
+   * - core contexts, core status snapshot
+     - raises ``commit_ack``, or raises ``stat_req`` at least 768 edges
+       after the previous snapshot was released or the reset ended
+   * - APB response, staged register
+     - has ``apb_psel`` high, or completes a write to the register's
+       address with ``apb_pslverr`` low
+   * - holding register, mask, APB snapshot
+     - completes an accepted ``COMMIT`` write with the context's bit set
+       (mask: any bit), or raises ``stat_ack`` (snapshot)
 
 A bank's clock may run only at an edge that writes or reads it. The
 bench finds both from the unit boundaries:
@@ -408,7 +464,32 @@ bench finds both from the unit boundaries:
 * LL read: a read request of the output, in bank ``r mod 4`` for the
   ``r``-th read since reset, counted modulo the 54 words of a CCE.
 
-The bank checks were seen to fail on copies of the RTL with one planted
+The check runs seven tests of the top-level bench: ``workload``,
+``errors``, ``reset_alone``, ``sweep_core``, ``reset_both``, whose
+random start drives ``scan_en`` at random for 100 edges before the first
+reset, ``apb``, with its refused writes, and ``sweep_apb``, which resets
+the APB side at every phase of a transfer.
+
+Some rules are checked less tightly than others:
+
+* The bundle status places take their pops from the scheduler's own
+  pop, which no boundary shows.
+* The Gold engine and result entries, the REG sums and the scale jobs
+  are judged against the bench's model of each unit's order, so a fault
+  that the model shares with the design would pass.
+* The accumulator's edges just before a core reset are not judged,
+  because the item that they started never pops.
+* Only pulses are judged outside reset and scan. A gate that stays
+  closed at an edge that needs it loses a value, which the top-level
+  bench sees at the ports.
+
+The bench accepts two kinds of pulse that the rule, read strictly, does
+not need. The determinant register takes ``c_square`` at the edge after
+an abort load, which no solve uses (31 pulses in the errors run). The
+pass terms load again for pass 3 with the terms of pass 2, whereas the
+TI and TQ terms keep theirs (one pulse for each slot).
+
+Every gate check was seen to fail on copies of the RTL with one planted
 fault each, run through ``GATE_FILES``:
 
 .. list-table::
@@ -418,21 +499,173 @@ fault each, run through ``GATE_FILES``:
      - runs
      - workload run
    * - REG buffer bank gates held open
-     - all four fail
+     - all seven fail
      - 17,616 faults
    * - REG buffer gates opened by any data RE read, in both banks
-     - workload and errors fail
+     - all seven fail
      - 1,793 faults
    * - LL bank gates held open
-     - workload and errors fail
+     - all seven fail
      - 40,416 faults
    * - LL bank gates without the reset term
-     - workload fails
+     - all seven fail
      - 92 missing in reset
+   * - estimate store gate held open
+     - all seven fail
+     - 10,824 faults
+   * - estimate store gate without the reset term
+     - all seven fail
+     - 23 missing in reset
+   * - estimate store gate with its test enable tied low
+     - reset_both fails
+     - passes, reset_both has 46 missing in scan
+   * - Gold header gate without the reset term
+     - all seven fail
+     - 23 missing in reset
+   * - Gold engine opened while a header waits
+     - all seven fail
+     - 189 faults
+   * - Gold result entries written at every push
+     - all seven fail
+     - 288 faults
+   * - bundle record opened by every item
+     - all seven fail
+     - 744 faults
+   * - antenna stage opened while an item waits
+     - all seven fail
+     - 6,671 faults
+   * - sum ring held open
+     - all seven fail
+     - 7,941 faults
+   * - solver sums opened by an abort too
+     - errors fails
+     - passes, errors has 31 faults
+   * - solver record without the reset term
+     - all seven fail
+     - 23 missing in reset
+   * - determinant opened while the solver is full
+     - all seven fail
+     - 9,837 faults
+   * - divider opened in the drain phase too
+     - all seven fail
+     - 2,280 faults
+   * - product S1 opened by the issue too
+     - all seven fail
+     - 120 faults
+   * - estimate word opened by the store write too
+     - all seven fail
+     - 288 faults
+   * - next status place opened by every push
+     - all seven fail
+     - 1 fault
+   * - precompute P2 opened by P1 too
+     - all seven fail
+     - 2,306 faults
+   * - zi result register opened by zs too
+     - all seven fail
+     - 2,592 faults
+   * - zs result register without the reset term
+     - all seven fail
+     - 23 missing in reset
+   * - rho sum opened by Ei and Es too
+     - all seven fail
+     - 576 faults
+   * - Ei sum held open
+     - all seven fail
+     - 11,112 faults
+   * - W1 terms written in both banks
+     - all seven fail
+     - 288 faults
+   * - scale lanes held open
+     - all seven fail
+     - 10,704 faults
+   * - slot hold opened one edge after the slot too
+     - all seven fail
+     - 2,592 faults
+   * - pass slot register without the reset term
+     - all seven fail
+     - 23 missing in reset
+   * - pass terms opened for every valid pass
+     - all seven fail
+     - 1 fault
+   * - TI and TQ terms opened with the pass terms
+     - all seven fail
+     - 2,592 faults
+   * - broadcast opened one edge after the last pass too
+     - all seven fail
+     - 1 fault
+   * - winner and runner-up opened by markers and aborts
+     - errors fails
+     - passes, errors has 124 faults
+   * - decision register opened by every pass of a last slot
+     - all seven fail
+     - 144 faults
+   * - LL read FIFO entries written at every read
+     - all seven fail
+     - 5,184 faults
+   * - core contexts open while the request is high
+     - all seven fail
+     - 40 faults
+   * - core status snapshot opened in reset
+     - all seven fail
+     - 23 faults
+   * - APB response open whenever ``apb_pready`` is high
+     - all seven fail
+     - 796 faults
+   * - staged register written in both contexts
+     - all seven fail
+     - 12 faults
+   * - holding registers opened in APB reset
+     - all seven fail
+     - 14 faults
+   * - holding mask held open
+     - all seven fail
+     - 846 faults
+   * - APB snapshot open while the request is high
+     - all seven fail
+     - 28 faults
 
-On the RTL as it stands the four gate runs pass with no fault. In the
-workload run the REG buffer banks take 5,230 clock pulses and the LL
-banks 5,276 in 11,423 edges.
+On the RTL as it stands the seven gate runs pass with no fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``core_clk`` edges judged (in reset, in scan)
+     - ``apb_clk`` edges judged (in reset)
+     - estimate store pulses
+   * - ``workload``
+     - 11,423 (23, 0)
+     - 847 (7)
+     - 599
+   * - ``errors``
+     - 28,157 (149, 0)
+     - 2,087 (49)
+     - 989
+   * - ``reset_alone``
+     - 5,674 (59, 0)
+     - 421 (19)
+     - 173
+   * - ``sweep_core``
+     - 133,745 (2,813, 0)
+     - 9,911 (7)
+     - 4,697
+   * - ``reset_both``
+     - 3,350 (18, 46)
+     - 250 (6)
+     - 184
+   * - ``apb``
+     - 7,496 (41, 0)
+     - 556 (19)
+     - 101
+   * - ``sweep_apb``
+     - 43,448 (23, 0)
+     - 3,220 (139)
+     - 1,103
+
+In the workload run the estimate store takes 599 pulses, for 288 writes,
+288 reads and 23 reset edges, the REG buffer banks 5,230 and the LL
+banks 5,276. ``+gate_report`` lists the pulses of every group.
 
 Layout checks
 -------------

@@ -56,7 +56,9 @@ xcheck:
 	if [ $$failed -eq 0 ]; then echo "CHECK XCHECK PASS"; else echo "CHECK XCHECK FAIL: see $(CHECKS_DIR)/xcheck_*.txt"; exit 1; fi
 
 # CLOCK GATES
-GATE_TESTS = workload errors reset_alone sweep_core
+# reset_both raises scan_en at random in its start, apb has refused writes
+# and sweep_apb resets the APB side at every phase.
+GATE_TESTS = workload errors reset_alone sweep_core reset_both apb sweep_apb
 GATE_BENCH ?= tb/odawara_pdcch_tb.sv
 GATE_PLUSARGS ?=
 GATE_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
@@ -71,7 +73,7 @@ gate-check:
 	@failed=0; \
 	for test in $(GATE_TESTS); do \
 	  report=$(CHECKS_DIR)/gates_$$test.txt; \
-	  $(SIM) $(SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report $(GATE_PLUSARGS) +period_ns=$$(jq -er '.clocks[0].period_ns' $(DESIGN_FILE)) > $$report 2>&1; \
+	  $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report $(GATE_PLUSARGS) +period_ns=$$(jq -er '.clocks[0].period_ns' $(DESIGN_FILE)) > $$report 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $$report | grep -q "^GATES PASS"; then \
 	    echo "gate-check $$test: pass"; \
