@@ -663,6 +663,124 @@ of about -30 ps was too pessimistic. An LVT capture flop would give back
 
 The port budgets are in the integration notes.
 
+Threshold swap margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The threshold swap (``flow/vtswap.tcl``) judges every swap by the flow's
+own timing of the routed design. That timing has both corners in one
+session and reads the router's extraction. Sign-off extracts again with
+OpenROAD and times each corner in a session of its own. The swap must
+therefore keep each setup end at SS and each hold end at FF above zero by
+the most that the flow's slack can exceed sign-off's at the same end.
+
+We measured that difference end by end on release 1.3's final database
+with ``scripts/swap_margin.tcl`` and ``scripts/swap_margin.py``. The Tcl
+script times the design in four ways (``MARGIN_CONFIG``), and each part
+of the difference is taken between two neighbours:
+
+* ``flow``: both corners in one session on the flow's SPEF, read as the
+  threshold swap reads them;
+* ``corner``: one corner a session on the flow's SPEF, in sign-off's
+  order of reading;
+* ``signoff_spef``: as ``corner``, on sign-off's SPEF of that corner;
+* ``signoff_timer``: as ``signoff_spef``, run in openroad on the final
+  DEF.
+
+``signoff_timer`` gives the slack of sign-off's own table
+(``timing/func/*/sta.tsv``) to within 0.001 ps at every one of the 38,741
+setup and 38,475 hold ends, so it stands for sign-off in what follows. The figures cover
+the ends within 60 ps of the flow's worst slack: 6,599 setup ends at SS
+and 31,604 hold ends at FF. A positive difference means that the flow
+reads the end better than sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow minus sign-off (ps)
+     - setup SS, worst / p99.9 / p99 / mean
+     - hold FF, worst / p99.9 / p99 / mean
+   * - session (flow - corner)
+     - 1.1 / 0.0 / 0.0 / 0.0
+     - 6.2 / 2.4 / 0.2 / 0.0
+   * - extraction (corner - signoff_spef)
+     - 5.8 / 2.4 / -1.4 / -7.7
+     - 10.3 / 5.4 / 3.2 / 0.9
+   * - timer (signoff_spef - signoff_timer)
+     - 0.8 / 0.8 / 0.7 / -1.2
+     - 0.7 / 0.6 / 0.1 / -0.3
+   * - derates and the SRAM's typical view
+     - 0
+     - 0
+   * - total, end by end
+     - 5.8 / 1.8 / -1.6 / -8.9
+     - 7.3 / 4.4 / 2.8 / 0.6
+
+The parts do not add up row by row, because each column is taken over
+the ends separately. The total is the difference at each end.
+
+* The session matters at FF. In the two-corner session the cells link
+  to the SS libraries, and the FF views of four RVT XOR2 and XNOR2 cells
+  hold arc groups that the SS views lack, which the router's timer passes
+  over. The adder paths of the lanes and the precompute then read up to
+  6.2 ps too well for hold. With the FF libraries read first, the
+  largest session part at FF falls to 3.5 ps, at two ``scan_out`` ports.
+* At the ports the session part comes from the reference register of the
+  port budgets. Each session picks its own, and the flow picks it over
+  both corners before the parasitics are read. Among the near-critical
+  ends this gives 1.1 ps at SS and 3.5 ps at FF.
+* Sign-off sets the via resistances before it extracts (17.2 ohm on V1
+  to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9). The same
+  extraction without them reads the near-critical setup ends 3.4 ps
+  faster on average and up to 11.8 ps faster. The router's extraction
+  reads these ends 11.1 ps slower on average than that one, so the flow
+  is pessimistic for most setup ends. It is still optimistic by up to
+  5.8 ps at a few lane registers (``u_metric_array.g_lane[26]``,
+  ``y1_q[6]``: flow 35.6 ps, sign-off 29.7 ps).
+* Both timings hold the same derates, 5% on cells and wires and 10% on
+  the SRAM, and every session gives the SRAM's clock to output as
+  239.8 ps late and 196.2 ps early, its typical 218 ps derated. The
+  derates and the typical-only SRAM view therefore add nothing to the
+  difference. Figures at SRAM pins stay estimates.
+* Both timings subtract the same uncertainty, 22 ps for setup and 8 ps
+  for hold, so the uncertainty covers none of the difference.
+
+The swap itself moves the difference. On the swap's input (the routed
+database before the swap, with the swap's own extraction, against
+OpenROAD's extraction with sign-off's via resistances) the worst setup
+difference was 2.3 ps and the worst hold difference 6.6 ps. After the
+swap they are 5.8 ps and 7.3 ps. A lower margin lets more cells swap, so
+we allow for one more step of that size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - worst difference on near-critical ends
+     - 5.8
+     - 8.0
+   * - allowance for further swaps
+     - 3.5
+     - 0.7
+   * - uncertainty, derates, SRAM view
+     - 0
+     - 0
+   * - sum
+     - 9.3
+     - 8.7
+   * - margin, rounded up
+     - 10
+     - 9
+
+The hold row takes 8.0 ps, the worst difference over the ends within
+60 ps of sign-off's worst hold slack, which is larger than the 7.3 ps
+over the ends near the flow's worst. The setup figure is 5.8 ps in both
+selections. The threshold swap should therefore keep ``setup_margin`` at
+10 ps and ``hold_floor`` at 9 ps. Both margins rest on release 1.3's
+layout and must be measured again when the extraction, the library
+reading order or the timer changes.
+
 Status of the figures
 ---------------------
 

@@ -13,8 +13,10 @@ if {[info exists ::env(VTSWAP_THREADS)]} {
 # MARGINS
 # A setup end at SS ends at the margin or, where it was below it, no worse.
 # A hold end at FF likewise keeps the floor or its own slack. Slack is in ps.
-set setup_margin 20.0
-set hold_floor 10.0
+# Both cover the most that the flow's timing reads an end better than
+# sign-off's, with room for the swap itself, in both grades.
+set setup_margin 10.0
+set hold_floor 9.0
 set tolerance 0.001 ;# below the timer's rounding
 set room 2.0 ;# over the margin, the least slack of a cell that is tried
 set batch_size 4000
@@ -538,11 +540,15 @@ proc faults {} {
   foreach {corner side limit before} [list slow max $setup_margin $setup_ends_before fast min $hold_floor $hold_ends_before] {
     dict for {pin entry} [ends_below $corner $side $limit] {
       lassign $entry slack path
+      # An end that met the margin must keep it exactly, because the
+      # worst slack of the final check may read it a little lower.
       set floor $limit
+      set allowed 0.0
       if {[dict exists $before $pin]} {
         set floor [expr {min($limit, [dict get $before $pin])}]
+        set allowed $tolerance
       }
-      if {$slack < $floor - $tolerance} {
+      if {$slack < $floor - $allowed} {
         lappend found [list $side $pin [expr {$floor - $slack}] $path]
       }
     }

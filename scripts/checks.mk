@@ -170,3 +170,26 @@ check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $
 	  echo "spare check refuses a used spare that drives nothing: $$(grep '^CHECK SPARES FAIL' $(CHECKS_DIR)/selftest/spares.txt)"; \
 	else echo "spare check failed the open output for another reason, see $(CHECKS_DIR)/selftest/spares.txt"; failed=1; fi; \
 	if [ $$failed -eq 0 ]; then echo "CHECK SELFTESTS PASS"; else echo "CHECK SELFTESTS FAIL"; exit 1; fi
+
+# SWAP MARGINS
+# The flow's timing of the final layout against a sign-off run's, end by
+# end, in the four ways of scripts/swap_margin.tcl. Sign-off's own timer
+# cannot read the flow's database, so that way reads the DEF in OpenROAD.
+MARGIN_RUN ?= $(BUILD_DIR)/signoff/full
+MARGIN_DIR ?= $(BUILD_DIR)/margins
+
+.PHONY: swap-margin
+
+swap-margin:
+	@rm -rf $(MARGIN_DIR) && mkdir -p $(MARGIN_DIR)/tables $(MARGIN_DIR)/logs
+	@failed=""; \
+	for config in flow corner signoff_spef signoff_timer; do \
+	  for corner in SS FF; do \
+	    if [ $$config = flow ] && [ $$corner = FF ]; then continue; fi; \
+	    tool="$(PNR) $(PNR_OPTIONS)"; [ $$config = signoff_timer ] && tool="$(OPENROAD) -no_splash -exit"; \
+	    MARGIN_CONFIG=$$config MARGIN_CORNER=$$corner MARGIN_OUT=$(MARGIN_DIR)/tables SIGNOFF_RUN=$(MARGIN_RUN) \
+	    $$tool scripts/swap_margin.tcl > $(MARGIN_DIR)/logs/$${config}_$$corner.log 2>&1 || failed="$$failed $$config/$$corner"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "swap-margin: failed:$$failed, see $(MARGIN_DIR)/logs"; exit 1; fi; \
+	python3 scripts/swap_margin.py $(MARGIN_DIR)/tables $(MARGIN_RUN) | tee $(MARGIN_DIR)/margin.txt
