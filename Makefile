@@ -117,14 +117,16 @@ include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # The function sign-off needs only the sources, so it runs beside the
-# flow. The four steps on the routed layout then run side by side. Each
-# step writes its own log and status, every step runs even when another
-# fails, and the last line counts them. Thread counts are pinned by the
-# stage scripts, the checks and the equivalence jobs.
+# flow, for both grades' configurations. Both grades are then laid out
+# side by side, and the steps on the routed layouts run side by side as
+# well. Each step writes its own log and status, every step runs even
+# when another fails, and the last line counts them. Thread counts are
+# pinned by the stage scripts, the checks and the equivalence jobs.
 CI_DIR = $(BUILD_DIR)/ci
-CI_BESIDE := ci-function bench-four-state
+CI_GRADE := 1500
+CI_BESIDE := ci-function ci-function-$(CI_GRADE) bench-four-state
 CI_FIRST := ci-model ci-cases ci-flow
-CI_ROUTED := ci-layout ci-early ci-equiv ci-checks
+CI_ROUTED := ci-layout ci-layout-$(CI_GRADE) ci-early ci-equiv ci-checks ci-checks-$(CI_GRADE)
 CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)
 ci_step = ( start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$(1).status )
@@ -143,7 +145,7 @@ ci:
 	  read status seconds < $(CI_DIR)/$$step.status || { status=1; seconds=0; }; \
 	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); result=pass; \
 	  else failed=$$((failed + 1)); result=FAIL; tail -n 20 $(CI_DIR)/$$step.log; fi; \
-	  printf "== %-12s %-4s %5d s, see %s\n" $$step $$result $$seconds $(CI_DIR)/$$step.log; \
+	  printf "== %-15s %-4s %5d s, see %s\n" $$step $$result $$seconds $(CI_DIR)/$$step.log; \
 	done; \
 	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
@@ -153,11 +155,27 @@ ci-model:
 
 ci-cases:
 	python3 tests/gen_cases.py --check
+	python3 scripts/grade_design.py --check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-ci-flow: layout
+# The other grade's design file differs in its clock alone, so its bench
+# runs are repeated and the mutant draw is not.
+ci-function-$(CI_GRADE):
+	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-function-grade
+
+.PHONY: ci-function-grade
+ci-function-grade:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/function
+
+# Both grades' flows, side by side; the step fails if either does.
+ci-flow:
+	@$(MAKE) --no-print-directory layout > $(CI_DIR)/ci-flow-1350.log 2>&1 & default=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) layout > $(CI_DIR)/ci-flow-$(CI_GRADE).log 2>&1; other=$$?; \
+	wait $$default; first=$$?; \
+	tail -n 5 $(CI_DIR)/ci-flow-1350.log $(CI_DIR)/ci-flow-$(CI_GRADE).log; \
+	test $$first -eq 0 -a $$other -eq 0
 
 # The routed layout: legal placement and macros, a connected grid, no
 # router marker, open or unrouted net, and no negative slack that the
@@ -165,16 +183,22 @@ ci-flow: layout
 ci-layout: layout
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(BUILD_DIR)/signoff/layout
 
+ci-layout-$(CI_GRADE):
+	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-layout
+
 ci-early: early
 
 # The chain from the RTL to the final netlist: both proofs must pass.
 ci-equiv: equiv-synth
 	@$(MAKE) --no-print-directory equiv
 
-# The equivalence chain is the step ci-equiv, so the routed checks leave
-# it out here.
+# The equivalence chain of the default grade is the step ci-equiv, so its
+# routed checks leave it out; the other grade runs all of them.
 ci-checks: layout
 	@$(MAKE) --no-print-directory checks-routed ROUTED_CHECKS="$(filter-out equiv-chain,$(ROUTED_CHECKS))"
+
+ci-checks-$(CI_GRADE):
+	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) checks-routed
 
 # METAL-ONLY CHANGES
 # The route comparison and the report of touched paths, for an ECO on a

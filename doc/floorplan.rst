@@ -560,6 +560,48 @@ kinds of session, by up to 10.2 ps. They do not pass through these cells.
 Their port delays refer to a register clock pin, and the two kinds of
 session pick different pins.
 
+Speed grades
+------------
+
+The block is built in two speed grades from one RTL, on the same outline
+and pins. ``make GRADE=1350`` (the default) and ``make GRADE=1500`` each
+synthesize and lay out the design at the grade's ``core_clk`` period,
+each in a build folder of its own, and each grade has its own sign-off
+configuration and design file. The settings that differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - 1,350 MHz
+     - 1,500 MHz
+     - why
+   * - ``core_clk`` period in both SDCs (``CORE_PERIOD_PS``)
+     - 741 ps
+     - 666.7 ps
+     - the grade; uncertainty and port budgets in picoseconds stay
+   * - bench clock (design file)
+     - 741 ps (``design.json``)
+     - 667 ps (``design_1500.json``)
+     - the bench steps its clock in whole picoseconds and predicts its
+       edges from the period, so at 666.7 ps its predicted edges drift
+       onto the real ones after about 60,000 cycles
+   * - repair's area per percent of period
+     - the router's default, 1.2
+     - 10
+     - at 666.7 ps repair stopped 7.3 ps short of its margin at global
+       routing with more than half the free area unused
+   * - build folder and configuration
+     - ``build/``, ``signoff/odawara_pdcch.toml``
+     - ``build/grade_1500/``, ``signoff/odawara_pdcch_1500.toml``
+     - each grade is judged against its own limits and goals
+
+The crossing bound of one core period follows the grade in both modes.
+Every other setting, the swap margins below included, is shared. The
+design file of the 1,500 MHz grade is generated from ``design.json`` by
+``scripts/grade_design.py``, and CI checks that it is current.
+
+
 Timing budget
 -------------
 
