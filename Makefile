@@ -6,7 +6,9 @@ $(error GRADE=$(GRADE) is no speed grade, use one of $(GRADES))
 endif
 CORE_PERIOD_PS := $(GRADE_PERIOD_PS.$(GRADE))
 export CORE_PERIOD_PS
-BUILD_DIR ?= $(if $(GRADE_SUFFIX.$(GRADE)),build/grade$(GRADE_SUFFIX.$(GRADE)),build)
+# The folder follows the grade even where a calling make exports its own,
+# and only the command line can name another.
+BUILD_DIR := $(if $(GRADE_SUFFIX.$(GRADE)),build/grade$(GRADE_SUFFIX.$(GRADE)),build)
 export BUILD_DIR
 RTL_FILES ?= rtl/pdcch_pkg.sv $(filter-out rtl/pdcch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX.$(GRADE)).toml

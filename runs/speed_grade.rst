@@ -1,0 +1,329 @@
+Speed grade 1,500 MHz
+=====================
+
+The 1,500 MHz grade is the same RTL as the 1,350 MHz grade, synthesized
+and laid out with ``core_clk`` at 666.7 ps (``make layout GRADE=1500``,
+build folder ``build/grade_1500``). Uncertainty stays at 22 ps for setup
+and 8 ps for hold, and the port budgets stay in picoseconds (re 300 ps,
+llr 335 ps, cls 370 ps), so the block keeps 74.3 ps less of every
+register-to-register period and as much less of every port path.
+
+First layout at 666.7 ps
+------------------------
+
+Run speed-1 is the flow of release 1.3 unchanged, with only the period
+set by the grade (commit 9afc2f6). Synthesis at 666.7 ps gave 74,372
+cells against 76,472 at 741 ps, and its own estimate misses the clock by
+120 ps (59 ps at 741 ps), with the latest path from the precompute's
+pass register into a lane's second sum.
+
+Through placement, repair and the clock tree the flow's timing at SS
+reads -8.46 ps of setup slack (TNS -77.8 ps), and hold +0.95 ps at FF
+ahead of the routing stages' hold repair::
+
+  corner    setup_wns    setup_tns     hold_wns     hold_tns
+  slow          -8.46       -77.79        12.02         0.00
+  fast         119.49         0.00         0.95         0.00
+
+The stage-balance check on the tree's database (estimated parasitics,
+propagated clocks) gives the worst path of every stage. The stages lie
+within 38.4 ps of each other, far inside the 100 ps that 15% of the
+period allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - data path ps
+     - slack ps
+     - clock launch -> capture ps
+     - cells L/R/SL
+     - worst path
+   * - P1
+     - 592.1
+     - +7.3
+     - 300.3 -> 257.0
+     - 5/0/5
+     - REG buffer SRAM ``rd_out[9]`` to ``cs1_a[9]``
+   * - P2
+     - 603.0
+     - +1.9
+     - 304.8 -> 264.8
+     - 4/3/1
+     - ``cs1_a[16]`` to ``cs2_r0[16]``
+   * - P3
+     - 601.9
+     - -4.0
+     - 308.3 -> 265.9
+     - 0/1/15
+     - ``cs2_r2[7]`` to ``zir_re[29]``
+   * - P4
+     - 604.3
+     - -1.9
+     - 300.6 -> 264.6
+     - 1/0/16
+     - ``zir_kind[1]`` to ``term_a[15]``
+   * - P5
+     - 574.3
+     - +4.1
+     - 311.6 -> 261.2
+     - 1/0/19
+     - ``zsr_re[17]`` to broadcast ``gm_q[15]`` copy
+   * - M1
+     - 584.2
+     - +23.6
+     - 294.4 -> 259.1
+     - 2/2/5
+     - broadcast ``x1_q[41]`` copy to lane 8 ``y1_sum_q[17]``
+   * - M2
+     - 612.7
+     - -4.5
+     - 304.3 -> 258.7
+     - 4/1/13
+     - lane 15 ``y1_cy_q[5]`` to ``y1_q[18]``
+   * - M3
+     - 600.4
+     - -2.7
+     - 304.9 -> 258.7
+     - 0/1/16
+     - lane 16 ``y1_q[2]`` to ``metric[11]``
+   * - T1
+     - 604.9
+     - -3.0
+     - 298.2 -> 261.5
+     - 10/0/7
+     - lane 26 ``metric[19]`` to tree 1 node 6
+   * - T2
+     - 595.7
+     - -1.3
+     - 309.8 -> 266.3
+     - 2/0/17
+     - tree 2 node 4 to ``min[17]``
+
+The other path classes, from ``scripts/path_survey.tcl`` on the same
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - slack ps
+     - clock launch -> capture ps
+     - cells L/R/SL
+     - worst path
+   * - worst of all
+     - -8.5
+     - 311.9 -> 267.5
+     - 0/0/23
+     - classifier ``diff1_q[10]`` to LL field 2 ``field_q[13]``
+   * - SRAM read
+     - +7.3
+     - 300.3 -> 257.0
+     - 5/0/5
+     - REG buffer bank 1 to ``cs1_a[9]`` (P1 above)
+   * - SRAM write
+     - -7.3
+     - 299.4 -> 250.4
+     - 7/1/2
+     - output ``rd_index[4]`` to LL SRAM 3 address
+   * - core clock-gate enable
+     - -4.5
+     - 303.3 -> 198.9
+     - 4/1/9
+     - input ``valid`` to estimator item queue entry 0 gate
+   * - input ports
+     - +26.5
+     - port -> 220.1
+     - 4/0/2
+     - ``llr_ready`` to the ``llr_data`` gate
+   * - output ports
+     - -4.3
+     - 301.5 -> port
+     - 3/0/1
+     - ``cls_margin[4]``
+   * - APB to core, bounded
+     - +463.5
+     - (latency ignored)
+     - 0/2/0
+     - holding register to ``u_cfg_sync.ctx_q[151]``
+   * - core to APB, bounded
+     - +500.6
+     - (latency ignored)
+     - 0/2/0
+     - ``stat_req`` to its synchronizer
+
+After the tree, 20.62% of the cells are SLVT, 33.26% LVT and 46.12% RVT.
+The tree's clock-pin slew is at most 49.2 ps at SS (mean 35.0 ps), and
+150 clock gates took the stronger cell.
+
+Three things stand out. First, the stages are balanced and each misses
+by under 5 ps, so no stage is worth a pipeline change. Second, on every
+stage's worst path the launching register is clocked 35 to 50 ps after
+the capturing one, against the tree's skew bound of 30 ps: the worst
+paths are those where the tree's spread works against them. Third, the
+worst path of all is in the classifier, 23 cells deep and all SLVT, so
+threshold has no more to give there.
+
+Routed, the first layout reads -4.24 ps at SS in the flow, on one
+endpoint (``llr_ready`` into ``u_output.fifo_count[1]``), and hold
++7.18 ps at FF. Sign-off's timing on it (``--only
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions``) fails
+setup by 0.26 ps on that endpoint alone::
+
+  fail setup/func/SS: -0.00026 ns (at least 0), llr_ready to
+    u_classifier.u_output.fifo_count[1]$_DFF_P_/D; 1 of 38616 endpoints miss
+
+The path's cells are interface cells that the threshold swap keeps, yet
+the swap's own timing read +1.78 ps for it and the final stage -4.24 ps.
+The swap changes the threshold of flops, whose clock pins load the tree,
+so the registers' mean clock arrival moves; the port budgets count from
+that mean and are fixed when the constraints are read, which the swap
+did once, ahead of all swaps.
+
+Plan
+----
+
+Each measure answers a path class above, with the gain expected before
+it was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - answers
+     - expected
+   * - Repair prices slack higher in this grade (the router's area per
+       period at 10 for each percent of the period, default 1.2)
+     - every stage and the classifier's LL field paths. At global
+       routing the router stopped setup repair 7.3 ps short of its 15 ps
+       margin with "further steps gained less than they cost", with 55.8%
+       of the cell area free.
+     - 7 to 10 ps on the worst paths, for about 1% of cell area
+   * - The threshold swap reads the constraints again before each check
+     - the port paths, whose budgets count from the registers' mean
+       clock arrival, which moves as flops change threshold
+     - the 6 ps that ``llr_ready`` lost between the swap and the final
+       stage
+   * - Swap margins derived from the flow's and sign-off's timing
+       (floorplan notes, Threshold swap margins): 10 ps of setup at SS
+       and 9 ps of hold at FF, in both grades
+     - the sign-off slack of every end that the swap touches
+     - sign-off at 0 ps or more with less padding, and less leakage
+   * - Not taken unless the above fall short: a tighter skew bound for
+       the tree, and the clock arrival of the registers on the worst
+       paths
+     - the 35 to 50 ps by which the launching register follows the
+       capturing one on each stage's worst path
+     - up to 15 ps, against more hold buffers
+   * - Not taken: logic moved between P1 and T2, or one more pipeline
+       stage
+     - none: the stages lie within 38.4 ps of each other, and each
+       misses by under 5 ps
+     - nothing that the repair price does not give, for about 1,000
+       more flops
+   * - Not taken: SLVT on critical paths by hand
+     - the repair already uses SLVT on them (the worst path is all
+       SLVT), and the swap takes it back elsewhere
+     - none
+
+No pipeline change was made, so the architecture, the specification and
+the latency of 16 edges to the LL write are those of release 1.3.
+
+Runs
+----
+
+Each run is ``make layout GRADE=1500`` from the stage that changed, and
+sign-off's timing (``signoff run signoff/odawara_pdcch_1500.toml --only
+parasitics,slack`` or more, with its own ``--out``) on the result.
+
+* speed-1 (9afc2f6): release 1.3's flow at 666.7 ps, as above. Sign-off
+  fails setup by 0.26 ps on ``llr_ready``, hold +6.5 ps at FF.
+* speed-2 (aeb6530, 808806e): the repair price and the swap reading the
+  constraints again, swap margins still 20 and 10 ps. Through the tree
+  the flow reads +9.47 ps (from -8.46 ps), after repair at global
+  routing +11.62 ps (from +2.64 ps), routed +10.98 ps, for 0.6% more
+  cell area at the tree. Sign-off passes slack, clocks, electrical,
+  sdc, constrained and exceptions: +14.6 ps setup (func SS), +7.9 ps
+  hold (FF). The swap took 346 s, against 48 s when it read the
+  constraints once.
+* speed-3 (da38ef0): the derived swap margins of 10 and 9 ps. The swap
+  takes 24,761 cells instead of 20,265 and leaves the flow at +10.00 ps.
+  Sign-off's timing: +9.7 ps setup (func SS), +7.9 ps hold (FF), all 42
+  slack items passing.
+
+The same margins on the 1,350 MHz grade change its layout after the swap
+only: the swap takes 15,541 cells instead of 13,785, and sign-off's
+timing falls from +21.7 to +12.7 ps of setup, with hold at +8.4 ps
+(``build/signoff/timing3``).
+
+Routed, worst path of every stage at SS from the stage-balance check
+with the final SPEF (slack in ps, data path in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - speed-1 after the tree
+     - speed-1 routed
+     - speed-3 routed
+     - speed-3 data path
+   * - P1
+     - +7.3
+     - +10.4
+     - +10.0
+     - 584.2
+   * - P2
+     - +1.9
+     - +14.8
+     - +10.3
+     - 583.2
+   * - P3
+     - -4.0
+     - +13.6
+     - +10.2
+     - 582.5
+   * - P4
+     - -1.9
+     - +11.9
+     - +10.2
+     - 577.3
+   * - P5
+     - +4.1
+     - +10.2
+     - +10.0
+     - 575.1
+   * - M1
+     - +23.6
+     - +20.5
+     - +10.6
+     - 569.7
+   * - M2
+     - -4.5
+     - +9.1
+     - +10.0
+     - 598.3
+   * - M3
+     - -2.7
+     - +7.8
+     - +10.0
+     - 581.4
+   * - T1
+     - -3.0
+     - +7.7
+     - +10.0
+     - 592.5
+   * - T2
+     - -1.3
+     - +10.1
+     - +10.0
+     - 587.0
+
+Every stage now ends at the swap's margin, because the swap spends all
+slack above it on leakage. The stage spread is 28.6 ps, against the
+100 ps limit. The other classes on speed-3 (``scripts/path_survey.tcl``,
+final SPEF): SRAM read +10.0 ps, SRAM write +10.7 ps, core clock-gate
+enables +12.0 ps, input ports +23.4 ps (``llr_ready``, from +0.3 ps in
+speed-1), output ports +43.5 ps, and the bounded APB crossings +440.5 ps
+and +510.7 ps. The worst path of all is a lane's M3 path at +10.0 ps,
+launched 47 ps after its capture register is clocked, so the tree's
+spread stays the largest single term on the critical paths.
