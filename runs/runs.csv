@@ -1,61 +1,74 @@
-run,record,stage,netlist_cells,registers,placed_cells,core_um,utilization_pct,wns_ps,tns_ps,worst_slack_ps,hold_ps,congestion_peak_pct,tracks_over_115pct,drc,cell_area_um2,power_mw,leakage_mw,note
-synth-1,synthesis.rst,synthesis,77216,18874,,,,,,,,,,,12257,,,first full-size netlist at medium effort
-place-1,placement.rst,placement,77216,18874,82463,not recorded,66,0,0,16.0,not run,108,3,not run,14218,,,one copy pass; 2 flops over 24 loads after repair; core size not recorded (first recorded as the later frozen die)
-place-2,placement.rst,placement,77216,18874,,not recorded,,0,0,7.7,not run,103,0,not run,,,,second copy pass behind repair; largest fanout 24; core size not recorded (first recorded as the later frozen die)
-trial-d060,placement.rst,placement,76618,18860,82899,not recorded,66,0,0,10.3,not run,104,3,not run,14221,,,placement density 0.60; core size not recorded (first recorded as the later frozen die)
-trial-d065,placement.rst,placement,76618,18860,82562,not recorded,65,0,0,8.2,not run,102,0,not run,14201,,,placement density 0.65; core size not recorded (first recorded as the later frozen die)
-trial-d070,placement.rst,placement,76618,18860,,not recorded,65,-4.3,-4.3,-4.3,not run,,,not run,14193,,,placement density 0.70 (kept); core size not recorded (first recorded as the later frozen die)
-trial-d075,placement.rst,placement,76618,18860,82352,not recorded,66,0,0,10.8,not run,109,2,not run,14219,,,placement density 0.75; core size not recorded (first recorded as the later frozen die)
-trial-mn,placement.rst,placement,75326,18653,80650,,67,0,0,11.7,not run,105,1,not run,13978,,,synthesis medium effort and placement normal effort
-trial-hn,placement.rst,placement,73768,18653,78697,,66,0,0,12.3,not run,111,1,not run,13762,,,synthesis high and placement normal (kept)
-trial-mh,placement.rst,placement,75326,18653,80683,,67,0,0,7.5,not run,106,1,not run,13973,,,synthesis medium and placement high
-trial-hh,placement.rst,placement,73768,18653,78698,,66,0,0,9.3,not run,114,14,not run,13734,,,synthesis high and placement high
-place-3,placement.rst,placement,73996,18653,,220.32x146.88,66,-0.1,-0.1,-0.1,not run,118,27,not run,13781,,,scan chains stitched; hot spot at the LL2 pin corner
-place-4,placement.rst,placement,73996,18653,79269,220.32x146.88,66,0,0,11.9,not run,109,0,not run,13784,,,soft blockage along every SRAM pin edge
-place-5,placement.rst,placement,75721,18648,81082,220.32x146.88,67,0,0,9.8,not run,101,0,not run,13985,,,same flow on later RTL
-place-6,placement.rst,placement,73377,18648,78977,220.32x146.88,66,-7.3,-7.3,-7.3,not run,107,0,not run,13742,,,pins grouped by interface; later RTL
-place-7,placement.rst,placement,73889,18648,78969,220.32x146.88,66,0,0,7.7,not run,107,0,not run,13768,,,copy nets renamed; structure and crossings pass
-final-1,backend.rst,detailed route,76485,18648,,not recorded,69,9.5,0,9.5,7.4,,0,0,,,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction; core size not recorded (first recorded as the later frozen die)
-signoff-1,signoff.rst,sign-off,76474,18648,,not recorded,,12.7,0,12.7,7.9,,0,0,14570,,,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail; core size not recorded (first recorded as the later frozen die)
-final-2,signoff.rst,detailed route,76485,18648,88649,222.48x146.88,69,6.1,0,6.1,5.3,,0,0,,,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps; laid out on a 226.80 x 151.20 um die made before the freeze (corrected: first recorded as the frozen outline)
-final-3,signoff.rst,detailed route,76485,18648,,220.32x144.72,69,3.6,0,3.6,4.4,,0,0,,,,rebuild from the frozen outline; same placement as a second build; worst clock slew at SS 85.8 ps at a lane clock gate
-final-4,closure.rst,detailed route,76485,18648,,220.32x144.72,70,17.6,0,17.6,9.1,,0,0,,,,clock-path limit 60 ps; estimates from the extraction rules; tree aim 40 ps; SLVT end flops; repair margins; worst clock slew 53.9 ps SS and 47.0 ps FF
-final-5,closure.rst,detailed route,76485,18648,,220.32x144.72,70,11.7,0,11.7,9.1,,0,0,,,,supply grid M7 to M9 at 10.8 um and SRAM M5 straps
-signoff-3,closure.rst,sign-off,76474,18648,87159,220.32x144.72,,22.0,0,22.0,9.1,,0,0,14493,,,whole run on final-5: IR drop 1.59%; fails only record (figures of signoff-2); mutants open
-final-6,closure.rst,detailed route,76485,18648,,220.32x144.72,70,14.7,0,14.7,8.9,,0,0,,,,SRAM clock pins left on the register tree; arrival spread 31.3 ps over all clock pins; worst clock slew 52.0 ps SS and 35.7 ps FF
-signoff-4,closure.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,,,whole run on final-6 with --record: SIGNOFF OPEN; 27 pass; mutants open; IR drop 1.71%; power 105.1 mW
-release-1,release.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,,,release run (--release) on commit 94cbbf9 and final-6: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 9 of 9 pass
-synth-2,pins_spares.rst,synthesis,77134,18648,,,,,,,,,,,,,,synthesis under set_max_fanout 32 in the constraints; 649 cells more than the release 1.0 netlist (76485)
-trial-pins,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,5.9,not run,,,not run,,,,fixed ordered pins alone; release 1.0 netlist; no spares
-trial-spares,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,8.1,not run,,,not run,,,,88 spare clusters alone; pin placer; release 1.0 netlist
-trial-fanout,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,19.9,0,19.9,9.3,,,0,,,,fixed pins and fanout limit without spares; -0.4 ps at placement
-place-8,pins_spares.rst,placement,77134,18648,82501,220.32x144.72,69,-18.9,-91.2,-18.9,not run,,,not run,14149,,,fixed pins; spares; fanout limit 32; worst path a lane carry chain
-final-7,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,22.2,0,22.2,9.0,,0,0,,,,fixed pins; spares; fanout limit; no net over 32 loads; scan_en strung into chains (1442 ps at SS)
-signoff-5,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,,,make signoff from a clean clone of 0a5fb64 on final-7: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.55%; power 104.95 mW; 17.5 min
-release-2,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,,,release run on 0a5fb64 and final-7: SIGNOFF FAIL; 28 pass; mutants fail; superseded by release-3 for the scan enable tree
-trial-enable-cut,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.0,0,18.0,9.9,,,0,,,,setup cut from scan_en at placement: scan_en chains longer (1823 ps at SS)
-trial-enable-early,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.6,0,18.6,7.2,,,0,,,,own scan_en tree right after global placement: chains under its leaves (1379 ps at SS)
-place-9,pins_spares.rst,placement,77134,18648,82817,220.32x144.72,69,0,0,5.9,not run,,,not run,14206,,,scan_en tree of its own built once the copies exist
-final-8,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,,,scan_en 425.5 ps at SS through 3 tree levels; overflow only in the reserve on 6 gcell edges
-signoff-6,pins_spares.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,make signoff from a clean clone of c8b08a3 on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%; power 105.24 mW; 20.8 min
-release-3,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,release 1.1: release run on c8b08a3 and final-8 in a clean clone: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 11 of 11; make handoff passes
-rebuild-1.1,release.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,,,clean clone of c8b08a3: make layout in 149 s; DEF identical to final-8 by SHA-256
-pin-access-1,pin_access.rst,top trial,,,,,,,,,,,,0,,,,abstract of final-8 in a 270 x 194.4 um top: 295 of 295 nets routed and 0 DRC markers at (21.6; 21.6) um; no pin access at (20; 20) um off the M4 tracks
-eco-1,eco.rst,ECO detailed route,77134,18648,88477,220.32x144.72,70,18.3,0,18.3,9.5,,0,0,,,,make eco on final-8: clamp from 12 spare gates of 3 clusters; 33 nets rerouted and none outside them; clamped D paths 139.3 and 135.5 ps at SS
-signoff-7,eco.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,ECO configuration on eco-1 in the project's checkout: SIGNOFF FAIL; 28 pass; mutants (25 of 30) and record (no row yet) fail; frozen 9 of 9 with 0 cells added removed moved or resized and 33 nets rerouted; 22 min
-signoff-8,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,make signoff SIGNOFF_FLAGS=--record from a clean clone of 79157fe; release 1.1 configuration on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%
-signoff-9,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,105.25,1.5515,the same make signoff; ECO configuration on the rebuilt ECO layout: SIGNOFF OPEN; 28 pass; mutants open; own checks 10 of 10; frozen 0 cells changed and 33 nets rerouted; 43.4 min for both
-release-4,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,105.25,1.5515,release 1.2: signoff run signoff/odawara_pdcch_eco.toml --release on 06ee8c6 in the clean clone of signoff-9: SIGNOFF FAIL; 29 pass; mutants fail (25 of 30); record 16 of 16; make handoff passes (56 s)
-fold-1,release.rst,function sign-off,,,,,,,,,,,,,,,,clean clone of 860c800 (release 1.2's function folded into the sources): lock design bench coverage pass; rtl model tb cases and generator equal release 1.2's patched copy (diff -r)
-rebuild-2,release.rst,detailed route,,,,,,,,,,,,,,,,clean clones of 94cbbf9 c8b08a3 06ee8c6: make layout or make eco give the DEFs of final-6 final-8 and eco-1 exactly (145 179 245 s)
-final-9,power.rst,detailed route,76472,18648,,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,SRAM bank gates (e2e6671); flow figures
-power-1,power.rst,sign-off power,76461,18648,,220.32x144.72,,,,,,,,,,81.27,1.5761,sign-off power group on final-9: SRAM gates alone take 23.98 mW
-final-10,power.rst,threshold swap,76472,18648,,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,threshold swap on every cell (588e7ba); standard-cell leakage at SS 1092.9 -> 654.0 uW
-signoff-10,power.rst,sign-off,76461,18648,88346,220.32x144.72,,21.7,0,21.7,8.7,,,0,14581,80.38,1.5033,whole sign-off on final-10 in the checkout: SIGNOFF FAIL on the leakage goal and the record before rows were written; mutants open; port paths lost their slack to the swap
-final-11,power.rst,threshold swap,76472,18648,88346,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,swap leaves the 1161 interface-path cells alone (2c62fc1); leakage at SS 658.5 uW; release layout
-attempt-1,power.rst,sign-off power and slack,76461,18648,88346,220.32x144.72,,21.7,0,21.7,8.7,,,,,80.38,1.5041,final-11 in a clone: leakage attempt 1 (threshold swap)
-attempt-2,power.rst,sign-off power and slack,76461,18648,,220.32x144.72,,21.7,0,21.7,8.7,,,,,80.39,1.5046,power recovery in repair at global routing ahead of the swap; not taken
-attempt-3,power.rst,sign-off power and slack,77823,18648,,220.32x144.72,,18.5,0,18.5,9.1,,,,,79.36,1.4636,SLVT barred from synthesis ahead of the swap; starts at 64.16% utilization against 63% +- 1 so the floorplan check fails; not taken
-signoff-11,release.rst,sign-off,76461,18648,88346,220.32x144.72,70.3,21.7,0,21.7,8.7,,,0,14581,80.38,1.5041,make signoff SIGNOFF_FLAGS=--record in a clean clone of 041a174 on final-11: SIGNOFF OPEN; 26 pass; mutants and leakage goal open; own checks 11 of 11; IR drop 1.61%; 25.9 min
-release-5,release.rst,sign-off,76461,18648,88346,220.32x144.72,70.3,21.7,0,21.7,8.7,,,0,14581,80.38,1.5041,release 1.3: signoff run --release on da80328 in the clone of signoff-11: SIGNOFF FAIL; 27 pass; mutants and leakage goal fail; record 16 of 16; make handoff passes (82 s)
-ci-13,release.rst,CI,,,,,,,,,,,,,,,,.ci/run in a clean clone of da80328 with an empty HOME: 9 passed 0 failed in 617 s
+run,grade,record,stage,netlist_cells,registers,placed_cells,core_um,utilization_pct,wns_ps,tns_ps,worst_slack_ps,hold_ps,congestion_peak_pct,tracks_over_115pct,drc,cell_area_um2,power_mw,leakage_mw,note
+synth-1,1350,synthesis.rst,synthesis,77216,18874,,,,,,,,,,,12257,,,first full-size netlist at medium effort
+place-1,1350,placement.rst,placement,77216,18874,82463,not recorded,66,0,0,16.0,not run,108,3,not run,14218,,,one copy pass; 2 flops over 24 loads after repair; core size not recorded (first recorded as the later frozen die)
+place-2,1350,placement.rst,placement,77216,18874,,not recorded,,0,0,7.7,not run,103,0,not run,,,,second copy pass behind repair; largest fanout 24; core size not recorded (first recorded as the later frozen die)
+trial-d060,1350,placement.rst,placement,76618,18860,82899,not recorded,66,0,0,10.3,not run,104,3,not run,14221,,,placement density 0.60; core size not recorded (first recorded as the later frozen die)
+trial-d065,1350,placement.rst,placement,76618,18860,82562,not recorded,65,0,0,8.2,not run,102,0,not run,14201,,,placement density 0.65; core size not recorded (first recorded as the later frozen die)
+trial-d070,1350,placement.rst,placement,76618,18860,,not recorded,65,-4.3,-4.3,-4.3,not run,,,not run,14193,,,placement density 0.70 (kept); core size not recorded (first recorded as the later frozen die)
+trial-d075,1350,placement.rst,placement,76618,18860,82352,not recorded,66,0,0,10.8,not run,109,2,not run,14219,,,placement density 0.75; core size not recorded (first recorded as the later frozen die)
+trial-mn,1350,placement.rst,placement,75326,18653,80650,,67,0,0,11.7,not run,105,1,not run,13978,,,synthesis medium effort and placement normal effort
+trial-hn,1350,placement.rst,placement,73768,18653,78697,,66,0,0,12.3,not run,111,1,not run,13762,,,synthesis high and placement normal (kept)
+trial-mh,1350,placement.rst,placement,75326,18653,80683,,67,0,0,7.5,not run,106,1,not run,13973,,,synthesis medium and placement high
+trial-hh,1350,placement.rst,placement,73768,18653,78698,,66,0,0,9.3,not run,114,14,not run,13734,,,synthesis high and placement high
+place-3,1350,placement.rst,placement,73996,18653,,220.32x146.88,66,-0.1,-0.1,-0.1,not run,118,27,not run,13781,,,scan chains stitched; hot spot at the LL2 pin corner
+place-4,1350,placement.rst,placement,73996,18653,79269,220.32x146.88,66,0,0,11.9,not run,109,0,not run,13784,,,soft blockage along every SRAM pin edge
+place-5,1350,placement.rst,placement,75721,18648,81082,220.32x146.88,67,0,0,9.8,not run,101,0,not run,13985,,,same flow on later RTL
+place-6,1350,placement.rst,placement,73377,18648,78977,220.32x146.88,66,-7.3,-7.3,-7.3,not run,107,0,not run,13742,,,pins grouped by interface; later RTL
+place-7,1350,placement.rst,placement,73889,18648,78969,220.32x146.88,66,0,0,7.7,not run,107,0,not run,13768,,,copy nets renamed; structure and crossings pass
+final-1,1350,backend.rst,detailed route,76485,18648,,not recorded,69,9.5,0,9.5,7.4,,0,0,,,,first routed database of the make flow; setup at SS and hold at FF from the flow's extraction; core size not recorded (first recorded as the later frozen die)
+signoff-1,1350,signoff.rst,sign-off,76474,18648,,not recorded,,12.7,0,12.7,7.9,,0,0,14570,,,whole sign-off run on final-1: 27 checks pass; mutants (25 of 30) and record fail; core size not recorded (first recorded as the later frozen die)
+final-2,1350,signoff.rst,detailed route,76485,18648,88649,222.48x146.88,69,6.1,0,6.1,5.3,,0,0,,,,clock gates over 33 registers sized up before the tree; worst clock slew at SS 79 to 69 ps; laid out on a 226.80 x 151.20 um die made before the freeze (corrected: first recorded as the frozen outline)
+final-3,1350,signoff.rst,detailed route,76485,18648,,220.32x144.72,69,3.6,0,3.6,4.4,,0,0,,,,rebuild from the frozen outline; same placement as a second build; worst clock slew at SS 85.8 ps at a lane clock gate
+final-4,1350,closure.rst,detailed route,76485,18648,,220.32x144.72,70,17.6,0,17.6,9.1,,0,0,,,,clock-path limit 60 ps; estimates from the extraction rules; tree aim 40 ps; SLVT end flops; repair margins; worst clock slew 53.9 ps SS and 47.0 ps FF
+final-5,1350,closure.rst,detailed route,76485,18648,,220.32x144.72,70,11.7,0,11.7,9.1,,0,0,,,,supply grid M7 to M9 at 10.8 um and SRAM M5 straps
+signoff-3,1350,closure.rst,sign-off,76474,18648,87159,220.32x144.72,,22.0,0,22.0,9.1,,0,0,14493,,,whole run on final-5: IR drop 1.59%; fails only record (figures of signoff-2); mutants open
+final-6,1350,closure.rst,detailed route,76485,18648,,220.32x144.72,70,14.7,0,14.7,8.9,,0,0,,,,SRAM clock pins left on the register tree; arrival spread 31.3 ps over all clock pins; worst clock slew 52.0 ps SS and 35.7 ps FF
+signoff-4,1350,closure.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,,,whole run on final-6 with --record: SIGNOFF OPEN; 27 pass; mutants open; IR drop 1.71%; power 105.1 mW
+release-1,1350,release.rst,sign-off,76474,18648,87712,220.32x144.72,,21.7,0,21.7,8.9,,0,0,14543,,,release run (--release) on commit 94cbbf9 and final-6: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 9 of 9 pass
+synth-2,1350,pins_spares.rst,synthesis,77134,18648,,,,,,,,,,,,,,synthesis under set_max_fanout 32 in the constraints; 649 cells more than the release 1.0 netlist (76485)
+trial-pins,1350,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,5.9,not run,,,not run,,,,fixed ordered pins alone; release 1.0 netlist; no spares
+trial-spares,1350,pins_spares.rst,placement,76485,18648,,220.32x144.72,,0,0,8.1,not run,,,not run,,,,88 spare clusters alone; pin placer; release 1.0 netlist
+trial-fanout,1350,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,19.9,0,19.9,9.3,,,0,,,,fixed pins and fanout limit without spares; -0.4 ps at placement
+place-8,1350,pins_spares.rst,placement,77134,18648,82501,220.32x144.72,69,-18.9,-91.2,-18.9,not run,,,not run,14149,,,fixed pins; spares; fanout limit 32; worst path a lane carry chain
+final-7,1350,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,22.2,0,22.2,9.0,,0,0,,,,fixed pins; spares; fanout limit; no net over 32 loads; scan_en strung into chains (1442 ps at SS)
+signoff-5,1350,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,,,make signoff from a clean clone of 0a5fb64 on final-7: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.55%; power 104.95 mW; 17.5 min
+release-2,1350,pins_spares.rst,sign-off,77123,18648,88023,220.32x144.72,,26.4,0,26.4,8.4,,0,0,14552,,,release run on 0a5fb64 and final-7: SIGNOFF FAIL; 28 pass; mutants fail; superseded by release-3 for the scan enable tree
+trial-enable-cut,1350,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.0,0,18.0,9.9,,,0,,,,setup cut from scan_en at placement: scan_en chains longer (1823 ps at SS)
+trial-enable-early,1350,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,,18.6,0,18.6,7.2,,,0,,,,own scan_en tree right after global placement: chains under its leaves (1379 ps at SS)
+place-9,1350,pins_spares.rst,placement,77134,18648,82817,220.32x144.72,69,0,0,5.9,not run,,,not run,14206,,,scan_en tree of its own built once the copies exist
+final-8,1350,pins_spares.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,,,scan_en 425.5 ps at SS through 3 tree levels; overflow only in the reserve on 6 gcell edges
+signoff-6,1350,pins_spares.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,make signoff from a clean clone of c8b08a3 on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%; power 105.24 mW; 20.8 min
+release-3,1350,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,release 1.1: release run on c8b08a3 and final-8 in a clean clone: SIGNOFF FAIL; 28 pass; mutants fail (25 of 30); own checks 11 of 11; make handoff passes
+rebuild-1.1,1350,release.rst,detailed route,77134,18648,,220.32x144.72,70,18.2,0,18.2,9.5,,0,0,,,,clean clone of c8b08a3: make layout in 149 s; DEF identical to final-8 by SHA-256
+pin-access-1,1350,pin_access.rst,top trial,,,,,,,,,,,,0,,,,abstract of final-8 in a 270 x 194.4 um top: 295 of 295 nets routed and 0 DRC markers at (21.6; 21.6) um; no pin access at (20; 20) um off the M4 tracks
+eco-1,1350,eco.rst,ECO detailed route,77134,18648,88477,220.32x144.72,70,18.3,0,18.3,9.5,,0,0,,,,make eco on final-8: clamp from 12 spare gates of 3 clusters; 33 nets rerouted and none outside them; clamped D paths 139.3 and 135.5 ps at SS
+signoff-7,1350,eco.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,ECO configuration on eco-1 in the project's checkout: SIGNOFF FAIL; 28 pass; mutants (25 of 30) and record (no row yet) fail; frozen 9 of 9 with 0 cells added removed moved or resized and 33 nets rerouted; 22 min
+signoff-8,1350,release.rst,sign-off,77123,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,,,make signoff SIGNOFF_FLAGS=--record from a clean clone of 79157fe; release 1.1 configuration on final-8: SIGNOFF OPEN; 27 pass; mutants open; own checks 11 of 11; IR drop 1.73%
+signoff-9,1350,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,105.25,1.5515,the same make signoff; ECO configuration on the rebuilt ECO layout: SIGNOFF OPEN; 28 pass; mutants open; own checks 10 of 10; frozen 0 cells changed and 33 nets rerouted; 43.4 min for both
+release-4,1350,release.rst,sign-off,77455,18648,88477,220.32x144.72,,25.2,0,25.2,9.1,,0,0,14627,105.25,1.5515,release 1.2: signoff run signoff/odawara_pdcch_eco.toml --release on 06ee8c6 in the clean clone of signoff-9: SIGNOFF FAIL; 29 pass; mutants fail (25 of 30); record 16 of 16; make handoff passes (56 s)
+fold-1,1350,release.rst,function sign-off,,,,,,,,,,,,,,,,clean clone of 860c800 (release 1.2's function folded into the sources): lock design bench coverage pass; rtl model tb cases and generator equal release 1.2's patched copy (diff -r)
+rebuild-2,1350,release.rst,detailed route,,,,,,,,,,,,,,,,clean clones of 94cbbf9 c8b08a3 06ee8c6: make layout or make eco give the DEFs of final-6 final-8 and eco-1 exactly (145 179 245 s)
+final-9,1350,power.rst,detailed route,76472,18648,,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,SRAM bank gates (e2e6671); flow figures
+power-1,1350,power.rst,sign-off power,76461,18648,,220.32x144.72,,,,,,,,,,81.27,1.5761,sign-off power group on final-9: SRAM gates alone take 23.98 mW
+final-10,1350,power.rst,threshold swap,76472,18648,,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,threshold swap on every cell (588e7ba); standard-cell leakage at SS 1092.9 -> 654.0 uW
+signoff-10,1350,power.rst,sign-off,76461,18648,88346,220.32x144.72,,21.7,0,21.7,8.7,,,0,14581,80.38,1.5033,whole sign-off on final-10 in the checkout: SIGNOFF FAIL on the leakage goal and the record before rows were written; mutants open; port paths lost their slack to the swap
+final-11,1350,power.rst,threshold swap,76472,18648,88346,220.32x144.72,70,16.5,0,16.5,8.7,,,0,,,,swap leaves the 1161 interface-path cells alone (2c62fc1); leakage at SS 658.5 uW; release layout
+attempt-1,1350,power.rst,sign-off power and slack,76461,18648,88346,220.32x144.72,,21.7,0,21.7,8.7,,,,,80.38,1.5041,final-11 in a clone: leakage attempt 1 (threshold swap)
+attempt-2,1350,power.rst,sign-off power and slack,76461,18648,,220.32x144.72,,21.7,0,21.7,8.7,,,,,80.39,1.5046,power recovery in repair at global routing ahead of the swap; not taken
+attempt-3,1350,power.rst,sign-off power and slack,77823,18648,,220.32x144.72,,18.5,0,18.5,9.1,,,,,79.36,1.4636,SLVT barred from synthesis ahead of the swap; starts at 64.16% utilization against 63% +- 1 so the floorplan check fails; not taken
+signoff-11,1350,release.rst,sign-off,76461,18648,88346,220.32x144.72,70.3,21.7,0,21.7,8.7,,,0,14581,80.38,1.5041,make signoff SIGNOFF_FLAGS=--record in a clean clone of 041a174 on final-11: SIGNOFF OPEN; 26 pass; mutants and leakage goal open; own checks 11 of 11; IR drop 1.61%; 25.9 min
+release-5,1350,release.rst,sign-off,76461,18648,88346,220.32x144.72,70.3,21.7,0,21.7,8.7,,,0,14581,80.38,1.5041,release 1.3: signoff run --release on da80328 in the clone of signoff-11: SIGNOFF FAIL; 27 pass; mutants and leakage goal fail; record 16 of 16; make handoff passes (82 s)
+ci-13,1350,release.rst,CI,,,,,,,,,,,,,,,,.ci/run in a clean clone of da80328 with an empty HOME: 9 passed 0 failed in 617 s
+grade-1,1350,speed_grade.rst,layout,76472,18648,,220.32x144.72,70.0,16.46,0,16.46,8.69,,,,,,,make layout from synthesis after the grade plumbing (9afc2f6): DEF equal to final-11 (b9f8dd50869ee03e)
+speed-1,1500,speed_grade.rst,cts,74372,18648,,220.32x144.72,70.0,-8.46,-77.79,-8.46,0.95,,,,,,,release 1.3 flow at 666.7 ps; after the tree; stage spread 38.4 ps
+speed-1,1500,speed_grade.rst,final,74372,18648,,220.32x144.72,71.0,-4.24,-4.24,-4.24,7.18,,,,,,,routed; one end (llr_ready to fifo_count[1]); swap margins 20/10
+timing-1,1500,speed_grade.rst,sign-off timing,74372,18648,,220.32x144.72,,-0.26,,-0.26,6.5,,,,,,,"signoff --only parasitics,slack,clocks,electrical,sdc,constrained,exceptions on speed-1: slack fails by 0.26 ps at one end"
+speed-2,1500,speed_grade.rst,cts,,18648,,220.32x144.72,71.0,9.47,0,9.47,10.00,,,,,,,repair price 10 and swap reading the constraints again
+speed-2,1500,speed_grade.rst,groute,,18648,,220.32x144.72,,11.62,0,11.62,10.02,,,,,,,after repair at global routing (speed-1: 2.64)
+speed-2,1500,speed_grade.rst,final,,18648,,220.32x144.72,71.0,10.98,0,10.98,6.67,,,,,,,"routed; swap 20,265 cells in 346 s"
+timing-2,1500,speed_grade.rst,sign-off timing,,18648,,220.32x144.72,,14.6,0,14.6,7.9,,,,,,,"signoff --only parasitics,slack,clocks,electrical,sdc,constrained,exceptions on speed-2: all pass"
+speed-3,1500,speed_grade.rst,final,,18648,,220.32x144.72,71.0,10.00,0,10.00,6.67,,,,,,,"derived swap margins 10/9; swap 24,761 cells"
+timing-3,1500,speed_grade.rst,sign-off timing,,18648,,220.32x144.72,,9.7,0,9.7,7.9,,,,,,,"signoff --only parasitics,slack on speed-3"
+power-3,1500,speed_grade.rst,sign-off power,,18648,,220.32x144.72,,,,,,,,,,89.18,1.5704,signoff --only power on speed-3
+grade-2,1350,speed_grade.rst,final,76472,18648,,220.32x144.72,70.0,10.00,0,10.00,9.13,,,,,,,"derived swap margins 10/9 on the 1,350 MHz grade; swap 15,541 cells (13,785 at 20/10)"
+timing-4,1350,speed_grade.rst,sign-off timing,76472,18648,,220.32x144.72,,12.7,0,12.7,8.4,,,,,,,"signoff --only parasitics,slack on grade-2"

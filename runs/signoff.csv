@@ -13,17 +13,3 @@ odawara_pdcch,setup_slack_ns,0.021658
 odawara_pdcch,synth_cells,76461
 odawara_pdcch,timed_endpoints,77482
 odawara_pdcch,wire_length_um,634665
-odawara_pdcch_eco,bench_cycles_per_re,3
-odawara_pdcch_eco,cell_area_um2,14627.4
-odawara_pdcch_eco,core_area_um2,31884.7
-odawara_pdcch_eco,die_area_um2,33480.3
-odawara_pdcch_eco,excepted_endpoints,1328
-odawara_pdcch_eco,exceptions,16
-odawara_pdcch_eco,hold_slack_ns,0.009057
-odawara_pdcch_eco,max_delays_ns,10.741
-odawara_pdcch_eco,period_ns,0.741
-odawara_pdcch_eco,power_mw,105.248
-odawara_pdcch_eco,setup_slack_ns,0.025177
-odawara_pdcch_eco,synth_cells,77455
-odawara_pdcch_eco,timed_endpoints,77474
-odawara_pdcch_eco,wire_length_um,613867

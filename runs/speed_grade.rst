@@ -237,24 +237,24 @@ sign-off's timing (``signoff run signoff/odawara_pdcch_1500.toml --only
 parasitics,slack`` or more, with its own ``--out``) on the result.
 
 * speed-1 (9afc2f6): release 1.3's flow at 666.7 ps, as above. Sign-off
-  fails setup by 0.26 ps on ``llr_ready``, hold +6.5 ps at FF.
+  (timing-1) fails setup by 0.26 ps on ``llr_ready``, hold +6.5 ps at FF.
 * speed-2 (aeb6530, 808806e): the repair price and the swap reading the
   constraints again, swap margins still 20 and 10 ps. Through the tree
   the flow reads +9.47 ps (from -8.46 ps), after repair at global
   routing +11.62 ps (from +2.64 ps), routed +10.98 ps, for 0.6% more
-  cell area at the tree. Sign-off passes slack, clocks, electrical,
+  cell area at the tree. Sign-off (timing-2) passes slack, clocks, electrical,
   sdc, constrained and exceptions: +14.6 ps setup (func SS), +7.9 ps
   hold (FF). The swap took 346 s, against 48 s when it read the
   constraints once.
 * speed-3 (da38ef0): the derived swap margins of 10 and 9 ps. The swap
   takes 24,761 cells instead of 20,265 and leaves the flow at +10.00 ps.
-  Sign-off's timing: +9.7 ps setup (func SS), +7.9 ps hold (FF), all 42
+  Sign-off's timing (timing-3): +9.7 ps setup (func SS), +7.9 ps hold (FF), all 42
   slack items passing.
 
 The same margins on the 1,350 MHz grade change its layout after the swap
 only: the swap takes 15,541 cells instead of 13,785, and sign-off's
 timing falls from +21.7 to +12.7 ps of setup, with hold at +8.4 ps
-(``build/signoff/timing3``).
+(run timing-4).
 
 Routed, worst path of every stage at SS from the stage-balance check
 with the final SPEF (slack in ps, data path in ps):
