@@ -4,8 +4,9 @@ Odawara-PDCCH integration notes
 Odawara-PDCCH goes to the chip as one hard block, ``odawara_pdcch``, on
 ASAP7. It holds eleven ``fakeram_256x64`` SRAMs and its own power grid up
 to M9. Signal pins are on M4 on the west and east edges, and the supply
-pins are the M8 and M9 straps of the grid. ``core_clk`` runs at 741 ps at
-SS (0.63 V, 100 C) and ``apb_clk`` at 10 ns, asynchronous to each other.
+pins are the M8 and M9 straps of the grid. ``core_clk`` runs at 741 ps in
+the 1,350 MHz grade and at 666.7 ps in the 1,500 MHz grade, at SS
+(0.63 V, 100 C), and ``apb_clk`` at 10 ns, asynchronous to each other.
 
 The block is not signed off, and the open items are listed at the end.
 Each figure below names the run that made it.
@@ -32,10 +33,152 @@ Releases
    * - 1.3
      - final-11, commit da80328
      - none
+     - ``make handoff`` at commit da80328
+   * - 1.4, 1,350 MHz
+     - grade-2
+     - none
      - ``make handoff``, into ``build/handoff/``
+   * - 1.4, 1,500 MHz
+     - speed-3
+     - none, with ``core_clk`` at 666.7 ps
+     - ``make handoff GRADE=1500``, into ``build/grade_1500/handoff/``
 
-Release 1.3 is a new layout with release 1.2's function, built for
-power. The chip takes it into the same slot:
+Release 1.4 comes in two speed grades of the same RTL and function as
+release 1.3. Both drop into release 1.3's slot:
+
+* The outline, the keep-out, the 295 signal pins and the M8 and M9
+  supply pins are those of release 1.2 in both grades. Each grade's
+  hand-off compares its abstract's size and every signal pin shape with
+  release 1.2's pin table (``pins.txt`` in each hand-off folder, both
+  pass). The two abstracts differ only in the M4 obstruction inside the
+  pin openings, where other nets' metal lies.
+* The views of each grade are those of its own folder and must not be
+  mixed: ``build/handoff/`` holds the 1,350 MHz grade, timed at 741 ps,
+  and ``build/grade_1500/handoff/`` the 1,500 MHz grade, timed at
+  666.7 ps. The file names are the same in both.
+* The 1,350 MHz grade keeps release 1.3's placement and routing. Only the
+  threshold swap after routing differs, with the margins now derived
+  from sign-off (floorplan notes, Threshold swap margins), so its port
+  arcs are release 1.3's to within 0.2 ps, and only the scan outputs
+  move (by up to 37.6 ps at SS).
+* The 1,500 MHz grade is a layout of its own. Its tree is later:
+  the mean clock arrival at the ``core_clk`` registers is 285.3 ps at SS
+  and 170.3 ps at FF, against 259.3 and 154.8 ps in the 1,350 MHz grade.
+  A chip that runs the faster grade balances its clock to that arrival.
+
+Port timing at 40 ps input slew and 5 fF, the largest change of each
+port's arcs against release 1.3 (``make views-compare
+VIEWS_BEFORE=DIR``, generated into ``runs/views_1.3_1.4-1350_*.txt``
+and ``runs/views_1.3_1.4-1500_*.txt``), in ps, where a positive change
+is later or longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - 1,350 MHz, SS
+     - 1,500 MHz, SS
+     - 1,350 MHz, FF
+     - 1,500 MHz, FF
+   * - ``re_valid``
+     - setup and hold
+     - -0.1
+     - +34.4
+     - -0.1
+     - +18.9
+   * - ``re_data``
+     - setup and hold
+     - 0.0
+     - +57.6
+     - 0.0
+     - -33.8
+   * - ``re_tag``
+     - setup and hold
+     - +0.2
+     - -48.3
+     - +0.1
+     - -28.5
+   * - ``re_ready``
+     - clock to output
+     - 0.0
+     - +38.6
+     - 0.0
+     - +22.2
+   * - ``llr_valid``
+     - clock to output
+     - 0.0
+     - +6.9
+     - 0.0
+     - +19.5
+   * - ``llr_data``
+     - clock to output
+     - 0.0
+     - +97.5
+     - 0.0
+     - +44.0
+   * - ``llr_last``
+     - clock to output
+     - 0.0
+     - -10.9
+     - 0.0
+     - +11.3
+   * - ``llr_ready``
+     - setup and hold
+     - 0.0
+     - -81.1
+     - 0.0
+     - -35.5
+   * - ``cls_valid``
+     - clock to output
+     - 0.0
+     - -21.6
+     - 0.0
+     - -8.1
+   * - ``cls_class``
+     - clock to output
+     - 0.0
+     - -80.0
+     - 0.0
+     - +33.7
+   * - ``cls_margin``
+     - clock to output
+     - -0.1
+     - -29.9
+     - -0.1
+     - +23.5
+   * - ``cls_error``
+     - clock to output
+     - 0.0
+     - +28.3
+     - 0.0
+     - +15.2
+   * - APB inputs
+     - setup and hold
+     - 0.0
+     - up to +104.7 (``apb_paddr``)
+     - 0.0
+     - up to +45.1
+   * - APB outputs
+     - clock to output
+     - 0.0
+     - up to +88.3 (``apb_pready``)
+     - 0.0
+     - up to +32.1
+   * - ``scan_out``
+     - clock to output
+     - +37.6
+     - -90.9
+     - +12.5
+     - -36.6
+
+Each port meets its budget in its own grade, since sign-off's slack
+check times the port paths. A top that moves from release 1.3 to the
+1,350 MHz grade keeps its port timing, except at the scan outputs. A top
+that takes the 1,500 MHz grade must be timed again with its views.
+
+Release 1.3 was a new layout with release 1.2's function, built for
+power. The chip took it into the same slot:
 
 * The outline, the keep-out, the 295 signal pins and the M8 and M9
   supply pins are those of release 1.2. The hand-off compares the

@@ -50,9 +50,10 @@ $(BUILD_DIR)/droute/droute.png: $(call stamp,$(BUILD_DIR)/droute/droute.odb flow
 
 picture-routed: $(BUILD_DIR)/droute/droute.png
 
-# The run records show both pictures exactly as drawn here.
+# The run records show both pictures exactly as drawn here, under the
+# grade's suffix.
 .PHONY: record-pictures
 record-pictures: $(BUILD_DIR)/place/place.png $(BUILD_DIR)/droute/droute.png
-	cp $(BUILD_DIR)/place/place.png runs/place.png
-	cp $(BUILD_DIR)/droute/droute.png runs/route.png
+	cp $(BUILD_DIR)/place/place.png runs/place$(GRADE_SUFFIX.$(GRADE)).png
+	cp $(BUILD_DIR)/droute/droute.png runs/route$(GRADE_SUFFIX.$(GRADE)).png
 
