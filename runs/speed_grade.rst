@@ -100,8 +100,9 @@ period allows:
      - 2/0/17
      - tree 2 node 4 to ``min[17]``
 
-The other path classes, from ``scripts/path_survey.tcl`` on the same
-database:
+The other path classes, from ``make path-survey GRADE=1500
+CHECK_LAYOUT=build/grade_1500/cts/cts.odb`` (``scripts/path_survey.tcl``)
+on the same database:
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +152,26 @@ database:
      - (latency ignored)
      - 0/2/0
      - ``stat_req`` to its synchronizer
+
+The sizes of the cells on these paths, from the survey's report (the
+threshold counts as L/R/SL, then the cells by drive)::
+
+  stage P1               slack     7.3  cells 11  L/R/SL 5/0/5  x1:9 x3:1
+  stage P2               slack     1.9  cells  8  L/R/SL 4/3/1  x1:8
+  stage P3               slack    -4.0  cells 16  L/R/SL 0/1/15  x1:13 x2:3
+  stage P4               slack    -1.9  cells 17  L/R/SL 1/0/16  x1:9 x2:6 x3:2
+  stage P5               slack     4.1  cells 20  L/R/SL 1/0/19  x1:16 x2:4
+  stage M1               slack    23.6  cells  9  L/R/SL 2/2/5  x1:3 x2:4 x6:1 x6f:1
+  stage M2               slack    -4.5  cells 18  L/R/SL 4/1/13  x1:15 x2:3
+  stage M3               slack    -2.7  cells 17  L/R/SL 0/1/16  x1:14 x2:3
+  stage T1               slack    -3.0  cells 17  L/R/SL 10/0/7  x1:15 x2:2
+  stage T2               slack    -1.3  cells 19  L/R/SL 2/0/17  x1:16 x2:2 x5:1
+  worst overall          slack    -8.5  cells 23  L/R/SL 0/0/23  x1:11 x2:10 x4:2
+  SRAM read              slack     7.3  cells 11  L/R/SL 5/0/5  x1:9 x3:1
+  SRAM write             slack    -7.3  cells 11  L/R/SL 7/1/2  x1:7 x2:3
+  core clock-gate enable slack    -4.5  cells 14  L/R/SL 4/1/9  x1:10 x2:3 x3:1
+  input port             slack    26.5  cells 21  L/R/SL 5/12/3  x1:14 x2:4 x3:2
+  output port            slack    -4.3  cells 13  L/R/SL 3/5/3  x1:5 x2:3 x3:3
 
 After the tree, 20.62% of the cells are SLVT, 33.26% LVT and 46.12% RVT.
 The tree's clock-pin slew is at most 49.2 ps at SS (mean 35.0 ps), and

@@ -9,7 +9,7 @@ XCHECK_CASE ?= tests/cases/basic_b2_1sym
 XCHECK_VARIANTS = pruned_from_reset full_then_pruned
 XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tests/xcheck/xcheck_tb.sv
 
-.PHONY: checks stage-balance fanout floorplan-check xcheck
+.PHONY: checks stage-balance path-survey fanout floorplan-check xcheck
 
 checks: stage-balance fanout floorplan-check xcheck gate-check bench-four-state
 
@@ -24,6 +24,14 @@ stage-balance: $(CHECK_LAYOUT)
 	@CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) \
 	$(PNR) $(PNR_OPTIONS) scripts/stage_balance.tcl > $(CHECKS_DIR)/stage_balance.txt 2>&1; \
 	$(call verdict,STAGE_BALANCE,$(CHECKS_DIR)/stage_balance.txt)
+
+# The worst path of each stage and path class, with its thresholds, drives
+# and clock arrivals. A survey for the run records, not a check.
+path-survey: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) \
+	$(PNR) $(PNR_OPTIONS) scripts/path_survey.tcl > $(CHECKS_DIR)/path_survey.txt 2>&1; \
+	$(call verdict,PATH_SURVEY,$(CHECKS_DIR)/path_survey.txt)
 
 fanout: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_DIR)
