@@ -478,10 +478,14 @@ from the M9 pins:
      - metric array, near (169, 73) um
 
 The block thus takes 1.61% of the 3% (release-5, final-11), where
-release 1.2 took 1.73%. For the drop each SRAM counts 2 mW at full rate
-on top of what its typical view gives on the workload. On the workload
-the block draws 80.4 mW at TT (signoff-11, release-5), and 105.2 mW in
-release 1.2. These are estimates on the SRAM's typical-only views.
+release 1.2 took 1.73%. In release 1.4 the 1,350 MHz grade takes 1.60%
+(11.2 mV) and the 1,500 MHz grade 1.80% (12.6 mV, signoff-12 and
+signoff-13). For the drop each SRAM counts 2 mW at full rate on top of
+what its typical view gives on the workload. On the workload the block
+draws 80.2 mW at TT in the 1,350 MHz grade and 89.2 mW in the 1,500 MHz
+grade (signoff-12, signoff-13), against 80.4 mW in release 1.3 and
+105.2 mW in release 1.2. These are estimates on the SRAM's typical-only
+views.
 
 Clocks
 ------
@@ -493,17 +497,20 @@ Clocks
      - function
      - shift
      - setup / hold uncertainty
-     - mean arrival at the registers, SS / FF (final-11)
+     - mean arrival at the registers, SS / FF, 1,350 MHz (grade-2)
+     - mean arrival at the registers, SS / FF, 1,500 MHz (speed-3)
    * - ``core_clk``
-     - 741 ps
+     - 741 ps or 666.7 ps
      - 10 ns
      - 22 / 8 ps
-     - 259.4 / 154.8 ps
+     - 259.3 / 154.8 ps
+     - 285.3 / 170.3 ps
    * - ``apb_clk``
      - 10 ns
      - 10 ns
      - 22 / 8 ps
      - 147.6 / 83.9 ps
+     - 139.3 / 81.1 ps
 
 * The clocks have no phase relation. Every crossing inside is a
   two-flop synchronizer on a level of a four-phase handshake, or data
@@ -517,15 +524,17 @@ Clocks
   arcs, and each handed-over SDC states the figures of the layout it was
   written from.
 * Both modes hold every pin of both clock trees, from the port to the
-  clock pins, to 60 ps of transition at each corner. The worst pin of
-  final-11 reads 52.4 ps at SS and 39.3 ps at FF in both modes (own
-  clock check, signoff-11).
+  clock pins, to 60 ps of transition at each corner. The worst pin reads
+  52.4 ps at SS and 39.3 ps at FF in the 1,350 MHz grade and 52.6 and
+  39.7 ps in the 1,500 MHz grade, in both modes (own clock check,
+  signoff-12 and signoff-13).
 * Each SRAM clock pin loads 25 fF and is a sink of the register tree,
   which balances it with the registers. Since release 1.3 every SRAM
   sits behind a clock gate: the three of the estimate store share one,
   and each REG buffer bank and each LL bank has its own, opened by the
   bank's chip enable. Sign-off's clocks check reads 25.3 ps of skew
-  over all clock pins at SS in final-11 (signoff-11).
+  over all clock pins at SS in the 1,350 MHz grade and 29.5 ps in the
+  1,500 MHz grade (signoff-12, signoff-13).
 
 Port budgets
 ------------
@@ -583,7 +592,13 @@ the derates of 5% move them off the mean that the budgets name. The timer
 launches an input from the reference pin's late arrival for setup and its
 early arrival for hold, and captures an output at its early arrival for
 setup and its late arrival for hold. Each handed-over SDC states these
-arrivals in its comments, and the table gives them for final-11.
+arrivals in its comments, and the table gives them for final-11. In
+release 1.4 the 1,350 MHz grade's ``core_clk`` arrivals are 279.0 and
+239.7 ps at SS and 165.8 and 143.9 ps at FF around the same means as
+release 1.3, and the 1,500 MHz grade's are 307.4 and 263.1 ps at SS and
+182.8 and 157.8 ps at FF around 285.3 and 170.3 ps (``apb_clk``: 151.9
+and 127.6 ps at SS, 87.3 and 74.1 ps at FF, around 139.3 and 81.1 ps),
+each from its own hand-off SDC.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +662,7 @@ than each ``core_clk`` budget at SS, and about 12 ps less at FF.
   Every stream output leaves a register and passes at most its reset
   gate.
 * The reset pins are asynchronous. The assertion path from each is
-  bounded to one period of its clock (741 ps and 10 ns) in function and
+  bounded to one period of its clock (741 ps or 666.7 ps, and 10 ns) in function and
   to 10 ns in shift, and its hold check is cut.
 
 Resets
@@ -734,17 +749,36 @@ Timing of ``scan_en``
 
 The constraints hold ``scan_en`` at 0 in function and at 1 in shift by
 case analysis, so neither mode times a change of it. Its input delay in
-both files is 30% of the period (222.3 ps in function, 3 ns in shift),
+both files is 30% of the period (222.3 ps or 200.0 ps in function, 3 ns in shift),
 but with the case analysis nothing is timed from it. Placement gives it
 a tree of its own (1,024 ``BUFx4f`` leaves of at most 24 pins, 64
 ``BUFx8`` and 4 ``BUFx12f``), through which it reaches the last of its
 19,143 scan-enable pins 425.5 ps after the pin at SS and 226.6 ps at FF
 (final-8, driven by a ``BUFx4_ASAP7_75t_R``), with at most 118 ps of
-slew. The same placement step builds the tree of final-11, whose
-arrivals were not measured again; sign-off's electrical check holds its
-slew within 320 ps (signoff-11). A change therefore settles well within one 10 ns
-shift period. Because no mode times a change against the 741 ps
-``core_clk`` cycle, ``scan_en`` may only change while both clocks run at
+slew. The routed checks now measure the tree on every layout (``make
+scan-enable-check``), from the port with the driver above, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - scan-enable pins
+     - arrival, least / mean / largest
+     - largest slew at a pin
+   * - release 1.3 and the 1,350 MHz grade (signoff-12)
+     - 19,060
+     - 198.3 / 374.9 / 539.3 ps
+     - 135.0 ps
+   * - 1,500 MHz grade (signoff-13)
+     - 19,040
+     - 204.0 / 343.9 / 463.1 ps
+     - 107.3 ps
+
+The latest arrival of release 1.3 and the 1,350 MHz grade is later than
+release 1.1's, because two repair buffers (``BUFx2``) stand in series on
+the port net ahead of the tree. A change settles well within one 10 ns
+shift period. Because no mode times a change against the ``core_clk``
+cycle, ``scan_en`` may only change while both clocks run at
 the shift period or are stopped.
 
 SRAM model
@@ -773,15 +807,18 @@ whatever the slew and load.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run of release 1.3 ends
-SIGNOFF OPEN with two items open (signoff-11), and its release run fails
-on those two alone (release-5, commit da80328). Releases 1.1 and 1.2
-had the mutant draw alone open (signoff-8, signoff-9, release-3,
-release-4).
+The block is not signed off. In release 1.4 the whole sign-off run ends
+SIGNOFF OPEN in both grades: the 1,350 MHz grade with the mutant draw
+and its leakage goal open (signoff-12), the 1,500 MHz grade with the
+mutant draw alone (signoff-13). Release 1.3 had the same two items open
+(signoff-11, release-5), and releases 1.1 and 1.2 the mutant draw alone.
 
-* The leakage goal of release 1.3, at most 0.9309 mW at TT, is missed
-  at 1.504 mW, because the SRAMs' view alone leaks 1.418 mW. The
-  power goal is met (80.4 mW against at most 94.7 mW).
+* The 1,350 MHz grade's leakage goal, at most 0.9309 mW at TT, is missed
+  at 1.492 mW, because the SRAMs' view alone leaks 1.418 mW. Its power
+  goal is met (80.2 mW against at most 94.7 mW), and so are both goals
+  of the 1,500 MHz grade (89.2 mW, 1.570 mW against at most 1.75 mW).
+* The 1,500 MHz grade has 9.7 ps of setup slack at SS, and every stage's
+  worst path ends at the threshold swap's 10 ps margin in the flow.
 * The mutant draw catches 25 of 30 where 26 are needed, on the RTL of
   every release since 1.1. The five
   survivors change no port: two hold a clock gate open, one leaves a
@@ -794,8 +831,8 @@ release-4).
   reset rests on the netlist's structure, which a script checks, and not
   on the checker.
 * Sign-off's rtl check leaves 65 compare points of the LL field
-  registers to random cycles (signoff-11). The equivalence chain proves
-  them.
+  registers to random cycles (signoff-11, signoff-12), and 61 of the
+  1,500 MHz grade's (signoff-13). The equivalence chain proves them.
 * The GDS has no SRAM layout, and no test protocol file is delivered.
 
 ``signoff/pending`` lists the open items of the sign-off checks with

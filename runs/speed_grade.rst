@@ -348,3 +348,79 @@ speed-1), output ports +43.5 ps, and the bounded APB crossings +440.5 ps
 and +510.7 ps. The worst path of all is a lane's M3 path at +10.0 ps,
 launched 47 ps after its capture register is clocked, so the tree's
 spread stays the largest single term on the critical paths.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff GRADE=1500
+SIGNOFF_FLAGS=--record``, one after the other in a clean clone of commit
+a8d5fe9 (both layouts built side by side first, 706 s), judged both
+grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (signoff-11)
+     - 1,350 MHz (signoff-12)
+     - 1,500 MHz (signoff-13)
+   * - period
+     - 741 ps
+     - 741 ps
+     - 666.7 ps
+   * - worst setup, func SS
+     - +21.7 ps
+     - +12.7 ps
+     - +9.7 ps
+   * - worst hold, FF
+     - +8.7 ps
+     - +8.4 ps
+     - +7.9 ps
+   * - power_mw, TT
+     - 80.38
+     - 80.24
+     - 89.18 (goal at most 94.7)
+   * - leakage_power_mw, TT
+     - 1.504
+     - 1.492 (goal at most 0.9309, open)
+     - 1.570 (goal at most 1.75)
+   * - SLVT share (own check)
+     - 5.20%
+     - 4.18%
+     - 10.65%
+   * - cell area
+     - 14,580.6 um2
+     - 14,580.6 um2
+     - 14,791.2 um2
+   * - placed cells
+     - 88,335
+     - 88,335
+     - 89,305
+   * - synthesized cells (sign-off's count)
+     - 76,461
+     - 76,461
+     - 74,361
+   * - utilization after routing
+     - 70.3%
+     - 70.3%
+     - 71.0%
+   * - static IR drop, worst rail
+     - 1.61%
+     - 1.60%
+     - 1.80%
+   * - verdict
+     - SIGNOFF OPEN: mutants, leakage
+     - SIGNOFF OPEN: mutants, leakage
+     - SIGNOFF OPEN: mutants
+
+Every own routed check passes in both grades (12 of 12). The 1,500 MHz
+grade's mutant draw is the 1,350 MHz grade's, mutant for mutant: the
+same 51 mutants with the same verdicts, 25 of 30 caught, though a
+different bench run catches some of them first at 667 ps.
+
+The clock of the faster grade met on the second attempt, so the
+three-attempt rule did not come into play. What is left in it: 9.7 ps
+of setup at sign-off, the swap's margin of 10 ps less the difference
+between the flow's timing and sign-off's. Every stage's worst path
+ends at that margin (table above), so a change that needs more slack
+anywhere must be made ahead of the swap.
