@@ -11,7 +11,8 @@ and sends the winning class's 108 LLRs to the polar decoder. One instance
 serves all component carriers in turn.
 
 The block is one flat level on ASAP7 (``odawara_pdcch``), closed at
-741 ps at the SS corner, with eleven ``fakeram_256x64`` SRAMs. This
+741 ps (1,350 MHz grade) and at 666.7 ps (1,500 MHz grade) at the SS
+corner, with eleven ``fakeram_256x64`` SRAMs. This
 document is the specification of its function. The ports and registers
 are specified in the interface notes, the physical plan in the
 floorplan and clocking notes.
@@ -625,3 +626,8 @@ Revisions
      - release 1.2's function; the REG buffer and LL SRAM banks are
        clocked through gates (Clock gating), with nothing changed at the
        ports
+   * - 1.4
+     - two speed grades of release 1.3's RTL in its outline and pins
+     - release 1.3's function in both grades; latency and throughput
+       counted in ``core_clk`` cycles are the same at 741 ps and at
+       666.7 ps

@@ -5,7 +5,8 @@ A release is named by its commit. Tags are not kept, because they do not
 reach the landed repository.
 
 Each release is rebuilt from a clean clone of its own commit, with
-``build/`` linked to an empty folder. Main no longer builds releases 1.0
+``build/`` linked to an empty folder. Release 1.4 has two speed grades
+on one commit, each rebuilt and judged with its ``GRADE``. Main no longer builds releases 1.0
 to 1.2: their sources were folded or changed after them, and release
 1.2's ECO stage is retired there.
 
@@ -17,6 +18,18 @@ to 1.2: their sources were folded or changed after them, and release
      - rebuild
      - judge
      - release run
+   * - 1.4, 1,350 MHz
+     - b41c9ec
+     - ``make layout``
+     - ``make signoff``, or ``signoff run signoff/odawara_pdcch.toml``
+     - release-6: SIGNOFF FAIL on the mutant draw and the leakage goal,
+       27 checks pass
+   * - 1.4, 1,500 MHz
+     - b41c9ec
+     - ``make layout GRADE=1500``
+     - ``make signoff GRADE=1500``, or ``signoff run
+       signoff/odawara_pdcch_1500.toml``
+     - release-7: SIGNOFF FAIL on the mutant draw alone, 28 checks pass
    * - 1.3
      - da80328
      - ``make layout``
@@ -73,6 +86,90 @@ exactly:
      - 245 s
      - ``d49bc26bbb1c3a15`` (``build/eco/final``), with final-8 under it
      - eco-1
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b41c9ec, in two speed grades of release 1.3's RTL
+on release 1.3's outline and pins: the 1,350 MHz grade, which is release
+1.3's layout with the threshold swap run at the derived margins, and the
+1,500 MHz grade, laid out at 666.7 ps (speed grade record,
+``runs/speed_grade.rst``). Each grade has its own configuration,
+``signoff/odawara_pdcch.toml`` and ``signoff/odawara_pdcch_1500.toml``.
+
+CI (``.ci/run`` in a clean clone of cf4c0a9, empty ``HOME``, ci-14)
+passed 12 of 12 steps in 1,232 s, with both grades laid out side by side
+in 716 s::
+
+  == ci-function     pass   230 s, see build/ci/ci-function.log
+  == ci-function-1500 pass    53 s, see build/ci/ci-function-1500.log
+  == ci-flow         pass   716 s, see build/ci/ci-flow.log
+  == ci-layout       pass   492 s, see build/ci/ci-layout.log
+  == ci-layout-1500  pass   492 s, see build/ci/ci-layout-1500.log
+  == ci-checks-1500  pass   206 s, see build/ci/ci-checks-1500.log
+  12 passed, 0 failed, 1232 s
+
+Its DEFs equal those of the project's own build (SHA-256
+``3cc123b1b98e08a3``... and ``024265f5427305c1``...).
+
+A clean clone of a8d5fe9, with ``build/`` on an empty cache folder,
+built both layouts side by side (706 s), then ran ``make signoff
+SIGNOFF_FLAGS=--record`` (signoff-12, 22.7 minutes) and ``make signoff
+GRADE=1500 SIGNOFF_FLAGS=--record`` (signoff-13, 21.2 minutes)::
+
+  signoff-12
+  OPEN  mutants      1 of 2 items passed, 894 s
+  OPEN  goals        3 of 4 items passed, 0 s
+          fail leakage_power_mw: 1.492 (at most 0.9309) [open: ...]
+  figures: ... power_mw=80.245 period_ns=0.741 setup_slack_ns=0.012733 hold_slack_ns=0.008387 ...
+  SIGNOFF OPEN odawara_pdcch (not signed off): 26 passed; open: mutants, goals; ...
+  12 passed, 0 failed
+
+  signoff-13
+  OPEN  mutants      1 of 2 items passed, 898 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... power_mw=89.176 period_ns=0.6667 setup_slack_ns=0.009652 hold_slack_ns=0.007861 ...
+  SIGNOFF OPEN odawara_pdcch_1500 (not signed off): 27 passed; open: mutants; ...
+  12 passed, 0 failed
+
+Commit b41c9ec adds the rows that both runs wrote to ``runs/signoff.csv``
+(and drops the retired ECO configuration's rows). The clone then took
+that commit and ran ``signoff run signoff/odawara_pdcch.toml --release``
+(release-6) and ``signoff run signoff/odawara_pdcch_1500.toml
+--release`` (release-7)::
+
+  release-6, 17.8 minutes
+  PASS  slack        42 of 42 items passed, 345 s
+  FAIL  mutants      1 of 2 items passed, 689 s
+  PASS  power        4 of 4 items passed, 844 s
+  PASS  ir           2 of 2 items passed, 1005 s
+  PASS  clocks       16 of 16 items passed, 1052 s
+  FAIL  goals        3 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  release-7, 21.9 minutes
+  PASS  slack        42 of 42 items passed, 357 s
+  PASS  drc          3 of 3 items passed, 913 s
+  FAIL  mutants      1 of 2 items passed, 961 s
+  PASS  clocks       16 of 16 items passed, 1154 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_1500 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.4 is therefore **not signed off**. The 1,500 MHz grade fails
+on the mutant draw alone and the 1,350 MHz grade on the mutant draw and
+its leakage goal, all listed with three attempts each. The 1,500 MHz
+grade meets 666.7 ps and both of its goals.
+
+In the same clone ``make handoff`` and ``make handoff GRADE=1500`` built
+every view of both grades, 114 s each, into ``build/handoff/`` and
+``build/grade_1500/handoff/``, with both links of the equivalence chain
+EQUIVALENT in each and the pin comparison passing in each (``CHECK PINS
+PASS: size and 295 signal pins equal the table, 295 shapes``). Their
+timing views equal those of the project's build, from which ``make
+views-compare`` wrote ``runs/views_1.3_1.4-1350_*.txt`` and
+``runs/views_1.3_1.4-1500_*.txt``.
 
 Release 1.3
 -----------
