@@ -109,7 +109,8 @@ in 716 s::
   == ci-checks-1500  pass   206 s, see build/ci/ci-checks-1500.log
   12 passed, 0 failed, 1232 s
 
-Its DEFs equal those of the project's own build (SHA-256
+CI on the recorded commit c5c2d79 (ci-15, same conditions) passed 12 of
+12 in 1,180 s. Its DEFs equal those of the project's own build (SHA-256
 ``3cc123b1b98e08a3``... and ``024265f5427305c1``...).
 
 A clean clone of a8d5fe9, with ``build/`` on an empty cache folder,

@@ -77,3 +77,4 @@ signoff-12,1350,release.rst,sign-off,76461,18648,88335,220.32x144.72,70.3,12.7,0
 signoff-13,1500,release.rst,sign-off,74361,18648,89305,220.32x144.72,71.0,9.7,0,9.7,7.9,,,0,14791,89.18,1.5704,make signoff GRADE=1500 SIGNOFF_FLAGS=--record in the same clone on speed-3: SIGNOFF OPEN; 27 pass; mutants open; goals 4 of 4; own checks 12 of 12; IR drop 1.80%; 21.2 min
 release-6,1350,release.rst,sign-off,76461,18648,88335,220.32x144.72,70.3,12.7,0,12.7,8.4,,,0,14581,80.24,1.4920,release 1.4: signoff run signoff/odawara_pdcch.toml --release on b41c9ec in the clone of signoff-12: SIGNOFF FAIL; 27 pass; mutants and leakage goal fail; record 16 of 16; make handoff passes (114 s)
 release-7,1500,release.rst,sign-off,74361,18648,89305,220.32x144.72,71.0,9.7,0,9.7,7.9,,,0,14791,89.18,1.5704,release 1.4: signoff run signoff/odawara_pdcch_1500.toml --release on b41c9ec in the same clone: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; make handoff GRADE=1500 passes (114 s)
+ci-15,1350+1500,release.rst,CI,,,,,,,,,,,,,,,,.ci/run in a clean clone of c5c2d79 with an empty HOME: 12 passed 0 failed in 1180 s
