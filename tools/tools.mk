@@ -32,3 +32,10 @@ REPAIR_HOOK := tools/hooks/repair_price.tcl
 REPAIR_AREA_PER_PERIOD.1500 := 10
 REPAIR_AREA_PER_PERIOD = $(REPAIR_AREA_PER_PERIOD.$(GRADE))
 export REPAIR_HOOK REPAIR_AREA_PER_PERIOD
+
+# HOLD PADDING
+# Hold repair also pads ends that meet the margin, unless a footprint turns
+# that off.
+HOLD_PADDING.compact := off
+HOLD_PADDING = $(HOLD_PADDING.$(FOOTPRINT))
+export HOLD_PADDING

@@ -4,3 +4,11 @@
 if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && $::env(REPAIR_AREA_PER_PERIOD) ne ""} {
   set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
 }
+
+# Hold repair pads ends that already meet the margin, for coupling and
+# variation, unless told to keep nothing in hand there. A footprint whose
+# hold margins are derived from its routed difference to sign-off turns
+# the padding off.
+if {[info exists ::env(HOLD_PADDING)] && $::env(HOLD_PADDING) eq "off"} {
+  set ::hold_repair_options -hold_missed_only
+}
