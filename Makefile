@@ -4,14 +4,19 @@ include flow/config.mk
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is no speed grade, use one of $(GRADES))
 endif
+ifeq ($(filter $(GRADE),$(FOOTPRINT_GRADES.$(FOOTPRINT))),)
+$(error FOOTPRINT=$(FOOTPRINT) takes GRADE $(or $(FOOTPRINT_GRADES.$(FOOTPRINT)),of none), not $(GRADE); footprints are $(FOOTPRINTS))
+endif
 CORE_PERIOD_PS := $(GRADE_PERIOD_PS.$(GRADE))
-export CORE_PERIOD_PS
-# The folder follows the grade even where a calling make exports its own,
-# and only the command line can name another.
-BUILD_DIR := $(if $(GRADE_SUFFIX.$(GRADE)),build/grade$(GRADE_SUFFIX.$(GRADE)),build)
+START_UTILIZATION_PCT := $(START_UTILIZATION.$(FOOTPRINT))
+export CORE_PERIOD_PS FOOTPRINT START_UTILIZATION_PCT
+# The folder follows the configuration even where a calling make exports
+# its own, and only the command line can name another.
+CONFIG_SUFFIX := $(GRADE_SUFFIX.$(GRADE))$(FOOTPRINT_SUFFIX.$(FOOTPRINT))
+BUILD_DIR := $(if $(FOOTPRINT_SUFFIX.$(FOOTPRINT)),build/$(FOOTPRINT),$(if $(GRADE_SUFFIX.$(GRADE)),build/grade$(GRADE_SUFFIX.$(GRADE)),build))
 export BUILD_DIR
 RTL_FILES ?= rtl/pdcch_pkg.sv $(filter-out rtl/pdcch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX.$(GRADE)).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(CONFIG_SUFFIX).toml
 DESIGN_FILE := design$(GRADE_SUFFIX.$(GRADE)).json
 OPENROAD ?= openroad
 
@@ -43,6 +48,13 @@ $(STAMPS)/grade.sha: FORCE
 	@new=$@.$$$$; echo $(CORE_PERIOD_PS) $(REPAIR_AREA_PER_PERIOD) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
+# The footprint reaches the layout scripts from the environment, and
+# synthesis does not read it.
+$(STAMPS)/footprint.sha: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; echo $(FOOTPRINT) $(START_UTILIZATION_PCT) | sha256sum | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
 # SYNTHESIS
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -70,7 +82,7 @@ ifdef LAYOUT_FROZEN
 stage =
 else
 define stage
-$(BUILD_DIR)/$(1)/$(1).odb: $(call stamp,$(2) flow/$(1).tcl $(3) $(STAGE_SETTINGS)) $(STAMPS)/grade.sha
+$(BUILD_DIR)/$(1)/$(1).odb: $(call stamp,$(2) flow/$(1).tcl $(3) $(STAGE_SETTINGS)) $(STAMPS)/grade.sha $(STAMPS)/footprint.sha
 	@rm -rf $(BUILD_DIR)/$(1) && mkdir -p $(BUILD_DIR)/$(1)
 	$(PNR) $(PNR_OPTIONS) flow/$(1).tcl > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/$(1).log; rm -f $$@; exit 1)
 endef
@@ -119,16 +131,21 @@ include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # The function sign-off needs only the sources, so it runs beside the
-# flow, for both grades' configurations. Both grades are then laid out
-# side by side, and the steps on the routed layouts run side by side as
-# well. Each step writes its own log and status, every step runs even
-# when another fails, and the last line counts them. Thread counts are
-# pinned by the stage scripts, the checks and the equivalence jobs.
+# flow, for all three configurations. The flows of CI_LAYOUTS are then
+# laid out side by side, the compact derivative's first, and the steps on
+# the routed layouts run side by side as well. Each step writes its own
+# log and status, every step runs even when another fails, and the last
+# line counts them. Thread counts are pinned by the stage scripts, the
+# checks and the equivalence jobs.
 CI_DIR = $(BUILD_DIR)/ci
-CI_GRADE := 1500
-CI_BESIDE := ci-function ci-function-$(CI_GRADE) bench-four-state
+CONFIG_ARGS.compact := FOOTPRINT=compact
+CONFIG_ARGS.1350 :=
+CONFIG_ARGS.1500 := GRADE=1500
+CI_OTHERS := compact 1500
+CI_LAYOUTS ?= compact 1350 1500
+CI_BESIDE := ci-function $(addprefix ci-function-,$(CI_OTHERS)) bench-four-state
 CI_FIRST := ci-model ci-cases ci-flow
-CI_ROUTED := ci-layout ci-layout-$(CI_GRADE) ci-early ci-equiv ci-checks ci-checks-$(CI_GRADE)
+CI_ROUTED := $(addprefix ci-layout-,$(CI_LAYOUTS)) ci-early ci-equiv $(addprefix ci-checks-,$(CI_LAYOUTS))
 CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)
 ci_step = ( start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$(1).status )
@@ -147,7 +164,7 @@ ci:
 	  read status seconds < $(CI_DIR)/$$step.status || { status=1; seconds=0; }; \
 	  if [ "$$status" = 0 ]; then passed=$$((passed + 1)); result=pass; \
 	  else failed=$$((failed + 1)); result=FAIL; tail -n 20 $(CI_DIR)/$$step.log; fi; \
-	  printf "== %-15s %-4s %5d s, see %s\n" $$step $$result $$seconds $(CI_DIR)/$$step.log; \
+	  printf "== %-19s %-4s %5d s, see %s\n" $$step $$result $$seconds $(CI_DIR)/$$step.log; \
 	done; \
 	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
@@ -158,26 +175,30 @@ ci-model:
 ci-cases:
 	python3 tests/gen_cases.py --check
 	python3 scripts/grade_design.py --check
+	python3 scripts/shift_pin_table.py tests/pins/release_1.2.txt --size 213.84 142.56 --shift-tracks -67 \
+	  | diff - tests/pins/compact_1.5.txt
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-# The other grade's design file differs in its clock alone, so its bench
-# runs are repeated and the mutant draw is not.
-ci-function-$(CI_GRADE):
-	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-function-grade
+# The other configurations' design files differ from the default's in
+# the clock alone or not at all, so their bench runs are repeated and the
+# mutant draw is not.
+$(addprefix ci-function-,$(CI_OTHERS)): ci-function-%:
+	@$(MAKE) --no-print-directory $(CONFIG_ARGS.$*) ci-function-config
 
-.PHONY: ci-function-grade
-ci-function-grade:
+.PHONY: ci-function-config
+ci-function-config:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/function
 
-# Both grades' flows, side by side; the step fails if either does.
+# The flows side by side; the step fails if any does.
 ci-flow:
-	@$(MAKE) --no-print-directory layout > $(CI_DIR)/ci-flow-1350.log 2>&1 & default=$$!; \
-	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) layout > $(CI_DIR)/ci-flow-$(CI_GRADE).log 2>&1; other=$$?; \
-	wait $$default; first=$$?; \
-	tail -n 5 $(CI_DIR)/ci-flow-1350.log $(CI_DIR)/ci-flow-$(CI_GRADE).log; \
-	test $$first -eq 0 -a $$other -eq 0
+	@pids=""; \
+	$(foreach config,$(CI_LAYOUTS),$(MAKE) --no-print-directory $(CONFIG_ARGS.$(config)) layout \
+	  > $(CI_DIR)/ci-flow-$(config).log 2>&1 & pids="$$pids $$!"; ) \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for config in $(CI_LAYOUTS); do tail -n 5 $(CI_DIR)/ci-flow-$$config.log; done; \
+	test $$failed -eq 0
 
 # The routed layout: legal placement and macros, a connected grid, no
 # router marker, open or unrouted net, and no negative slack that the
@@ -185,8 +206,8 @@ ci-flow:
 ci-layout: layout
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(BUILD_DIR)/signoff/layout
 
-ci-layout-$(CI_GRADE):
-	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) ci-layout
+$(addprefix ci-layout-,$(CI_LAYOUTS)): ci-layout-%:
+	@$(MAKE) --no-print-directory $(CONFIG_ARGS.$*) ci-layout
 
 ci-early: early
 
@@ -195,12 +216,12 @@ ci-equiv: equiv-synth
 	@$(MAKE) --no-print-directory equiv
 
 # The equivalence chain of the default grade is the step ci-equiv, so its
-# routed checks leave it out; the other grade runs all of them.
-ci-checks: layout
+# routed checks leave it out; the other configurations run all of them.
+ci-checks-1350: layout
 	@$(MAKE) --no-print-directory checks-routed ROUTED_CHECKS="$(filter-out equiv-chain,$(ROUTED_CHECKS))"
 
-ci-checks-$(CI_GRADE):
-	@$(MAKE) --no-print-directory GRADE=$(CI_GRADE) checks-routed
+$(addprefix ci-checks-,$(filter-out 1350,$(CI_LAYOUTS))): ci-checks-%:
+	@$(MAKE) --no-print-directory $(CONFIG_ARGS.$*) checks-routed
 
 # METAL-ONLY CHANGES
 # The route comparison and the report of touched paths, for an ECO on a

@@ -73,19 +73,19 @@ the hold buffers at the SRAM pins without taps.
      - orientation
    * - RB0
      - ``u_reg_buffer.g_bank[0].u_high.u_ram``
-     - 17.712, 107.040
+     - 17.712, 104.880
      - R0
    * - RB1
      - ``u_reg_buffer.g_bank[0].u_low.u_ram``
-     - 34.432, 107.040
+     - 34.432, 104.880
      - MY
    * - RB2
      - ``u_reg_buffer.g_bank[1].u_high.u_ram``
-     - 66.704, 107.040
+     - 66.704, 104.880
      - R0
    * - RB3
      - ``u_reg_buffer.g_bank[1].u_low.u_ram``
-     - 83.424, 107.040
+     - 83.424, 104.880
      - MY
    * - CE0
      - ``u_dmrs_estimator.g_store[0].u_sram.u_ram``
@@ -101,11 +101,11 @@ the hold buffers at the SRAM pins without taps.
      - R0
    * - LL0
      - ``u_classifier.u_ll0.u_ram``
-     - 173.488, 107.040
+     - 173.488, 104.880
      - R0
    * - LL1
      - ``u_classifier.u_ll1.u_ram``
-     - 190.208, 107.040
+     - 190.208, 104.880
      - MY
    * - LL2
      - ``u_classifier.u_ll2.u_ram``
@@ -127,8 +127,8 @@ outline.
   alone with its pins west, in the channel it shares with CE1.
 * The LL store is one pair in each east corner. LL0 and LL2 face the
   classifier, and LL1 and LL3 face the channel along the east edge.
-* The two SRAM rows leave 62.88 um of full-width rows between them
-  (y = 44.16 to 107.04 um).
+* The two SRAM rows leave 60.72 um of full-width rows between them
+  (y = 44.16 to 104.88 um).
 * A soft placement blockage 4.32 um wide runs along every SRAM pin edge.
   It keeps global placement out of the strip where the wires to the 139
   signal pins leave the macro, and leaves the strip to repair and legalization,
@@ -601,6 +601,227 @@ Every other setting, the swap margins below included, is shared. The
 design file of the 1,500 MHz grade is generated from ``design.json`` by
 ``scripts/grade_design.py``, and CI checks that it is current.
 
+
+Compact derivative
+------------------
+
+The compact derivative (``odawara_pdcch_compact``) is the 1,350 MHz
+grade's netlist on a smaller outline, for a lower-cost part. It keeps the
+grade's function, clock, ports, pin order, pin sides and pin layer, and
+takes a new footprint. ``make FOOTPRINT=compact`` lays it out in
+``build/compact/`` and ``signoff/odawara_pdcch_compact.toml`` judges it
+with the grade's design file and bench. We derived the plan below from
+release 1.4's 1,350 MHz layout before the first run.
+
+Outline
+~~~~~~~
+
+The floorplan stage sizes the outline by the rule of the Outline section,
+with a start target of 70% in place of the frozen die. On the grade's
+netlist the nearest 3:2 die on the 2.16 um snap is 213.84 x 142.56 um
+(30,485.0 um2, 91.05% of the grade's die).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - full footprint
+     - compact
+   * - die
+     - 224.64 x 149.04 um
+     - 213.84 x 142.56 um
+   * - core
+     - 220.32 x 144.72 um
+     - 209.52 x 138.24 um
+   * - core outside the keep-out
+     - 31,363.0 um2
+     - 28,442.1 um2
+   * - cells, SRAMs and taps at the floorplan
+     - 12,079.9 + 7,724.6 + 169.0 um2
+     - 12,079.9 + 7,724.6 + 155.0 um2
+   * - start planned by the floorplan stage
+     - 63.68%
+     - 70.18%
+   * - start read by the floorplan check
+     - 63.54%
+     - 70.03%
+   * - target of the floorplan check
+     - 63% +- 1
+     - 70% +- 1
+
+The floorplan check takes its target from the configuration
+(``START_UTILIZATION`` in ``flow/config.mk``), and ``make
+check-selftests`` shows it refusing each footprint's floorplan against the
+other footprint's target.
+
+SRAM arrangement and routing demand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Kept against the west edge, the keep-out and the east edge, the SRAMs
+would give all the lost width to the array's column between the estimate
+store and the LL pairs, 67.2 um wide in release 1.4 and 56.4 um here
+(-16%), and the band between the SRAM rows loses 6.48 um of its 60.72 um
+height. We measured release 1.4's demand per region with ``make
+route-demand`` (``scripts/route_demand.py`` on the routed DEF, and the
+router's own use per gcell from its global route).
+
+.. list-table:: Routing demand of release 1.4, 1,350 MHz
+   :header-rows: 1
+
+   * - region
+     - wire, H / V
+     - router use, H / V
+     - H gcells over 90% / 100%
+   * - array column, 67.2 x 144.7 um
+     - 23.0 / 26.5%
+     - 63.0 / 56.4%
+     - 958 / 4
+   * - band between the SRAM rows, 220.3 x 60.7 um
+     - 24.9 / 26.1%
+     - 65.3 / 56.5%
+     - 1,300 / 14
+   * - array column within the band
+     - 30.8 / 32.6%
+     - 70.9 / 62.1%
+     - 853 / 4
+   * - north, between RB3 and LL0
+     - 16.9 / 19.1%
+     - 55.3 / 49.3%
+     - 28 / 0
+   * - the nine pin channels
+     - 6.6 to 15.7 / 11.5 to 27.4%
+     - 45 to 56 / 42 to 58%
+     - at most 27 / 0
+   * - core
+     - 20.5 / 21.0%
+     - 60.4 / 53.3%
+     - 2,733 / 16
+
+Wire is the routed length in each layer's direction over the free track
+length. The router's use counts its 25% reserve, the straps and the
+blockages, so 100% is its limit. The tightest region is the array within
+the band on the horizontal layers, and its hottest 20 um windows lie at
+x = 142 to 182 um, y = 42 to 82 um, where the array meets the LL pairs.
+Scaled to the narrower column (x 1.19) and the lower band (x 1.11), the
+array within the band would reach 75 to 84% of the router's capacity on
+the horizontal layers, with 480 to 2,500 gcells over it, where release
+1.4 has 4. The averages stay below the limits, but the tail does not, so
+we take the area from the channels and corners, and spread the array by
+demand.
+
+* The estimate store turns round. CE0 stands with its back against the
+  keep-out and its pins east, CE1 faces it across one channel, and CE2
+  stands back to back with CE1 with its pins east into the array. The
+  row ends 15.55 um further west, and the array's column is 71.98 um
+  wide (+7% on release 1.4), so the south half of the array gains
+  rows. CE2's 139 pins now face the precompute that reads them.
+* The REG buffer and the LL pairs keep their places against the west and
+  east edges, with the same channels. The north region between RB3 and
+  LL0 narrows from 73.3 to 62.5 um. It ran at 55% of the router's
+  capacity, the lowest of the open regions.
+* Channels stay 15.552 um. The pin channels ran at 45 to 58%, and a
+  narrower one leaves rows under the 14 um that the taps need.
+
+.. list-table:: SRAM positions of the compact derivative (lower-left corners, um)
+   :header-rows: 1
+
+   * - SRAM
+     - x, y
+     - orientation
+     - pins face
+   * - RB0, RB1
+     - 17.712 and 34.432, 98.400
+     - R0, MY
+     - west channel, shared channel
+   * - RB2, RB3
+     - 66.704 and 83.424, 98.400
+     - R0, MY
+     - shared channel, north region
+   * - CE0
+     - 25.000, 2.160
+     - MY
+     - channel shared with CE1
+   * - CE1, CE2
+     - 57.272 and 73.992, 2.160
+     - R0, MY
+     - channel shared with CE0, array
+   * - LL0, LL1
+     - 162.688 and 179.408, 98.400
+     - R0, MY
+     - array, east channel
+   * - LL2, LL3
+     - 162.688 and 179.408, 2.160
+     - R0, MY
+     - array, east channel
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Global placement of release 1.4 read a minimum feasible density of 0.641
+(13,430 um2 of cells on 20,965 um2 of free rows). The compact core has
+2,921 um2 less, all of it free rows, so the same cells need 0.744. Timing
+repair inside global placement added 2.0% in release 1.4, and the routed
+cells fill about 0.81 of the free rows. We set the target density to 0.80
+(0.70 in the grades), which leaves about 4 points over the feasible
+density for spreading, and turn on routability-driven placement, so that
+the placer widens cells where its own estimate of demand runs high, at
+the LL pair corners first. The grades keep their settings.
+
+Pins
+~~~~
+
+The pins keep their edges, order, layer, pitch and interface gaps. Only
+their positions move, with the centre of the span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span between the SRAM rows
+     - pins, extent
+     - pin centres
+   * - west
+     - 50.24 um (y = 46.16 to 96.40 um)
+     - 248, 49.152 um
+     - y = 46.716 to 95.868 um
+   * - east
+     - 50.24 um
+     - 47, 9.984 um
+     - y = 66.300 to 76.284 um
+
+Four tracks stay the pitch, because the west set at four tracks fits the
+span with 1.09 um to spare, and three tracks would leave the router no
+free track between neighbouring wires. The floorplan check holds the new
+positions to the same rules, and the hand-off compares the derivative's
+abstract with its own pin table (``tests/pins/compact_1.5.txt``).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches (M5 at 8.1 um, M6 to M9 at
+10.8 um), with offsets from the core's corner, so each strap lies where
+it lies in the grades relative to the south-west corner. The block draws
+the same current over 9.2% less core, so we expect the static drop to
+rise in proportion, from 1.60% (signoff-12) to about 1.76%, against the
+3% limit, with each SRAM at 2 mW.
+
+Spares
+~~~~~~
+
+The spare settings stay: 88 clusters of the same mix (880 cells, 1.0% of
+the grade's 88,335 placed cells), one in every tile of a 10 x 6 grid that
+rows cover at least half of, and the rest by the cells of the metric
+array and the classifier. The tiles shrink with the core to 20.95 x
+23.04 um.
+
+Timing
+~~~~~~
+
+The longest wires (the west pins to the input stage, the REG buffer to
+the precompute, the tree levels to the classifier) shorten by about 5%,
+and denser rows add detours and hold buffers in the array. We expect the
+worst setup slack within 5 ps of the grade's +12.7 ps (signoff-12) and
+hold as in the grade, and we judge the first layout at global routing.
 
 Timing budget
 -------------

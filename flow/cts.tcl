@@ -7,8 +7,7 @@ set out $build/cts
 # view, which serves both.
 define_corners slow fast
 read_db $build/place/place.odb
-foreach lib $lib_files { read_liberty -corner slow $lib }
-foreach lib $lib_files { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
+read_corner_libraries
 set ::scan_en_free 1
 read_sdc constraints/func.sdc
 
@@ -94,7 +93,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 puts "end flops swapped to SLVT: [llength $end_flops]"
 estimate_parasitics -placement
 repair_timing -setup -skip_gate_cloning -skip_remap -setup_margin 20
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -5,8 +5,7 @@ set out $build/droute
 # CORNERS
 define_corners slow fast
 read_db $build/groute/groute.odb
-foreach lib $lib_files { read_liberty -corner slow $lib }
-foreach lib $lib_files { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
+read_corner_libraries
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -42,8 +41,8 @@ global_route -start_incremental
 repair_timing -setup -skip_gate_cloning -skip_remap -setup_margin 10
 # Hold repair would also pad ends that already meet the margin, so it runs
 # only when some end misses.
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 3} {
-  repair_timing -hold -hold_margin 3
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $routed_hold_margin} {
+  repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
 }
 detailed_placement
 global_route -end_incremental

@@ -6,8 +6,7 @@ set out $build/final
 # Timing here is sign-off's function mode, with scan_en held at 0.
 define_corners slow fast
 read_db $build/vtswap/vtswap.odb
-foreach lib $lib_files { read_liberty -corner slow $lib }
-foreach lib $lib_files { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
+read_corner_libraries
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_parasitics

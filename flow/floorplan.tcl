@@ -136,17 +136,32 @@ set x [expr {$x + 2 * $sram_width + $sram_channel}]
 place_sram [lindex $reg_buffer 2] $x $north R0 RB2
 place_sram [lindex $reg_buffer 3] [expr {$x + $sram_width}] $north MY RB3
 
-set x [expr {[lindex $keepout 2] + $sram_channel}]
-place_sram [lindex $estimate_store 0] $x $south R0 CE0
-place_sram [lindex $estimate_store 1] [expr {$x + $sram_width}] $south MY CE1
-set x [expr {$x + 2 * $sram_width + $sram_channel}]
-place_sram [lindex $estimate_store 2] $x $south R0 CE2
+if {$estimate_store_at_keepout} {
+  set x [lindex $keepout 2]
+  place_sram [lindex $estimate_store 0] $x $south MY CE0
+  set x [expr {$x + $sram_width + $sram_channel}]
+  place_sram [lindex $estimate_store 1] $x $south R0 CE1
+  place_sram [lindex $estimate_store 2] [expr {$x + $sram_width}] $south MY CE2
+} else {
+  set x [expr {[lindex $keepout 2] + $sram_channel}]
+  place_sram [lindex $estimate_store 0] $x $south R0 CE0
+  place_sram [lindex $estimate_store 1] [expr {$x + $sram_width}] $south MY CE1
+  set x [expr {$x + 2 * $sram_width + $sram_channel}]
+  place_sram [lindex $estimate_store 2] $x $south R0 CE2
+}
 
 set x [expr {$core_right - $sram_channel - 2 * $sram_width}]
-place_sram [lindex $ll_store 0] $x $north R0 LL0
-place_sram [lindex $ll_store 1] [expr {$x + $sram_width}] $north MY LL1
-place_sram [lindex $ll_store 2] $x $south R0 LL2
-place_sram [lindex $ll_store 3] [expr {$x + $sram_width}] $south MY LL3
+if {$ll_store_face_to_face} {
+  place_sram [lindex $ll_store 0] $x $north MY LL0
+  place_sram [lindex $ll_store 1] [expr {$x + $sram_width + $sram_channel}] $north R0 LL1
+  place_sram [lindex $ll_store 2] $x $south MY LL2
+  place_sram [lindex $ll_store 3] [expr {$x + $sram_width + $sram_channel}] $south R0 LL3
+} else {
+  place_sram [lindex $ll_store 0] $x $north R0 LL0
+  place_sram [lindex $ll_store 1] [expr {$x + $sram_width}] $north MY LL1
+  place_sram [lindex $ll_store 2] $x $south R0 LL2
+  place_sram [lindex $ll_store 3] [expr {$x + $sram_width}] $south MY LL3
+}
 
 # KEEP-OUT
 # The corner is reserved for the modem's monitor: no cell, no wire and no

@@ -5,8 +5,7 @@ set out $build/groute
 # CORNERS
 define_corners slow fast
 read_db $build/cts/cts.odb
-foreach lib $lib_files { read_liberty -corner slow $lib }
-foreach lib $lib_files { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
+read_corner_libraries
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -55,7 +54,12 @@ report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints_
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_gate_cloning -skip_remap -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {$hold_recovery} {
+  source flow/hold_recovery.tcl
+  recover_hold_buffers $hold_margin 2.0
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 check_placement

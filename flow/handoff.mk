@@ -44,8 +44,9 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(call stamp,$(FINAL_DB) flow/abstract.tcl flow/se
 
 # PINS
 # A chip team takes each release into the same slot, so the abstract's
-# size and signal pins must equal release 1.2's, shape by shape.
-HANDOFF_PIN_TABLE ?= tests/pins/release_1.2.txt
+# size and signal pins must equal the footprint's table, shape by shape:
+# release 1.2's for both grades, release 1.5's for the compact derivative.
+HANDOFF_PIN_TABLE ?= $(PIN_TABLE.$(FOOTPRINT))
 
 $(HANDOFF_DIR)/pins.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_PIN_TABLE) scripts/lef_pins.py
 	@python3 scripts/lef_pins.py $< --compare $(HANDOFF_PIN_TABLE) > $@.new || (cat $@.new; rm -f $@.new; exit 1)

@@ -11,8 +11,7 @@ set sdc_out [expr {[info exists ::env(HANDOFF_SDC_OUT)] ? $::env(HANDOFF_SDC_OUT
 # that the port budgets count from are those of the routed tree.
 define_corners slow fast
 read_db $final/final.odb
-foreach lib $lib_files { read_liberty -corner slow $lib }
-foreach lib $lib_files { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
+read_corner_libraries
 foreach corner {slow fast} {
   read_spef -corner $corner $final/$design.spef
 }

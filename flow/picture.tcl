@@ -16,6 +16,20 @@ set hidden {}
 foreach layer $hidden_layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
+
+# CONGESTION
+# The DEF holds no global routes, so the congestion picture routes
+# the placed design again with the routing stage's layers and reserve,
+# and shows the router's use of every gcell over the cells.
+if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)} {
+  set_thread_count 4
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -allow_congestion -verbose
+  gui::set_heatmap Routing ShowLegend 1
+  lappend hidden -display_option [list "Heat Maps/Routing Congestion" true]
+}
+
 set width 1000
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)

@@ -22,7 +22,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The scan enable gets a tree of its own once the copies exist, so repair
 # leaves its net alone until then.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density $place_density
+set place_options [list -timing_driven -density $place_density]
+if {$place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # SPARE CELLS
 source flow/spare_cells.tcl

@@ -108,6 +108,38 @@ proc build_enable_tree {port_name} {
     lappend counts [llength $entries]
     incr level
   }
+
+  # ROOT
+  # The port drives a single root buffer, which is placed at the centre
+  # of the pin and the top buffers. The port cannot drive the top buffers
+  # itself, because the eastern ones saw 356 ps of slew against the kit's
+  # 320 ps, and repair then put two BUFx2 in series on the port net. A
+  # root at the pin would drive about 250 um of wire and leave about
+  # 265 ps at its far loads, too close to the limit once routed.
+  if {[llength $entries] > 1} {
+    set master [[ord::get_db] findMaster [lindex $enable_tree_cells [expr {min($level, [llength $enable_tree_cells] - 1)}]]]
+    set name [format "%s_tree_l%d_0" $port_name $level]
+    set root [odb::dbInst_create $block $master $name]
+    set root_net [odb::dbNet_create $block ${name}_net]
+    set pin_box [[$block findBTerm $port_name] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach entry $entries {
+      lassign $entry load_x load_y iterm
+      $iterm connect $root_net
+      incr x $load_x
+      incr y $load_y
+    }
+    set points [expr {[llength $entries] + 1}]
+    set x [expr {$x / $points}]
+    set y [expr {$y / $points}]
+    [$root findITerm Y] connect $root_net
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    set entries [list [list $x $y [$root findITerm A]]]
+    lappend counts 1
+  }
+
   foreach entry $entries {
     [lindex $entry 2] connect $net
   }

@@ -24,6 +24,70 @@ foreach vt {LVT RVT SLVT} {
 lappend lib_files $platform/lib/NLDM/fakeram_256x64.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 
+# TWO-CORNER SESSIONS
+# The timer builds every cell's arcs from the first library that holds it,
+# and the other corner gets only the groups that match them by pins, type,
+# sense and condition. The RVT SIMPLE file at FF holds an unconditional
+# group on XOR2 and XNOR2 (x1, x2) that the SS file lacks and that sign-off
+# times, so that file is read first and its cells are linked at FF. At SS
+# the group is then timed with its FF tables, which lowers hold slack there
+# and leaves setup as is. Every other file is linked at SS, because the tree
+# builder and repair size cells by the linked views: with the SEQ files
+# linked at FF the tree took 182 more buffers. The session stops on any
+# other group that one corner would drop.
+set fast_linked_files {*_SIMPLE_RVT_*}
+
+proc read_corner_libraries {} {
+  global lib_files fast_linked_files
+  set fast_first {}
+  foreach lib $lib_files {
+    foreach pattern $fast_linked_files {
+      if {[string match $pattern [file tail $lib]]} {
+        lappend fast_first $lib
+        break
+      }
+    }
+  }
+  foreach lib $fast_first { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
+  foreach lib $lib_files { read_liberty -corner slow $lib }
+  foreach lib $lib_files {
+    if {$lib ni $fast_first} {
+      read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    }
+  }
+
+  set groups [dict create]
+  foreach cell [get_lib_cells */*] {
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+      set edges [lsort [lmap arc [$arc_set timing_arcs] { list [$arc from_edge_name] [$arc to_edge_name] }]]
+      lappend arcs [list [lrange [$arc_set full_name] 1 end] [$arc_set role] [$arc_set when] $edges]
+    }
+    dict set groups [get_property $cell filename] [get_name $cell] $arcs
+  }
+  set missing {}
+  foreach lib $lib_files {
+    set twin [string map {_SS_ _FF_} $lib]
+    if {$twin eq $lib} continue
+    if {![dict exists $groups $lib] || ![dict exists $groups $twin]} {
+      error "no cells read from $lib or $twin"
+    }
+    lassign [expr {$lib in $fast_first ? [list $lib $twin] : [list $twin $lib]}] other linked
+    dict for {name arcs} [dict get $groups $other] {
+      set linked_arcs [expr {[dict exists $groups $linked $name] ? [dict get $groups $linked $name] : {}}]
+      foreach arc $arcs {
+        if {$arc ni $linked_arcs} {
+          set condition [expr {[lindex $arc 2] eq "" ? "unconditional" : "when [lindex $arc 2]"}]
+          lappend missing "[file tail $other] $name [lindex $arc 0] $condition"
+        }
+      }
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "groups that the linked views lack: [join $missing {, }]"
+  }
+}
+
 # FLOORPLAN
 # The core is 3:2, wider east to west, and sized so that cells, taps and
 # SRAMs fill the utilization below outside the keep-out. All sizes snap to
@@ -35,11 +99,30 @@ set grid_step 2.16
 
 # The outline was frozen with the RTL, at the size that the trial netlist
 # gave (62.7% planned at the floorplan). A later netlist keeps it: the
-# frozen netlist plans 63.8% of the core outside the keep-out.
-set frozen_die {224.64 149.04}
+# frozen netlist plans 63.8% of the core outside the keep-out. The compact
+# derivative's outline is the one that this netlist gives at a 70% start
+# (70.18% planned), frozen in the same way.
+set footprint [expr {[info exists ::env(FOOTPRINT)] ? $::env(FOOTPRINT) : "full"}]
+if {$footprint eq "full"} {
+  set frozen_die {224.64 149.04}
+} elseif {$footprint eq "compact"} {
+  set core_utilization 0.70
+  set frozen_die {213.84 142.56}
+} else {
+  error "footprint $footprint is neither full nor compact"
+}
 set core_margin 2.16
 set keepout {0 0 25 25}
 set sram_channel 15.552
+# In the compact derivative CE0 stands with its back to the keep-out and
+# CE2 back to back with CE1, so that the estimate store gives up one pin
+# channel to the array column.
+set estimate_store_at_keepout [expr {$footprint eq "compact"}]
+# The LL pairs of the compact derivative stand face to face, with their
+# backs to the array and to the east edge, so that the write bus that all
+# four share drops into one channel between them instead of wrapping round
+# the corners where the array meets them.
+set ll_store_face_to_face [expr {$footprint eq "compact"}]
 set sram_halo 0.54
 set pin_strip_width 4.32
 set tap_distance 25
@@ -54,16 +137,37 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # PLACEMENT
-set place_density 0.70
+# The compact derivative's cells fill about 74% of the free rows at global
+# placement, and its array meets the LL pairs where release 1.4 already ran
+# near capacity, so placement there also spreads cells by routing demand.
+set place_density [expr {$footprint eq "compact" ? 0.80 : 0.70}]
+set place_routability [expr {$footprint eq "compact"}]
 set core_chains 15
 set broadcast_units {u_precompute u_metric_array}
 set broadcast_fanout_limit 24
+
+# HOLD REPAIR
+# Margin of hold repair behind the tree and on global routes: the swap's
+# floor of 8 ps and the 1.3 ps that hold loses from the global routes to
+# the routed extraction, rounded up. On extracted wires the floor itself
+# is the margin. The repair hook may add options, and the compact
+# derivative takes out the hold buffers that the global routes show to be
+# spare.
+set hold_margin 10
+set routed_hold_margin 8
+set hold_repair_options {}
+set hold_recovery [expr {$footprint eq "compact"}]
 
 # SCAN ENABLE TREE
 # Groups of at most 24 pins by median splits, so every level stays under
 # the fanout limit of 32.
 set enable_tree_fanout 24
 set enable_tree_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The compact derivative's leaves are BUFx2, for area: no mode times a
+# change of scan_en, and 24 loads leave their slew far under the limit.
+if {$footprint eq "compact"} {
+  lset enable_tree_cells 0 BUFx2_ASAP7_75t_L
+}
 
 # SPARE CELLS
 # Clusters of ten cells for metal-only changes, one in every tile of a

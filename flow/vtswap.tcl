@@ -16,7 +16,7 @@ if {[info exists ::env(VTSWAP_THREADS)]} {
 # Both cover the most that the flow's timing reads an end better than
 # sign-off's, with room for the swap itself, in both grades.
 set setup_margin 10.0
-set hold_floor 9.0
+set hold_floor 8.0
 set tolerance 0.001 ;# below the timer's rounding
 set room 2.0 ;# over the margin, the least slack of a cell that is tried
 set batch_size 4000
@@ -39,8 +39,7 @@ if {![file isfile $input] || ![file readable $input]} {
 }
 define_corners slow fast
 read_db $input
-foreach lib $lib_files { read_liberty -corner slow $lib }
-foreach lib $lib_files { read_liberty -corner fast [string map {_SS_ _FF_} $lib] }
+read_corner_libraries
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_parasitics

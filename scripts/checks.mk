@@ -33,6 +33,63 @@ path-survey: $(CHECK_LAYOUT)
 	$(PNR) $(PNR_OPTIONS) scripts/path_survey.tcl > $(CHECKS_DIR)/path_survey.txt 2>&1; \
 	$(call verdict,PATH_SURVEY,$(CHECKS_DIR)/path_survey.txt)
 
+# CLOCK SKEW ON THE STAGES' WORST PATHS
+# Setup at SS and hold at FF, one session each, on the routed layout with
+# its SPEF. The layout is no prerequisite, because make would build a
+# missing one. The script refuses it instead.
+PATH_SKEW_LAYOUT ?= $(BUILD_DIR)/final/final.odb
+PATH_SKEW_SPEF ?= $(BUILD_DIR)/final/$(DESIGN).spef
+PATH_SKEW_STAGES ?= scripts/stages.txt
+PATH_SKEW_WINDOW ?= 20
+
+.PHONY: path-skew path-skew-selftest
+
+path-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; rm -f $(CHECKS_DIR)/path_skew.txt; \
+	for corner in slow fast; do \
+	  report=$(CHECKS_DIR)/path_skew_$$corner.txt; \
+	  CHECK_DB=$(PATH_SKEW_LAYOUT) CHECK_SPEF=$(PATH_SKEW_SPEF) CHECK_STAGES=$(PATH_SKEW_STAGES) \
+	  CHECK_CORNER=$$corner CHECK_WINDOW=$(PATH_SKEW_WINDOW) CHECK_ROWS=$(CHECKS_DIR)/path_skew_$$corner.tsv \
+	  $(PNR) $(PNR_OPTIONS) scripts/path_skew.tcl > $$report 2>&1; \
+	  status=$$?; \
+	  cat $$report >> $(CHECKS_DIR)/path_skew.txt; echo >> $(CHECKS_DIR)/path_skew.txt; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$report)" != "PATH SKEW PASS" ]; then \
+	    reason=$$(grep -m 1 "^PATH SKEW FAIL" $$report | sed 's/^PATH SKEW FAIL: //'); \
+	    failed="$$failed $$corner: $${reason:-exit $$status without a verdict};"; \
+	  fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "PATH SKEW PASS" | tee -a $(CHECKS_DIR)/path_skew.txt; \
+	else echo "PATH SKEW FAIL:$${failed%;}, see $(CHECKS_DIR)/path_skew.txt" | tee -a $(CHECKS_DIR)/path_skew.txt; exit 1; fi
+
+# The survey must refuse a stage that names no register, a stage whose
+# registers have no timed path (the spare flops), a missing SPEF, and a
+# report of a form it does not read (the bounded APB crossing into the
+# configuration copy, which has no clock paths).
+PATH_SKEW_SELFTEST = $(CHECKS_DIR)/selftest/path_skew
+
+path-skew-selftest:
+	@rm -rf $(PATH_SKEW_SELFTEST) && mkdir -p $(PATH_SKEW_SELFTEST)
+	@cp $(PATH_SKEW_STAGES) $(PATH_SKEW_SELFTEST)/no_register.txt
+	@echo "P6 u_precompute.no_such_register*" >> $(PATH_SKEW_SELFTEST)/no_register.txt
+	@cp $(PATH_SKEW_STAGES) $(PATH_SKEW_SELFTEST)/no_path.txt
+	@echo "P6 spare_*" >> $(PATH_SKEW_SELFTEST)/no_path.txt
+	@echo "P6 u_cfg_sync.ctx_q*" > $(PATH_SKEW_SELFTEST)/crossing.txt
+	@failed=0; \
+	for case in "no_register|stage P6 matches no register|PATH_SKEW_STAGES=$(PATH_SKEW_SELFTEST)/no_register.txt" \
+	    "no_path|stage P6 has no setup path|PATH_SKEW_STAGES=$(PATH_SKEW_SELFTEST)/no_path.txt" \
+	    "missing_spef|CHECK_SPEF: cannot read|PATH_SKEW_SPEF=$(PATH_SKEW_SELFTEST)/missing.spef" \
+	    "crossing|report line [0-9]* not understood|PATH_SKEW_STAGES=$(PATH_SKEW_SELFTEST)/crossing.txt PATH_SKEW_WINDOW=1000"; do \
+	  name=$${case%%|*}; rest=$${case#*|}; expected=$${rest%%|*}; settings=$${rest#*|}; \
+	  folder=$(PATH_SKEW_SELFTEST)/$$name; \
+	  if $(MAKE) --no-print-directory path-skew CHECKS_DIR=$$folder $$settings > $$folder.log 2>&1; then \
+	    echo "path skew passed $$name"; failed=1; \
+	  elif grep -q "^PATH SKEW FAIL: slow: $$expected" $$folder/path_skew.txt; then \
+	    echo "path skew refuses $$name: $$(tail -n 1 $$folder/path_skew.txt)"; \
+	  else echo "path skew failed $$name for another reason, see $$folder/path_skew.txt"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CHECK PATH_SKEW_SELFTEST PASS"; else echo "CHECK PATH_SKEW_SELFTEST FAIL"; exit 1; fi
+
 fanout: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_DIR)
 	@CHECK_DB=$(CHECK_LAYOUT) \
@@ -150,6 +207,9 @@ spare-check: $(CHECK_LAYOUT)
 # output drives nothing.
 .PHONY: check-selftests
 
+# The other footprint's start target is a bad input for this one.
+OTHER_START = $(START_UTILIZATION.$(firstword $(filter-out $(FOOTPRINT),$(FOOTPRINTS))))
+
 check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $(BUILD_DIR)/final/final.odb
 	@mkdir -p $(CHECKS_DIR)/selftest
 	@CHECK_DB=$(BUILD_DIR)/floorplan/floorplan.odb SHUFFLED_DB=$(CHECKS_DIR)/selftest/shuffled.odb \
@@ -162,6 +222,12 @@ check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $
 	elif grep -q "^CHECK FLOORPLAN FAIL: west pins out of order" $(CHECKS_DIR)/selftest/floorplan.txt; then \
 	  echo "floorplan check refuses shuffled pins: $$(grep '^CHECK FLOORPLAN FAIL' $(CHECKS_DIR)/selftest/floorplan.txt)"; \
 	else echo "floorplan check failed shuffled pins for another reason, see $(CHECKS_DIR)/selftest/floorplan.txt"; failed=1; fi; \
+	if $(MAKE) --no-print-directory floorplan-check START_UTILIZATION_PCT=$(OTHER_START) \
+	    CHECK_LAYOUT=$(BUILD_DIR)/floorplan/floorplan.odb CHECKS_DIR=$(CHECKS_DIR)/selftest/start > /dev/null 2>&1; then \
+	  echo "floorplan check passed a start target of $(OTHER_START)%"; failed=1; \
+	elif grep -q "^CHECK FLOORPLAN FAIL: .*start utilization [0-9.]*% is outside $(OTHER_START)% +- 1" $(CHECKS_DIR)/selftest/start/floorplan.txt; then \
+	  echo "floorplan check refuses the other footprint's start target: $$(grep '^CHECK FLOORPLAN FAIL' $(CHECKS_DIR)/selftest/start/floorplan.txt)"; \
+	else echo "floorplan check failed the start target for another reason, see $(CHECKS_DIR)/selftest/start/floorplan.txt"; failed=1; fi; \
 	if $(MAKE) --no-print-directory spare-check CHECK_LAYOUT=$(BUILD_DIR)/pdn/pdn.odb \
 	    CHECKS_DIR=$(CHECKS_DIR)/selftest > /dev/null 2>&1; then \
 	  echo "spare check passed a database without spares"; failed=1; \

@@ -3,7 +3,12 @@ set failures {}
 # SPECIFICATION TARGETS
 set target_aspect 1.5
 set aspect_tolerance 0.01
-set target_utilization 63.0
+# The start target is the configuration's, from the make variable.
+if {![info exists ::env(START_UTILIZATION_PCT)] || ![string is double -strict $::env(START_UTILIZATION_PCT)]} {
+  puts "CHECK FLOORPLAN FAIL: no start utilization target (START_UTILIZATION_PCT)"
+  exit 1
+}
+set target_utilization $::env(START_UTILIZATION_PCT)
 set utilization_tolerance 1.0
 set keepout_size 25.0
 set channel_minimum 14.0
@@ -177,6 +182,11 @@ if {[catch {
   }
   if {$die_width <= $die_height} {
     fail "die is not wider east to west"
+  }
+  if {![info exists frozen_die]} {
+    fail "$settings_file freezes no outline"
+  } elseif {abs($die_width - [lindex $frozen_die 0]) > 1e-6 || abs($die_height - [lindex $frozen_die 1]) > 1e-6} {
+    fail [format "die %.3f x %.3f um is not the frozen outline %s um" $die_width $die_height [join $frozen_die " x "]]
   }
 
   # KEEP-OUT
@@ -368,6 +378,7 @@ if {[catch {
   set layer [$tech findLayer $pin_layer]
   lassign [[$block findTrackGrid $layer] getGridPatternY 0] track_origin track_count track_step
   set pitch [expr {$pin_pitch_tracks * $track_step}]
+  set gap [expr {$pin_gap_tracks * $track_step}]
   set found [dict create west {} east {}]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -439,8 +450,8 @@ if {[catch {
         }
       } else {
         lappend gaps [format %.3f [microns $distance]]
-        if {$distance <= $pitch} {
-          fail [format "interfaces meet at %s only %.3f um apart" $name [microns $distance]]
+        if {$distance != $gap} {
+          fail [format "interfaces meet at %s %.3f um apart, not %.3f um" $name [microns $distance] [microns $gap]]
         }
       }
     }

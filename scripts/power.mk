@@ -6,7 +6,7 @@ POWER_RUN ?= $(BUILD_DIR)/signoff/full
 POWER_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 POWER_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
 POWER_DIR ?= $(BUILD_DIR)/power
-POWER_LIMITS ?= signoff/$(DESIGN)$(GRADE_SUFFIX.$(GRADE)).limits.toml
+POWER_LIMITS ?= signoff/$(DESIGN)$(CONFIG_SUFFIX).limits.toml
 POWER_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 POWER_LEFS ?= $(foreach threshold,L R SL,$(POWER_LEF_DIR)/asap7sc7p5t_28_$(threshold)_1x_220121a.lef) \
 	$(POWER_LEF_DIR)/fakeram_256x64.lef
@@ -54,6 +54,75 @@ power-selftest:
 	    echo "$$name: refused, $$(grep '^POWER BREAKDOWN FAIL' $(POWER_SELFTEST)/$$name.log)"; \
 	  else \
 	    echo "$$name: exit $$status without the expected failure, see $(POWER_SELFTEST)/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# AREA BREAKDOWN
+# Cell area by class, unit and drive strength, held to sign-off's
+# cell_area_um2. A netlist named in AREA_NETLIST is read instead of the DEF,
+# and an empty AREA_REPORT leaves the total unchecked.
+AREA_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+AREA_NETLIST ?=
+AREA_REPORT ?= $(POWER_RUN)/report.json
+AREA_DIR ?= $(BUILD_DIR)/area
+AREA_LAYOUT = $(if $(AREA_NETLIST),--netlist $(AREA_NETLIST),--def $(AREA_DEF))
+AREA_BREAKDOWN = python3 scripts/area_breakdown.py $(addprefix --lef ,$(POWER_LEFS))
+
+# The final stage writes its DEF under the design's name.
+AREA_STAGE_DEFS = $(foreach stage,place cts groute droute vtswap,$(stage)=$(BUILD_DIR)/$(stage)/$(stage).def) \
+	final=$(BUILD_DIR)/final/$(DESIGN).def
+
+.PHONY: area-breakdown area-stages area-selftest
+
+area-breakdown:
+	@for input in $(or $(AREA_NETLIST),$(AREA_DEF)) $(AREA_REPORT) $(POWER_LEFS); do \
+	  test -f $$input || { echo "AREA BREAKDOWN FAIL: no $$input"; exit 1; }; \
+	done
+	@mkdir -p $(AREA_DIR)
+	@rm -f $(AREA_DIR)/breakdown.rst
+	@$(AREA_BREAKDOWN) $(AREA_LAYOUT) $(if $(AREA_REPORT),--report $(AREA_REPORT)) --out $(AREA_DIR)/breakdown.rst
+
+area-stages:
+	@for input in $(foreach stage,$(AREA_STAGE_DEFS),$(lastword $(subst =, ,$(stage)))) $(AREA_REPORT) $(POWER_LEFS); do \
+	  test -f $$input || { echo "AREA BREAKDOWN FAIL: no $$input"; exit 1; }; \
+	done
+	@mkdir -p $(AREA_DIR)
+	@rm -f $(AREA_DIR)/stages.rst
+	@$(AREA_BREAKDOWN) $(addprefix --stage ,$(AREA_STAGE_DEFS)) $(if $(AREA_REPORT),--report $(AREA_REPORT)) \
+	  --out $(AREA_DIR)/stages.rst
+
+# The breakdown must pass on the layout and its report, and refuse a
+# report whose cell area is 0.02 um2 off and a DEF that ends in the middle
+# of a component.
+AREA_SELFTEST = $(AREA_DIR)/selftest
+
+area-selftest:
+	@rm -rf $(AREA_SELFTEST) && mkdir -p $(AREA_SELFTEST)
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["cell_area_um2"] += 0.02; \
+	json.dump(report, open(sys.argv[2], "w"))' $(AREA_REPORT) $(AREA_SELFTEST)/off.json
+	@first=$$(grep -n "^COMPONENTS " $(AREA_DEF) | cut -d: -f1); last=$$(grep -n "^END COMPONENTS" $(AREA_DEF) | cut -d: -f1); \
+	test -n "$$first" && test -n "$$last" || { echo "area-selftest: no COMPONENTS section in $(AREA_DEF)"; exit 1; }; \
+	middle=$$(((first + last) / 2)); \
+	head -n $$middle $(AREA_DEF) > $(AREA_SELFTEST)/cut.def; \
+	awk -v line=$$((middle + 1)) 'NR == line { printf "%s", substr($$0, 1, int(length($$0) / 2)); exit }' \
+	  $(AREA_DEF) >> $(AREA_SELFTEST)/cut.def
+	@$(AREA_BREAKDOWN) --def $(AREA_DEF) --report $(AREA_REPORT) --out $(AREA_SELFTEST)/same.rst > $(AREA_SELFTEST)/same.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(AREA_SELFTEST)/same.log | grep -q "^AREA BREAKDOWN PASS"; then \
+	  echo "same: exit $$status on the layout and its own report, see $(AREA_SELFTEST)/same.log"; exit 1; \
+	fi; \
+	echo "same: $$(grep '^cell area' $(AREA_SELFTEST)/same.log)"
+	@failed=0; \
+	for case in "off:--def $(AREA_DEF) --report $(AREA_SELFTEST)/off.json:cell_area_um2 is" \
+	            "cut:--def $(AREA_SELFTEST)/cut.def:cannot read the component"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; options=$${rest%%:*}; expected=$${rest#*:}; \
+	  $(AREA_BREAKDOWN) $$options --out $(AREA_SELFTEST)/$$name.rst > $(AREA_SELFTEST)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^AREA BREAKDOWN FAIL: .*$$expected" $(AREA_SELFTEST)/$$name.log; then \
+	    echo "$$name: refused, $$(grep '^AREA BREAKDOWN FAIL' $(AREA_SELFTEST)/$$name.log)"; \
+	  else \
+	    echo "$$name: exit $$status without the expected failure, see $(AREA_SELFTEST)/$$name.log"; failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0

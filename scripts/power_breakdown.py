@@ -158,6 +158,8 @@ def read_lefs(paths):
                 continue
             elif words[0] == "CLASS" and pin is None:
                 macro["class"] = words[1]
+            elif words[0] == "SIZE" and pin is None and len(words) > 3 and words[2] == "BY":
+                macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and len(words) > 1:
                 pin = {"direction": "", "use": "SIGNAL"}
                 macro["pins"][re.sub(r"\[\d+\]$", "", words[1])] = pin
@@ -405,7 +407,33 @@ def assign_top_level(design, unit_of):
     return assigned
 
 
+# UNITS
+def physical_cells(netlist):
+    return {name for name, (cell, _) in netlist.items() if PHYSICAL_CELL.match(cell)}
+
+
+# A cell inside a unit's instance belongs to that unit. A top-level cell
+# goes to the one unit that it feeds, or else to the one that drives it.
+def assign_units(design):
+    unit_of = {}
+    for name in design.cells:
+        prefix = name.split(".", 1)[0] if "." in name else None
+        if prefix is not None and prefix not in UNIT_OF_PREFIX:
+            raise InputError(f"instance prefix {prefix} ({name}) belongs to no unit")
+        unit_of[name] = UNIT_OF_PREFIX.get(prefix)
+    top_level = assign_top_level(design, unit_of)
+    unit_of.update(top_level)
+    return unit_of, top_level
+
+
 # CLASSIFICATION
+def classify_cells(design):
+    clock_network = design.clock_network()
+    if not clock_network:
+        raise InputError("no clock port reaches a register")
+    return clock_network, {name: classify(design, name, clock_network) for name in design.cells}
+
+
 def top_level_kind(name):
     for kind, pattern in TOP_LEVEL_KINDS:
         if pattern.match(name):
@@ -699,25 +727,14 @@ def main():
             if netlist[name][0] != cell:
                 raise InputError(f"{name} is {cell} in the power table and {netlist[name][0]} in the netlist")
 
-        physical = {name for name, (cell, _) in netlist.items() if PHYSICAL_CELL.match(cell)}
+        physical = physical_cells(netlist)
         physical_power = sum(instances[name][1].total for name in physical)
         if physical_power > 1e-6:
             raise InputError(f"physical cells draw {physical_power:.6f} mW")
         design = Design(ports, {name: netlist[name] for name in netlist if name not in physical}, macros)
 
-        # UNITS AND CLASSES
-        unit_of = {}
-        for name in design.cells:
-            prefix = name.split(".", 1)[0] if "." in name else None
-            if prefix is not None and prefix not in UNIT_OF_PREFIX:
-                raise InputError(f"instance prefix {prefix} ({name}) belongs to no unit")
-            unit_of[name] = UNIT_OF_PREFIX.get(prefix)
-        top_level = assign_top_level(design, unit_of)
-        unit_of.update(top_level)
-        clock_network = design.clock_network()
-        if not clock_network:
-            raise InputError("no clock port reaches a register")
-        class_of = {name: classify(design, name, clock_network) for name in design.cells}
+        unit_of, top_level = assign_units(design)
+        clock_network, class_of = classify_cells(design)
 
         result = break_down(instances, design, unit_of, top_level, class_of, macro_mw)
         reconcile(report["figures"], result)

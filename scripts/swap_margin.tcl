@@ -46,8 +46,7 @@ if {$configuration eq "flow"} {
   require_file $spef
   define_corners slow fast
   read_layout
-  foreach lib [corner_libraries SS] { read_liberty -corner slow $lib }
-  foreach lib [corner_libraries FF] { read_liberty -corner fast $lib }
+  read_corner_libraries
   read_sdc constraints/func.sdc
   set_parasitics
   foreach scene {slow fast} {
