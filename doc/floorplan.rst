@@ -314,9 +314,19 @@ them as they are.
   On release 1.3 it reaches all 19,060 SE pins (18,788 scan flops and
   272 clock gates) 198.3 to 539.4 ps after the port (mean 374.9 ps),
   with at most 135.1 ps of slew against the kit's 320 ps. Release 1.1
-  had measured 425.5 ps. The difference is the two repair buffers
-  (``BUFx2``) in series on the port net ahead of the tree, which add
-  up to 242 ps to the three top buffers behind them.
+  had measured 425.5 ps. The difference was two repair buffers
+  (``BUFx2``) in series on the port net ahead of the tree, which added
+  up to 242 ps. The tree had stopped at four top ``BUFx12f``, wired
+  straight to the port, and the port's drive (``BUFx4`` in the
+  constraints) then saw 41.8 fF of wire and 356 ps of slew at the far
+  top buffers, against the cell's 320 ps. The last ``repair_design`` of
+  placement fixed that slew with the two buffers. From release 1.5 the
+  port drives one root ``BUFx12f``, placed at the centre of the pin and
+  the top buffers, so repair leaves the port net alone. A root at the pin
+  would carry all the long wire itself and leave about 265 ps of slew at
+  its far loads. On placement estimates the latest arrival falls from
+  481.3 to 366.3 ps. The compact derivative takes ``BUFx2`` leaves in
+  place of ``BUFx4f``, for area.
 
 Routing layers
 --------------
@@ -432,9 +442,16 @@ Cell libraries
 
 The block is timed with the kit's NLDM Liberty at two corners. The flow
 reads the SS files of its settings for the slow corner and the same names
-with ``_SS_`` replaced by ``_FF_`` for the fast corner, in one session in
-which the SS cells are linked. Sign-off times each corner in a session of
-its own, so there the FF cells are linked at FF.
+with ``_SS_`` replaced by ``_FF_`` for the fast corner, in one session.
+The timer builds every cell's arcs from the first file that holds the
+cell, and gives the other corner only the groups that match those arcs by
+pins, timing type, sense and condition. Pin capacitances and limits are
+read per corner in any order. Sign-off times each corner in a session of
+its own, so there every corner has its own groups. From release 1.5 the
+flow reads the RVT SIMPLE file at FF first and every other file at SS
+first (``read_corner_libraries`` in ``flow/settings.tcl``), for the reason
+below, and the session stops if any group of either corner would be
+dropped.
 
 The kit's RVT combinational file at FF,
 ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``, is a link to a later
@@ -559,6 +576,21 @@ About 600 paths that start or end at ports also move between the two
 kinds of session, by up to 10.2 ps. They do not pass through these cells.
 Their port delays refer to a register clock pin, and the two kinds of
 session pick different pins.
+
+Release 1.5 links the four RVT cells at FF. The FF corner then times the
+default group as sign-off does, and on release 1.4's layout the session
+part of the hold difference at FF falls from 6.0 ps to 0.5 ps at register
+pins (3.8 ps remains at ports, from the choice of reference register).
+At SS the four cells then carry one group that the SS file lacks, timed
+with the FF file's tables. That only makes SS hold pessimistic (up to
+60.6 ps on 1,848 ends, the least of which keeps 37.0 ps of flow slack),
+and SS setup moves by under 0.01 ps. Every other file stays linked at SS,
+because the tree builder and repair size cells by the linked views: with
+all files linked at FF the tree took 1,635 buffers against 1,288, and
+with the buffer file linked at FF repair added 530 fewer buffers with the
+same timing. The timer offers no per-corner groups within one session
+(``define_scene -liberty`` maps onto the linked views the same way, and
+``set_disable_timing`` cuts every arc between two pins).
 
 Speed grades
 ------------
@@ -1043,6 +1075,38 @@ selections. The threshold swap should therefore keep ``setup_margin`` at
 10 ps and ``hold_floor`` at 9 ps. Both margins rest on release 1.3's
 layout and must be measured again when the extraction, the library
 reading order or the timer changes.
+
+Release 1.5 changed the library reading order, so we measured again on
+release 1.4's 1,350 MHz layout (``make swap-margin`` against signoff-12,
+with the new order in the flow's session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow minus sign-off (ps), worst on near-critical ends
+     - before
+     - after
+   * - hold FF, session part
+     - 6.0
+     - 3.8 (ports; register pins 0.5)
+   * - hold FF, total, ends near the flow's worst
+     - 6.6
+     - 6.6
+   * - hold FF, total, ends near sign-off's worst
+     - 8.0
+     - 6.6
+   * - setup SS, total
+     - 5.8
+     - 5.8
+
+With release 1.3's allowance of 0.7 ps for further swaps, the hold floor
+is 6.6 + 0.7 = 7.3 ps, rounded up to 8 ps. Setup keeps 5.8 + 3.5 = 9.3 ps,
+so 10 ps. The margins of hold repair follow from the floor. On extracted
+wires after detailed routing, repair runs to the floor itself when an end
+lies below it (it ran to 3 ps before, under the measured difference).
+Behind the tree and on global routes the margin stays 10 ps, because
+hold loses about 1.3 ps from the global routes to the routed extraction
+(10.01 to 8.68 ps on release 1.4).
 
 Status of the figures
 ---------------------
