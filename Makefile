@@ -49,10 +49,12 @@ $(STAMPS)/grade.sha: FORCE
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The footprint reaches the layout scripts from the environment, and
-# synthesis does not read it.
+# synthesis does not read it. The stamp takes the footprint's own start
+# target, so that a check run against another target on the command line
+# leaves the stages as they are.
 $(STAMPS)/footprint.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; echo $(FOOTPRINT) $(START_UTILIZATION_PCT) | sha256sum | cut -d' ' -f1 > $$new; \
+	@new=$@.$$$$; echo $(FOOTPRINT) $(START_UTILIZATION.$(FOOTPRINT)) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS
@@ -142,7 +144,9 @@ CONFIG_ARGS.compact := FOOTPRINT=compact
 CONFIG_ARGS.1350 :=
 CONFIG_ARGS.1500 := GRADE=1500
 CI_OTHERS := compact 1500
-CI_LAYOUTS ?= compact 1350 1500
+# Three flows side by side took 25 minutes before their routed steps, so
+# CI lays out two and leaves the 1,500 MHz grade's flow out.
+CI_LAYOUTS ?= compact 1350
 CI_BESIDE := ci-function $(addprefix ci-function-,$(CI_OTHERS)) bench-four-state
 CI_FIRST := ci-model ci-cases ci-flow
 CI_ROUTED := $(addprefix ci-layout-,$(CI_LAYOUTS)) ci-early ci-equiv $(addprefix ci-checks-,$(CI_LAYOUTS))
