@@ -153,3 +153,115 @@ the unit test or the flow run that covers it.
      - Such writes and commits are refused with ``apb_pslverr``;
        ``STATUS.busy`` can be polled.
      - ``apb`` run; APB unit test.
+
+Compact derivative
+------------------
+
+The floorplan plan of the compact derivative (floorplan notes, section
+Compact derivative) had two reviews of one reviewer each, the first on
+the outline and goals before the plan was written (C1 to C4), the second
+on the written plan and the first trial placement (D1 to D8), covering
+area, pins, IR drop, congestion and timing. Every finding was fixed in
+the plan or the flow before the layout that release 1.5 signs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - No 3:2 outline near 90% of the die fits the west pins: at 140.40 um
+       of height the span between the SRAM rows is 48.08 um against the
+       49.152 um of 248 pins at four tracks.
+     - serious
+     - The derivative is defined by a 70% start, which gives
+       213.84 x 142.56 um and a 50.24 um span.
+     - Floorplan check on the routed derivative (pins in order, pitch and
+       gaps).
+   * - C2
+     - The fixed 63% +- 1 start target refuses any smaller die, whose
+       core ring and keep-out do not shrink.
+     - serious
+     - A start target per configuration (70% +- 1 here), read by the
+       floorplan check; the placement density derived before the first
+       run.
+     - ``make check-selftests``: each footprint's floorplan refused at
+       the other's target.
+   * - C3
+     - Routing demand scaled by area understates the array column, which
+       loses 16% of its width where release 1.4 already borrowed reserve
+       tracks.
+     - serious
+     - Demand per region from release 1.4's routes, and the SRAM
+       arrangement and density decided from it.
+     - ``make route-demand`` and the congestion picture of the first
+       layout and of compact-3 (compact record).
+   * - C4
+     - A derivative leakage goal of 1.50 mW would relax the grade's
+       0.9309 mW for the same SRAMs.
+     - serious
+     - The goal is kept and listed with the grade's reason.
+     - The derivative's sign-off run and its pending row.
+   * - D1
+     - The outline is recomputed from the netlist at every run: 209 um2
+       more cells give 216.00 x 144.72 um, which the floorplan check
+       passes.
+     - serious
+     - The outline is frozen in the settings, and the check compares the
+       die with it.
+     - Floorplan check (die against the frozen outline).
+   * - D2
+     - The trial placement plus the grade's tree and hold buffers gives at
+       least 14,347 um2 against the 14,150 um2 goal.
+     - serious
+     - An area budget by class and stage, measures with their expected
+       gains, and three attempts before the goal is listed.
+     - Compact record, Area recovery; sign-off's goal item.
+   * - D3
+     - The derivative's pin table does not exist, one written from its own
+       abstract proves nothing, the reason given for four tracks was
+       wrong, and the check did not hold the 16-track interface gap.
+     - minor
+     - The table is derived from release 1.2's by moving every pin 67
+       tracks south (``scripts/shift_pin_table.py``, checked in CI), the
+       reason is taken from the span, and the check holds the gap
+       exactly.
+     - ``make handoff FOOTPRINT=compact`` (pin compare); floorplan check.
+   * - D4
+     - The drop estimate scaled by core area; the current is drawn in the
+       rows, 13% fewer, which gives about 1.82%.
+     - minor
+     - The estimate is restated from the free rows.
+     - Sign-off's IR drop on the derivative.
+   * - D5
+     - The trial's worst spot at the top of LL2 asks 118% with 73 tracks
+       over 115%, worse than any placement accepted before; the LL write
+       bus wraps round both outer faces of the back-to-back pairs.
+     - serious
+     - The LL pairs stand face to face and share one channel.
+     - Placement routability of compact-3 (115%, 8 tracks) and its global
+       route (3 gcell edges into the reserve).
+   * - D6
+     - Turning the estimate store widens the column's usable rows by
+       0.7%, not 7%, once CE2's new pin strip is counted.
+     - minor
+     - The derivation is corrected; D5 takes LL2's strip out of the
+       column.
+     - Floorplan notes, SRAM arrangement.
+   * - D7
+     - The plan lists only paths that shorten; CE2's read data now runs
+       west across CE1 and CE2 to its registers, the solver sits behind
+       CE0, and lanes behind the LL pairs lengthen M1 and T1.
+     - minor
+     - The path classes that change are listed with their budgets.
+     - ``make path-survey`` on compact-3.
+   * - D8
+     - The swap margins were measured on the grade; the denser derivative
+       may read a larger extraction difference.
+     - minor
+     - ``make swap-margin`` on the derivative before its swap is accepted.
+     - Compact record, swap margins on compact-3.

@@ -648,10 +648,12 @@ release 1.4's 1,350 MHz layout before the first run.
 Outline
 ~~~~~~~
 
-The floorplan stage sizes the outline by the rule of the Outline section,
-with a start target of 70% in place of the frozen die. On the grade's
-netlist the nearest 3:2 die on the 2.16 um snap is 213.84 x 142.56 um
-(30,485.0 um2, 91.05% of the grade's die).
+The outline follows from the rule of the Outline section, with a start
+target of 70%. On the grade's netlist the nearest 3:2 die on the 2.16 um
+snap is 213.84 x 142.56 um (30,485.0 um2, 91.05% of the grade's die), and
+the settings freeze it as the grade's outline is frozen. Left to the
+rule, 209 um2 more cells would have given 216.00 x 144.72 um, which
+breaks the die limit.
 
 .. list-table::
    :header-rows: 1
@@ -682,9 +684,9 @@ netlist the nearest 3:2 die on the 2.16 um snap is 213.84 x 142.56 um
      - 70% +- 1
 
 The floorplan check takes its target from the configuration
-(``START_UTILIZATION`` in ``flow/config.mk``), and ``make
-check-selftests`` shows it refusing each footprint's floorplan against the
-other footprint's target.
+(``START_UTILIZATION`` in ``flow/config.mk``) and holds the die to the
+frozen outline, and ``make check-selftests`` shows it refusing each
+footprint's floorplan against the other footprint's target.
 
 SRAM arrangement and routing demand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,13 +746,20 @@ demand.
 * The estimate store turns round. CE0 stands with its back against the
   keep-out and its pins east, CE1 faces it across one channel, and CE2
   stands back to back with CE1 with its pins east into the array. The
-  row ends 15.55 um further west, and the array's column is 71.98 um
-  wide (+7% on release 1.4), so the south half of the array gains
-  rows. CE2's 139 pins now face the precompute that reads them.
-* The REG buffer and the LL pairs keep their places against the west and
-  east edges, with the same channels. The north region between RB3 and
-  LL0 narrows from 73.3 to 62.5 um. It ran at 55% of the router's
-  capacity, the lowest of the open regions.
+  row ends 15.55 um further west.
+* The LL pairs stand face to face, LL0 and LL2 with their backs to the
+  array and LL1 and LL3 with their backs on the east core edge, so that
+  the write bus that all four share drops into the one channel between
+  them. Back to back, as in the grade, that bus has to reach both outer
+  faces of each pair and wraps round the corners where the array meets
+  them, and the first trial placement asked 118% there (review D5).
+* The array's column then runs from CE2's pin strip to the backs of LL0
+  and LL2, 67.66 um of usable rows against 62.90 um in release 1.4
+  (+7.6%), where keeping the grade's LL pairs would have given 63.34 um.
+* The REG buffer keeps its place against the west edge, with the same
+  channels. The north region between RB3 and LL0 narrows from 73.3 to
+  62.5 um. It ran at 55% of the router's capacity, the lowest of the
+  open regions.
 * Channels stay 15.552 um. The pin channels ran at 45 to 58%, and a
   narrower one leaves rows under the 14 um that the taps need.
 
@@ -778,13 +787,13 @@ demand.
      - R0, MY
      - channel shared with CE0, array
    * - LL0, LL1
-     - 162.688 and 179.408, 98.400
-     - R0, MY
-     - array, east channel
+     - 162.688 and 194.960, 98.400
+     - MY, R0
+     - channel between them
    * - LL2, LL3
-     - 162.688 and 179.408, 2.160
-     - R0, MY
-     - array, east channel
+     - 162.688 and 194.960, 2.160
+     - MY, R0
+     - channel between them
 
 Placement density
 ~~~~~~~~~~~~~~~~~
@@ -822,20 +831,26 @@ their positions move, with the centre of the span.
      - y = 66.300 to 76.284 um
 
 Four tracks stay the pitch, because the west set at four tracks fits the
-span with 1.09 um to spare, and three tracks would leave the router no
-free track between neighbouring wires. The floorplan check holds the new
-positions to the same rules, and the hand-off compares the derivative's
-abstract with its own pin table (``tests/pins/compact_1.5.txt``).
+span with 1.09 um to spare, and five would need 1,268 tracks (60.9 um).
+Every pin moves 67 M4 tracks (3.216 um) south, with the centre of the
+span, and the east pins 10.8 um west with the edge. The floorplan check
+holds the new positions to the same rules and the interface gaps to
+exactly 16 tracks. The hand-off compares the derivative's abstract with
+its pin table (``tests/pins/compact_1.5.txt``), which
+``scripts/shift_pin_table.py`` derives from release 1.2's by that move,
+and CI checks that it is current.
 
 Power grid
 ~~~~~~~~~~
 
 The grid keeps its layers, widths and pitches (M5 at 8.1 um, M6 to M9 at
 10.8 um), with offsets from the core's corner, so each strap lies where
-it lies in the grades relative to the south-west corner. The block draws
-the same current over 9.2% less core, so we expect the static drop to
-rise in proportion, from 1.60% (signoff-12) to about 1.76%, against the
-3% limit, with each SRAM at 2 mW.
+it lies in the grades relative to the south-west corner, and M9 gives 19
+pins of each net where the grade has 20. The block draws the same
+current from 13% fewer free rows (18,503 against 20,965 um2), so we
+expect the static drop to rise in that proportion, from 1.60%
+(signoff-12) to about 1.82%, against the 3% limit, with each SRAM at
+2 mW.
 
 Spares
 ~~~~~~
@@ -851,9 +866,16 @@ Timing
 
 The longest wires (the west pins to the input stage, the REG buffer to
 the precompute, the tree levels to the classifier) shorten by about 5%,
-and denser rows add detours and hold buffers in the array. We expect the
-worst setup slack within 5 ps of the grade's +12.7 ps (signoff-12) and
-hold as in the grade, and we judge the first layout at global routing.
+and denser rows add detours and hold buffers in the array. Some paths
+lengthen: CE2's read data runs back west across CE1 and CE2 to the
+registers in the CE0 channel, the solver writes CE0 from behind its
+back, and lanes that placement puts near the LL pairs lengthen M1 and
+T1. Each of these is a path class of ``make path-survey``, whose budgets
+are those of the timing budget below. We expect the worst setup slack
+within 5 ps of the grade's +12.7 ps (signoff-12) and hold as in the
+grade, and we judge the first layout at global routing. ``make
+swap-margin`` on the derivative's routed layout checks that the swap's
+margins hold there too.
 
 Timing budget
 -------------
