@@ -5,8 +5,10 @@ Odawara-PDCCH goes to the chip as one hard block, ``odawara_pdcch``, on
 ASAP7. It holds eleven ``fakeram_256x64`` SRAMs and its own power grid up
 to M9. Signal pins are on M4 on the west and east edges, and the supply
 pins are the M8 and M9 straps of the grid. ``core_clk`` runs at 741 ps in
-the 1,350 MHz grade and at 666.7 ps in the 1,500 MHz grade, at SS
-(0.63 V, 100 C), and ``apb_clk`` at 10 ns, asynchronous to each other.
+the 1,350 MHz grade and its compact derivative and at 666.7 ps in the
+1,500 MHz grade, at SS (0.63 V, 100 C), and ``apb_clk`` at 10 ns,
+asynchronous to each other. The compact derivative has its own footprint
+(section Compact derivative); everything else below holds for all three.
 
 The block is not signed off, and the open items are listed at the end.
 Each figure below names the run that made it.
@@ -42,6 +44,19 @@ Releases
      - speed-3
      - none, with ``core_clk`` at 666.7 ps
      - ``make handoff GRADE=1500``, into ``build/grade_1500/handoff/``
+   * - 1.5, compact derivative
+     - compact-3
+     - a new footprint with the 1,350 MHz grade's ports (section Compact
+       derivative)
+     - ``make handoff FOOTPRINT=compact``, into ``build/compact/handoff/``
+   * - 1.5, 1,350 MHz
+     - grade-3
+     - none; a new layout of the same outline and pins
+     - ``make handoff``
+   * - 1.5, 1,500 MHz
+     - speed-4
+     - none; a new layout of the same outline and pins
+     - ``make handoff GRADE=1500``
 
 Release 1.4 comes in two speed grades of the same RTL and function as
 release 1.3. Both drop into release 1.3's slot:
@@ -388,6 +403,124 @@ the last pin to the upper edge of the first.
      - ``scan_out[15]``, 72.396
      - ``scan_out[0]``, 69.516
      - 2.904
+
+Compact derivative
+------------------
+
+``odawara_pdcch_compact`` is the 1,350 MHz grade's netlist on a smaller
+footprint. Its function, clocks, ports, pin order, sides and layer are the
+grade's, and its constraints are the same files. The footprint is new,
+so the derivative does not drop into release 1.4's slot. ``make handoff
+FOOTPRINT=compact`` builds its views, the same files as above, into
+``build/compact/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - the grades
+   * - die
+     - 213.84 x 142.56 um (30,485.0 um2)
+     - 224.64 x 149.04 um (33,480.3 um2)
+   * - core
+     - 209.52 x 138.24 um, 2.16 um inside the die
+     - 220.32 x 144.72 um
+   * - keep-out
+     - 25 x 25 um at the south-west corner, all layers
+     - the same
+   * - SRAM rows
+     - y = 2.16 to 44.16 um and 98.40 to 140.40 um
+     - y = 2.16 to 44.16 um and 104.88 to 146.88 um
+   * - pins
+     - release 1.2's, every pin 3.216 um (67 M4 tracks) south, the east
+       pins at x = 213.756 to 213.840 um
+     - release 1.2's
+   * - supply pins
+     - M9 straps at 10.8 um, 19 of each net
+     - 20 of each net
+   * - origin rule
+     - on the chip's 2.16 um grid, unrotated and unmirrored
+     - the same
+
+The pin table of the derivative, pin centres (compact-3, equal to
+``tests/pins/compact_1.5.txt``, which the hand-off compares shape by
+shape):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - first pin, y (um)
+     - last pin, y (um)
+   * - RE input
+     - west
+     - ``re_valid``, 95.868
+     - ``re_data[0]``, 68.028
+   * - core clock and reset
+     - west
+     - ``core_clk``, 67.260
+     - ``core_rst_n``, 67.068
+   * - APB
+     - west
+     - ``apb_clk``, 66.300
+     - ``apb_pslverr``, 50.556
+   * - scan input
+     - west
+     - ``scan_en``, 49.788
+     - ``scan_in[0]``, 46.716
+   * - LLR output
+     - east
+     - ``llr_valid``, 76.284
+     - ``llr_data[0]``, 72.828
+   * - class and status
+     - east
+     - ``cls_valid``, 72.060
+     - ``cls_error``, 69.948
+   * - scan output
+     - east
+     - ``scan_out[15]``, 69.180
+     - ``scan_out[0]``, 66.300
+
+Port timing against the 1,350 MHz grade of this release (``make
+views-compare FOOTPRINT=compact VIEWS_BEFORE=build/handoff``, the largest
+change per port and table at the sign-off operating point of 40 ps and
+5 fF, ``runs/views_1.5-1350_compact_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - table
+     - SS
+     - FF
+   * - ``scan_out[7]``
+     - clock to output, rise
+     - +189.7 ps
+     - +98.3 ps
+   * - ``cls_margin[1]``
+     - clock to output, rise
+     - -87.6 ps
+     - -43.1 ps
+   * - ``re_ready``
+     - output transition, rise
+     - +19.7 ps
+     - +6.9 ps
+
+* Every arc of the grade's views is present in the derivative's, and only
+  the two clocks' minimum-period tables change shape.
+* ``scan_out[7]`` leaves about 190 ps later at SS, because the chain's last
+  flop lies further from the east pins in the smaller core. Scan outputs
+  are timed only in shift, at 10 ns, where this is far inside the budget.
+* The functional outputs keep their budgets at every corner (sign-off,
+  signoff-14). A top that balances its tree to the block must use the
+  derivative's own views, because its tree arrives at a mean of 284.2 ps
+  at SS (own clock check, compact-3) against 277.8 ps in the 1,350 MHz
+  grade.
+* The derivative draws 79.68 mW on the bench's workload and leaks
+  1.501 mW at TT (signoff-14). Its static drop reads 1.77% on VDD and
+  1.71% on VSS with each SRAM at 2 mW, fed at the M9 pins.
 
 Spare cells
 -----------
@@ -773,10 +906,26 @@ scan-enable-check``), from the port with the driver above, at SS:
      - 19,040
      - 204.0 / 343.9 / 463.1 ps
      - 107.3 ps
+   * - 1.5, compact derivative (compact-3)
+     - 19,060
+     - 268.8 / 300.2 / 343.5 ps
+     - 225.4 ps
+   * - 1.5, 1,350 MHz grade (grade-3)
+     - 19,060
+     - 252.9 / 299.9 / 393.9 ps
+     - 143.1 ps
+   * - 1.5, 1,500 MHz grade (speed-4)
+     - 19,040
+     - 253.2 / 288.4 / 346.0 ps
+     - 108.2 ps
 
-The latest arrival of release 1.3 and the 1,350 MHz grade is later than
-release 1.1's, because two repair buffers (``BUFx2``) stand in series on
-the port net ahead of the tree. A change settles well within one 10 ns
+The latest arrival of releases 1.3 and 1.4 was later than release 1.1's,
+because two repair buffers (``BUFx2``) stood in series on the port net
+ahead of the tree. From release 1.5 the port drives one root
+``BUFx12f``, so repair leaves the port net alone. The compact
+derivative's leaves are ``BUFx2`` in place of ``BUFx4f``, for area,
+which raises the slew at the pins to 225.4 ps, inside the 320 ps
+limit. A change settles well within one 10 ns
 shift period. Because no mode times a change against the ``core_clk``
 cycle, ``scan_en`` may only change while both clocks run at
 the shift period or are stopped.
@@ -807,18 +956,23 @@ whatever the slew and load.
 Open items
 ----------
 
-The block is not signed off. In release 1.4 the whole sign-off run ends
-SIGNOFF OPEN in both grades: the 1,350 MHz grade with the mutant draw
-and its leakage goal open (signoff-12), the 1,500 MHz grade with the
-mutant draw alone (signoff-13). Release 1.3 had the same two items open
-(signoff-11, release-5), and releases 1.1 and 1.2 the mutant draw alone.
+The block is not signed off. In release 1.5 the whole sign-off run ends
+SIGNOFF OPEN in all three configurations: the compact derivative with
+the mutant draw, its leakage goal and its cell-area goal open
+(signoff-14), the 1,350 MHz grade with the mutant draw and its leakage
+goal (signoff-15), and the 1,500 MHz grade with the mutant draw alone
+(signoff-16). Release 1.4 had the grades' same items open (signoff-12,
+signoff-13).
 
-* The 1,350 MHz grade's leakage goal, at most 0.9309 mW at TT, is missed
-  at 1.492 mW, because the SRAMs' view alone leaks 1.418 mW. Its power
-  goal is met (80.2 mW against at most 94.7 mW), and so are both goals
-  of the 1,500 MHz grade (89.2 mW, 1.570 mW against at most 1.75 mW).
-* The 1,500 MHz grade has 9.7 ps of setup slack at SS, and every stage's
-  worst path ends at the threshold swap's 10 ps margin in the flow.
+* The leakage goal of the derivative and the 1,350 MHz grade, at most
+  0.9309 mW at TT, is missed at 1.501 and 1.494 mW, because the SRAMs'
+  view alone leaks 1.418 mW. The derivative's power goal is met
+  (79.68 mW against at most 80.3 mW), and so are the grades' power goals
+  and the 1,500 MHz grade's leakage goal.
+* The derivative's cell area is 14,366.8 um2 against at most 14,150 um2
+  after three attempts (compact record, Area recovery).
+* The 1,500 MHz grade has 5.4 ps (signoff-16) of setup slack at SS, and the flow
+  reads one classifier end at -0.35 ps, which sign-off reads better.
 * The mutant draw catches 25 of 30 where 26 are needed, on the RTL of
   every release since 1.1. The five
   survivors change no port: two hold a clock gate open, one leaves a

@@ -1,8 +1,9 @@
 Odawara-PDCCH interface
 =======================
 
-The block has two clocks, ``core_clk`` (741 ps in the 1,350 MHz grade,
-666.7 ps in the 1,500 MHz grade) and ``apb_clk`` (10 ns),
+The block has two clocks, ``core_clk`` (741 ps in the 1,350 MHz grade
+and its compact derivative, 666.7 ps in the 1,500 MHz grade) and
+``apb_clk`` (10 ns),
 which are asynchronous to each other. Every port but the APB port and
 ``apb_rst_n`` belongs to ``core_clk``.
 

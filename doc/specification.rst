@@ -631,3 +631,8 @@ Revisions
      - release 1.3's function in both grades; latency and throughput
        counted in ``core_clk`` cycles are the same at 741 ps and at
        666.7 ps
+   * - 1.5
+     - release 1.4's RTL in both grades, and the 1,350 MHz grade on the
+       compact derivative's smaller outline
+     - release 1.4's function, ports and timing in all three; only the
+       derivative's footprint and pin positions differ

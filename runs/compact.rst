@@ -8,14 +8,17 @@ Compact derivative) and its review in the design review (D1 to D8). This
 record holds the runs that decided something, the area recovery and the
 findings on release 1.4 that the flow took up in the same release.
 
-.. image:: congestion_compact.png
+.. image:: congestion_compact_1.png
    :width: 100%
 
-The picture is the router's use of every gcell at global routing on
-compact-3, drawn by ``make picture-congestion`` (openroad routes the
-stage's placement again with the flow's layers and reserve). Red is
-100%, including the 25% reserve, and the SRAMs and the keep-out read full
-because their layers are blocked.
+The picture is the router's use of every gcell at global routing on the
+first layout, compact-1, drawn by ``make picture-congestion`` (openroad
+routes the stage's placement again with the flow's layers and reserve).
+Red is 100%, including the 25% reserve, and the SRAMs and the keep-out
+read full because their layers are blocked. The hot area lies between
+the LL pairs and the array. ``congestion_compact.png`` is the same map
+of compact-3, the release layout, and ``place_compact.png`` and
+``route_compact.png`` its placement and routing.
 
 Runs
 ----
@@ -248,6 +251,74 @@ with this figure. What is left lies in the netlist and the clock tree.
      - +10.00 / +9.13
      - +10.00 / +9.13
      - +10.00 / +8.19
+
+Sign-off
+--------
+
+``make FOOTPRINT=compact signoff SIGNOFF_FLAGS=--record`` in a clean clone
+of b565ed7 (signoff-14, 20.8 minutes) ended SIGNOFF OPEN, 26 checks
+passed, with the mutant draw, the leakage goal and the cell-area goal
+open, all three listed, and the own routed checks 12 of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact-3 (signoff-14)
+     - 1,350 MHz, release 1.4 (signoff-12)
+   * - die, core
+     - 213.84 x 142.56 um (30,485.0 um2), 209.52 x 138.24 um
+     - 224.64 x 149.04 um (33,480.3 um2), 220.32 x 144.72 um
+   * - utilization at the start, after routing
+     - 70.03%, 76.7%
+     - 63.54%, 70.3%
+   * - global route, detailed route
+     - 0 tracks over capacity, 3 gcell edges into the reserve; 0 DRC
+     - 0 over capacity, 15 edges into the reserve; 0 DRC
+   * - worst setup, hold
+     - +9.0 ps (func SS), +7.5 ps (func FF)
+     - +12.7 ps (func SS), +8.4 ps (func FF)
+   * - power_mw, leakage_power_mw
+     - 79.68, 1.501 mW
+     - 80.24, 1.492 mW
+   * - cell area, placed cells
+     - 14,366.8 um2, 85,476
+     - 14,580.6 um2, 88,335
+   * - SLVT share
+     - 6.28%
+     - 4.18%
+   * - static IR drop, VDD and VSS
+     - 1.77% and 1.71%
+     - 1.60%
+   * - stage balance
+     - 44.8 ps spread (T1 678.5 ps, M1 633.7 ps)
+     - 46.2 ps spread
+   * - clock slew, SS and FF
+     - 50.0 ps, 34.3 ps
+     - 52.4 ps, 39.3 ps
+   * - scan-enable tree, latest arrival and slew at SS
+     - 343.5 ps, 225.4 ps
+     - 539.3 ps, 135.0 ps
+   * - spares
+     - 880 (1.03%), all free
+     - 880 (1.00%)
+
+The mutant draw holds the same 51 mutants with the same verdicts as the
+1,350 MHz grade's (the two ``mutants.csv`` files compared), 25 of 30
+caught. The path survey (``make path-survey``) finds the worst SRAM read
+at +10.1 ps (RB2 into P1) and the worst SRAM write at +10.9 ps (into LL2
+from the LL writer), so the paths that the plan expected to lengthen
+close with the swap's margin like every stage.
+
+The swap margins measured on compact-3 (``make swap-margin`` against
+signoff-14, review D8) give a worst setup difference of 2.95 ps and a
+worst hold difference of 6.67 ps near the flow's worst and 7.72 ps near
+sign-off's worst, at an SRAM input (CE2 ``wd_in[60]``: flow 25.5 ps,
+sign-off 18.8 ps). With the 0.7 ps allowance that is 8.4 ps, so by the
+rule of the floorplan notes the derivative's hold floor would be 9 ps
+where the flow uses 8 ps. Sign-off's worst hold is +7.5 ps with every end
+met, so the release keeps this layout, and the next layout of the
+derivative should take the floor of 9 ps.
 
 Findings on release 1.4
 -----------------------

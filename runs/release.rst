@@ -6,7 +6,8 @@ reach the landed repository.
 
 Each release is rebuilt from a clean clone of its own commit, with
 ``build/`` linked to an empty folder. Release 1.4 has two speed grades
-on one commit, each rebuilt and judged with its ``GRADE``. Main no longer builds releases 1.0
+on one commit, each rebuilt and judged with its ``GRADE``, and release
+1.5 adds the compact derivative, selected with ``FOOTPRINT=compact``. Main no longer builds releases 1.0
 to 1.2: their sources were folded or changed after them, and release
 1.2's ECO stage is retired there.
 
@@ -18,6 +19,23 @@ to 1.2: their sources were folded or changed after them, and release
      - rebuild
      - judge
      - release run
+   * - 1.5, compact derivative
+     - this release's commit
+     - ``make FOOTPRINT=compact layout``
+     - ``make FOOTPRINT=compact signoff``, or ``signoff run
+       signoff/odawara_pdcch_compact.toml``
+     - release-8
+   * - 1.5, 1,350 MHz
+     - this release's commit
+     - ``make layout``
+     - ``make signoff``, or ``signoff run signoff/odawara_pdcch.toml``
+     - release-9
+   * - 1.5, 1,500 MHz
+     - this release's commit
+     - ``make layout GRADE=1500``
+     - ``make signoff GRADE=1500``, or ``signoff run
+       signoff/odawara_pdcch_1500.toml``
+     - release-10
    * - 1.4, 1,350 MHz
      - b41c9ec
      - ``make layout``
@@ -86,6 +104,55 @@ exactly:
      - 245 s
      - ``d49bc26bbb1c3a15`` (``build/eco/final``), with final-8 under it
      - eco-1
+
+Release 1.5
+-----------
+
+Release 1.5 is the commit that records the three runs below, in three configurations of release 1.4's
+RTL: the compact derivative (``FOOTPRINT=compact``), the 1,350 MHz grade
+and the 1,500 MHz grade, each with its own configuration
+(``signoff/odawara_pdcch_compact.toml``, ``signoff/odawara_pdcch.toml``,
+``signoff/odawara_pdcch_1500.toml``). The derivative is the 1,350 MHz
+grade's netlist on a 213.84 x 142.56 um outline (compact record,
+``runs/compact.rst``). The grades keep their outline and pins, and their
+layouts moved with the findings on release 1.4 that the flow took up,
+so both are judged again here.
+
+A clean clone of bd47f05 built the three layouts side by side (compact-3,
+grade-3 and speed-4, 25 minutes), with the synthesized netlists copied in
+from the project's build, whose inputs were the same (the stages compare
+inputs by content). The clone took the pending rows of b565ed7, which
+change no stage, and ran ``make FOOTPRINT=compact signoff
+SIGNOFF_FLAGS=--record`` (signoff-14, 20.8 minutes), ``make signoff
+SIGNOFF_FLAGS=--record`` (signoff-15, 24.2 minutes) and ``make GRADE=1500
+signoff SIGNOFF_FLAGS=--record`` (signoff-16, 23.9 minutes)::
+
+  signoff-14
+  OPEN  mutants      1 of 2 items passed, 841 s
+  OPEN  goals        3 of 5 items passed, 0 s
+          fail cell_area_um2: 14367 (at most 14150) [open: ...]
+          fail leakage_power_mw: 1.5011 (at most 0.9309) [open: ...]
+  figures: ... die_area_um2=30485 core_area_um2=28964 cell_area_um2=14367 ... power_mw=79.676 period_ns=0.741 setup_slack_ns=0.008996 hold_slack_ns=0.007548 ...
+  SIGNOFF OPEN odawara_pdcch_compact (not signed off): 26 passed; open: mutants, goals; ...
+  12 passed, 0 failed
+
+  signoff-15
+  OPEN  mutants      1 of 2 items passed, 934 s
+  OPEN  goals        3 of 4 items passed, 0 s
+          fail leakage_power_mw: 1.4938 (at most 0.9309) [open: ...]
+  figures: ... cell_area_um2=14569 ... power_mw=80.107 period_ns=0.741 setup_slack_ns=0.010116 hold_slack_ns=0.008885 ...
+  SIGNOFF OPEN odawara_pdcch (not signed off): 26 passed; open: mutants, goals; ...
+  12 passed, 0 failed
+
+  signoff-16
+  OPEN  mutants      1 of 2 items passed, 1016 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... cell_area_um2=14772 ... power_mw=89.291 period_ns=0.6667 setup_slack_ns=0.00542 hold_slack_ns=0.007157 ...
+  SIGNOFF OPEN odawara_pdcch_1500 (not signed off): 27 passed; open: mutants; ...
+  12 passed, 0 failed
+
+This commit adds the rows that the three runs wrote to
+``runs/signoff.csv``. The release runs on it follow.
 
 Release 1.4
 -----------

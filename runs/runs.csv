@@ -1,4 +1,4 @@
-run,grade,record,stage,netlist_cells,registers,placed_cells,core_um,utilization_pct,wns_ps,tns_ps,worst_slack_ps,hold_ps,congestion_peak_pct,tracks_over_115pct,drc,cell_area_um2,power_mw,leakage_mw,note
+run,configuration,record,stage,netlist_cells,registers,placed_cells,core_um,utilization_pct,wns_ps,tns_ps,worst_slack_ps,hold_ps,congestion_peak_pct,tracks_over_115pct,drc,cell_area_um2,power_mw,leakage_mw,note
 synth-1,1350,synthesis.rst,synthesis,77216,18874,,,,,,,,,,,12257,,,first full-size netlist at medium effort
 place-1,1350,placement.rst,placement,77216,18874,82463,not recorded,66,0,0,16.0,not run,108,3,not run,14218,,,one copy pass; 2 flops over 24 loads after repair; core size not recorded (first recorded as the later frozen die)
 place-2,1350,placement.rst,placement,77216,18874,,not recorded,,0,0,7.7,not run,103,0,not run,,,,second copy pass behind repair; largest fanout 24; core size not recorded (first recorded as the later frozen die)
@@ -78,3 +78,11 @@ signoff-13,1500,release.rst,sign-off,74361,18648,89305,220.32x144.72,71.0,9.7,0,
 release-6,1350,release.rst,sign-off,76461,18648,88335,220.32x144.72,70.3,12.7,0,12.7,8.4,,,0,14581,80.24,1.4920,release 1.4: signoff run signoff/odawara_pdcch.toml --release on b41c9ec in the clone of signoff-12: SIGNOFF FAIL; 27 pass; mutants and leakage goal fail; record 16 of 16; make handoff passes (114 s)
 release-7,1500,release.rst,sign-off,74361,18648,89305,220.32x144.72,71.0,9.7,0,9.7,7.9,,,0,14791,89.18,1.5704,release 1.4: signoff run signoff/odawara_pdcch_1500.toml --release on b41c9ec in the same clone: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; make handoff GRADE=1500 passes (114 s)
 ci-15,1350+1500,release.rst,CI,,,,,,,,,,,,,,,,.ci/run in a clean clone of c5c2d79 with an empty HOME: 12 passed 0 failed in 1180 s
+compact-1,compact,compact.rst,final,76461,18648,,209.52x138.24,77.4,10.00,0,10.00,9.13,118,73,0,14571,,,"first layout of the compact derivative from a working-tree snapshot: estimate store at the keep-out, LL pairs back to back, density 0.80 routability-driven; 15 gcell edges into the reserve at global route, none over capacity"
+compact-2,compact,compact.rst,droute,76461,18648,,209.52x138.24,,,,,,115,8,0,,,,"LL pairs face to face, hold repair without padding, hold buffer recovery, BUFx2 scan-enable leaves, hold margin 8 ps; stopped at the swap, margin under the derivation"
+compact-3,compact,compact.rst,final,76461,18648,85476,209.52x138.24,76.7,10.00,0,10.00,8.19,115,8,0,14367,,,"clean clone of bd47f05; hold margins 10 ps (tree, global route) and 8 ps (extracted); 3 gcell edges into the reserve, none over capacity"
+grade-3,1350,compact.rst,final,76461,18648,88021,220.32x144.72,70.3,10.00,0,10.00,5.97,116,16,0,14569,,,"clean clone of bd47f05 with the findings (scan-enable root, library order, hold floor 8 ps); 22 gcell edges into the reserve"
+speed-4,1500,compact.rst,final,74361,18648,,220.32x144.72,71.0,-0.35,-0.35,-0.35,8.98,96,13,0,,,,"clean clone of bd47f05 with the findings; flow reads -0.35 ps at a classifier end, sign-off +5.4 ps (slack run)"
+signoff-14,compact,release.rst,sign-off,76461,18648,85476,209.52x138.24,76.7,9.0,0,9.0,7.5,,,0,14367,79.68,1.5011,make FOOTPRINT=compact signoff SIGNOFF_FLAGS=--record in a clean clone of b565ed7 on compact-3: SIGNOFF OPEN; 26 pass; mutants and goals (leakage and cell area) open; own checks 12 of 12; IR drop 1.77%; 20.8 min
+signoff-15,1350,release.rst,sign-off,76461,18648,88021,220.32x144.72,70.3,10.1,0,10.1,8.9,,,0,14569,80.11,1.4938,make signoff SIGNOFF_FLAGS=--record in the same clone on grade-3: SIGNOFF OPEN; 26 pass; mutants and leakage goal open; own checks 12 of 12; IR drop 1.66%; 24.2 min
+signoff-16,1500,release.rst,sign-off,74361,18648,89273,220.32x144.72,70.9,5.4,0,5.4,7.2,,,0,14772,89.29,1.5730,make GRADE=1500 signoff SIGNOFF_FLAGS=--record in the same clone on speed-4: SIGNOFF OPEN; 27 pass; mutants open; goals 4 of 4; own checks 12 of 12; IR drop 1.84%; 23.9 min

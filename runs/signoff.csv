@@ -1,29 +1,43 @@
 name,figure,value
 odawara_pdcch,bench_cycles_per_re,3
-odawara_pdcch,cell_area_um2,14580.6
+odawara_pdcch,cell_area_um2,14568.6
 odawara_pdcch,core_area_um2,31884.7
 odawara_pdcch,die_area_um2,33480.3
 odawara_pdcch,excepted_endpoints,1328
 odawara_pdcch,exceptions,16
-odawara_pdcch,hold_slack_ns,0.008387
+odawara_pdcch,hold_slack_ns,0.008885
 odawara_pdcch,max_delays_ns,10.741
 odawara_pdcch,period_ns,0.741
-odawara_pdcch,power_mw,80.2449
-odawara_pdcch,setup_slack_ns,0.012733
+odawara_pdcch,power_mw,80.1073
+odawara_pdcch,setup_slack_ns,0.010116
 odawara_pdcch,synth_cells,76461
 odawara_pdcch,timed_endpoints,77482
-odawara_pdcch,wire_length_um,634665
+odawara_pdcch,wire_length_um,637066
 odawara_pdcch_1500,bench_cycles_per_re,3
-odawara_pdcch_1500,cell_area_um2,14791.2
+odawara_pdcch_1500,cell_area_um2,14771.5
 odawara_pdcch_1500,core_area_um2,31884.7
 odawara_pdcch_1500,die_area_um2,33480.3
 odawara_pdcch_1500,excepted_endpoints,1328
 odawara_pdcch_1500,exceptions,16
-odawara_pdcch_1500,hold_slack_ns,0.007861
+odawara_pdcch_1500,hold_slack_ns,0.007157
 odawara_pdcch_1500,max_delays_ns,10.6667
 odawara_pdcch_1500,period_ns,0.6667
-odawara_pdcch_1500,power_mw,89.1757
-odawara_pdcch_1500,setup_slack_ns,0.009652
+odawara_pdcch_1500,power_mw,89.2914
+odawara_pdcch_1500,setup_slack_ns,0.00542
 odawara_pdcch_1500,synth_cells,74361
 odawara_pdcch_1500,timed_endpoints,77402
-odawara_pdcch_1500,wire_length_um,611852
+odawara_pdcch_1500,wire_length_um,610942
+odawara_pdcch_compact,bench_cycles_per_re,3
+odawara_pdcch_compact,cell_area_um2,14366.8
+odawara_pdcch_compact,core_area_um2,28964
+odawara_pdcch_compact,die_area_um2,30485
+odawara_pdcch_compact,excepted_endpoints,1328
+odawara_pdcch_compact,exceptions,16
+odawara_pdcch_compact,hold_slack_ns,0.007548
+odawara_pdcch_compact,max_delays_ns,10.741
+odawara_pdcch_compact,period_ns,0.741
+odawara_pdcch_compact,power_mw,79.676
+odawara_pdcch_compact,setup_slack_ns,0.008996
+odawara_pdcch_compact,synth_cells,76461
+odawara_pdcch_compact,timed_endpoints,77482
+odawara_pdcch_compact,wire_length_um,599537
