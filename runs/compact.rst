@@ -399,6 +399,23 @@ Findings on release 1.4
   power figure is now given to two decimals as the records round it,
   80.24 mW (signoff-12).
 
+The grades
+----------
+
+Both grades build as before, with ``GRADE`` alone, in ``build/`` and
+``build/grade_1500/``, and their floorplan, grid and scan stages equal
+release 1.4's by SHA-256. Their final DEFs do not: ``cb4089c9cbda29cd``
+(1,350 MHz, grade-3) against ``3cc123b1b98e08a3``, and
+``c0d90d927effd633`` (1,500 MHz, speed-4) against ``024265f5427305c1``.
+Placement differs from the first global placement on, because the
+scan-enable tree has its root buffer and repair no longer buffers the
+port net, and the tree and routing stages also repair with the FF views
+linked for the RVT SIMPLE cells and hold on extracted wires to the 8 ps
+floor. Both were judged again (signoff-15 and signoff-16). The 1,500 MHz
+grade came out with +5.4 ps of setup slack at sign-off against +9.7 ps,
+and the flow reads one classifier end at -0.35 ps, because its repair on
+global routes reached only +0.9 ps against its 15 ps aim (speed-4).
+
 Not run or not checked
 ----------------------
 

@@ -20,22 +20,24 @@ to 1.2: their sources were folded or changed after them, and release
      - judge
      - release run
    * - 1.5, compact derivative
-     - this release's commit
+     - e558ba8
      - ``make FOOTPRINT=compact layout``
      - ``make FOOTPRINT=compact signoff``, or ``signoff run
        signoff/odawara_pdcch_compact.toml``
-     - release-8
+     - release-8: SIGNOFF FAIL on the mutant draw, the leakage goal and
+       the cell-area goal, 27 checks pass
    * - 1.5, 1,350 MHz
-     - this release's commit
+     - e558ba8
      - ``make layout``
      - ``make signoff``, or ``signoff run signoff/odawara_pdcch.toml``
-     - release-9
+     - release-9: SIGNOFF FAIL on the mutant draw and the leakage goal,
+       27 checks pass
    * - 1.5, 1,500 MHz
-     - this release's commit
+     - e558ba8
      - ``make layout GRADE=1500``
      - ``make signoff GRADE=1500``, or ``signoff run
        signoff/odawara_pdcch_1500.toml``
-     - release-10
+     - release-10: SIGNOFF FAIL on the mutant draw alone, 28 checks pass
    * - 1.4, 1,350 MHz
      - b41c9ec
      - ``make layout``
@@ -108,7 +110,7 @@ exactly:
 Release 1.5
 -----------
 
-Release 1.5 is the commit that records the three runs below, in three configurations of release 1.4's
+Release 1.5 is commit e558ba8, in three configurations of release 1.4's
 RTL: the compact derivative (``FOOTPRINT=compact``), the 1,350 MHz grade
 and the 1,500 MHz grade, each with its own configuration
 (``signoff/odawara_pdcch_compact.toml``, ``signoff/odawara_pdcch.toml``,
@@ -151,8 +153,58 @@ signoff SIGNOFF_FLAGS=--record`` (signoff-16, 23.9 minutes)::
   SIGNOFF OPEN odawara_pdcch_1500 (not signed off): 27 passed; open: mutants; ...
   12 passed, 0 failed
 
-This commit adds the rows that the three runs wrote to
-``runs/signoff.csv``. The release runs on it follow.
+Commit e558ba8 adds the rows that the three runs wrote to
+``runs/signoff.csv``. The clone then took that commit and ran ``signoff
+run signoff/NAME.toml --release`` for each configuration (release-8,
+release-9 and release-10)::
+
+  release-8, odawara_pdcch_compact, 17.5 minutes
+  PASS  slack        42 of 42 items passed, 293 s
+  FAIL  mutants      1 of 2 items passed, 716 s
+  FAIL  goals        3 of 5 items passed, 0 s
+          fail cell_area_um2: 14367 (at most 14150) [open: ...]
+          fail leakage_power_mw: 1.5011 (at most 0.9309) [open: ...]
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_compact (not signed off): 27 passed; failed: mutants, goals; ...
+
+  release-9, odawara_pdcch, 19.7 minutes
+  PASS  slack        42 of 42 items passed, 310 s
+  FAIL  mutants      1 of 2 items passed, 871 s
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail leakage_power_mw: 1.4938 (at most 0.9309) [open: ...]
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch (not signed off): 27 passed; failed: mutants, goals; ...
+
+  release-10, odawara_pdcch_1500, 21.1 minutes
+  PASS  slack        42 of 42 items passed, 307 s
+  FAIL  mutants      1 of 2 items passed, 863 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_1500 (not signed off): 28 passed; failed: mutants; ...
+
+Release 1.5 is therefore **not signed off**. Every configuration fails on
+listed rows alone: the mutant draw in all three, the leakage goal in the
+derivative and the 1,350 MHz grade, and the cell-area goal in the
+derivative, each with three attempts. The final DEFs are
+``17cc00134e69b680``... (compact-3), ``cb4089c9cbda29cd``... (grade-3)
+and ``c0d90d927effd633``... (speed-4).
+
+In the same clone ``make FOOTPRINT=compact handoff``, ``make handoff``
+and ``make GRADE=1500 handoff`` built every view of the three
+configurations into their own folders, each with both links of the
+equivalence chain EQUIVALENT and the pin comparison passing (``CHECK PINS
+PASS: size and 295 signal pins equal the table, 295 shapes``), the
+derivative against ``tests/pins/compact_1.5.txt``. ``make views-compare
+FOOTPRINT=compact VIEWS_BEFORE=build/handoff`` wrote
+``runs/views_1.5-1350_compact_*.txt``. The hand-offs ran with
+``LAYOUT_FROZEN=1``, because the floorplan check's self-test of b565ed7
+had rewritten the footprint stamp and left every stage stale by date
+(fixed in da926a4, where the stamp takes the footprint's own target).
+The stage databases that were rebuilt meanwhile (the floorplans and
+grids, and the derivative's scan and placement stages) equal by SHA-256
+those of earlier runs with the same inputs (release 1.4's for the
+grades, compact-2's for the derivative). Sign-off read only the final
+files, which were not rebuilt.
 
 Release 1.4
 -----------

@@ -86,3 +86,6 @@ speed-4,1500,compact.rst,final,74361,18648,,220.32x144.72,71.0,-0.35,-0.35,-0.35
 signoff-14,compact,release.rst,sign-off,76461,18648,85476,209.52x138.24,76.7,9.0,0,9.0,7.5,,,0,14367,79.68,1.5011,make FOOTPRINT=compact signoff SIGNOFF_FLAGS=--record in a clean clone of b565ed7 on compact-3: SIGNOFF OPEN; 26 pass; mutants and goals (leakage and cell area) open; own checks 12 of 12; IR drop 1.77%; 20.8 min
 signoff-15,1350,release.rst,sign-off,76461,18648,88021,220.32x144.72,70.3,10.1,0,10.1,8.9,,,0,14569,80.11,1.4938,make signoff SIGNOFF_FLAGS=--record in the same clone on grade-3: SIGNOFF OPEN; 26 pass; mutants and leakage goal open; own checks 12 of 12; IR drop 1.66%; 24.2 min
 signoff-16,1500,release.rst,sign-off,74361,18648,89273,220.32x144.72,70.9,5.4,0,5.4,7.2,,,0,14772,89.29,1.5730,make GRADE=1500 signoff SIGNOFF_FLAGS=--record in the same clone on speed-4: SIGNOFF OPEN; 27 pass; mutants open; goals 4 of 4; own checks 12 of 12; IR drop 1.84%; 23.9 min
+release-8,compact,release.rst,sign-off,76461,18648,85476,209.52x138.24,76.7,9.0,0,9.0,7.5,,,0,14367,79.68,1.5011,release 1.5: signoff run signoff/odawara_pdcch_compact.toml --release on e558ba8 in the clone of signoff-14: SIGNOFF FAIL; 27 pass; mutants and goals (leakage and cell area) fail; record 16 of 16; make handoff FOOTPRINT=compact passes
+release-9,1350,release.rst,sign-off,76461,18648,88021,220.32x144.72,70.3,10.1,0,10.1,8.9,,,0,14569,80.11,1.4938,release 1.5: signoff run signoff/odawara_pdcch.toml --release on e558ba8 in the same clone: SIGNOFF FAIL; 27 pass; mutants and leakage goal fail; record 16 of 16; make handoff passes
+release-10,1500,release.rst,sign-off,74361,18648,89273,220.32x144.72,70.9,5.4,0,5.4,7.2,,,0,14772,89.29,1.5730,release 1.5: signoff run signoff/odawara_pdcch_1500.toml --release on e558ba8 in the same clone: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; make handoff GRADE=1500 passes
