@@ -206,6 +206,23 @@ those of earlier runs with the same inputs (release 1.4's for the
 grades, compact-2's for the derivative). Sign-off read only the final
 files, which were not rebuilt.
 
+CI (``.ci/run`` in a clean clone of 42beb94 with ``build/`` on an empty
+cache folder and an empty ``HOME``, ci-16) passed 13 of 13 steps in
+1,017 s, with the derivative's and the 1,350 MHz grade's flows from
+synthesis to GDS side by side in 555 s. Its DEFs equal the release
+layouts' (``17cc00134e69b680``... and ``cb4089c9cbda29cd``...), so the
+copied netlists of the release clone made no difference::
+
+  == ci-function         pass   230 s, see build/ci/ci-function.log
+  == ci-function-compact pass    60 s, see build/ci/ci-function-compact.log
+  == ci-function-1500    pass    61 s, see build/ci/ci-function-1500.log
+  == ci-flow             pass   555 s, see build/ci/ci-flow.log
+  == ci-layout-compact   pass   410 s, see build/ci/ci-layout-compact.log
+  == ci-layout-1350      pass   433 s, see build/ci/ci-layout-1350.log
+  == ci-checks-compact   pass   178 s, see build/ci/ci-checks-compact.log
+  == ci-checks-1350      pass   115 s, see build/ci/ci-checks-1350.log
+  13 passed, 0 failed, 1017 s
+
 Release 1.4
 -----------
 
