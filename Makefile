@@ -144,8 +144,9 @@ CONFIG_ARGS.compact := FOOTPRINT=compact
 CONFIG_ARGS.1350 :=
 CONFIG_ARGS.1500 := GRADE=1500
 CI_OTHERS := compact 1500
-# Three flows side by side took 25 minutes before their routed steps, so
-# CI lays out two and leaves the 1,500 MHz grade's flow out.
+# With all three flows, their three routed sign-off steps side by side ran
+# out of memory and CI took 55 minutes, so CI lays out two and leaves the
+# 1,500 MHz grade's flow out.
 CI_LAYOUTS ?= compact 1350
 CI_BESIDE := ci-function $(addprefix ci-function-,$(CI_OTHERS)) bench-four-state
 CI_FIRST := ci-model ci-cases ci-flow

@@ -223,6 +223,12 @@ copied netlists of the release clone made no difference::
   == ci-checks-1350      pass   115 s, see build/ci/ci-checks-1350.log
   13 passed, 0 failed, 1017 s
 
+The same CI with ``CI_LAYOUTS="compact 1350 1500"`` (ci-17, a clean clone
+of 42beb94) laid out all three flows side by side in 663 s, but the
+three routed sign-off steps then ran out of memory together (the routing
+checks' openroad was killed, and all three ``ci-layout`` steps failed on
+it) and the run took 3,309 s with 12 of 15 passed. CI therefore keeps two flows.
+
 Release 1.4
 -----------
 

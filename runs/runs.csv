@@ -90,3 +90,4 @@ release-8,compact,release.rst,sign-off,76461,18648,85476,209.52x138.24,76.7,9.0,
 release-9,1350,release.rst,sign-off,76461,18648,88021,220.32x144.72,70.3,10.1,0,10.1,8.9,,,0,14569,80.11,1.4938,release 1.5: signoff run signoff/odawara_pdcch.toml --release on e558ba8 in the same clone: SIGNOFF FAIL; 27 pass; mutants and leakage goal fail; record 16 of 16; make handoff passes
 release-10,1500,release.rst,sign-off,74361,18648,89273,220.32x144.72,70.9,5.4,0,5.4,7.2,,,0,14772,89.29,1.5730,release 1.5: signoff run signoff/odawara_pdcch_1500.toml --release on e558ba8 in the same clone: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; make handoff GRADE=1500 passes
 ci-16,compact+1350,release.rst,CI,,,,,,,,,,,,,,,,.ci/run in a clean clone of 42beb94 with an empty HOME: 13 passed 0 failed in 1017 s; DEFs equal compact-3 and grade-3
+ci-17,compact+1350+1500,release.rst,CI,,,,,,,,,,,,,,,,.ci/run with CI_LAYOUTS of all three in a clean clone of 42beb94: flows 663 s; the three routed sign-off steps ran out of memory; 12 passed 3 failed in 3309 s; not kept
