@@ -10,7 +10,7 @@
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) $(addprefix $(EQUIV_LIB_DIR)/,$(addsuffix .lib,$(SRAM_MASTERS)))
 EQUIV_LIBERTY = $$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')
 
 # SCAN OUTPUTS OFF
@@ -27,7 +27,7 @@ EQUIV_SYNTH_DIR := $(BUILD_DIR)/equiv_synth
 
 equiv-synth: $(NETLIST)
 	rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)/in
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
 	  -o $(EQUIV_SYNTH_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_SYNTH_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_SYNTH_DIR)/ref.log; exit 1)
 	sed $(SYNTH_SCAN_OFF) $(NETLIST) > $(EQUIV_SYNTH_DIR)/in/net.v
 	grep -q '^ *wire \[15:0\] scan_out;$$' $(EQUIV_SYNTH_DIR)/in/net.v

@@ -6,20 +6,24 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
 # SS corner, LVT first for the units and the flops, then RVT and SLVT.
-# The SRAM's view counts in ns and pF, so it is read last.
+# The SRAMs' views count in ns and pF, so they are read last.
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
                  SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach master $::env(SRAM_MASTERS) {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+foreach master $::env(SRAM_MASTERS) {
+  read_lef $platform/lef/$master.lef
+}
 flow_source $platform/setRC.tcl
 
 # CELLS
@@ -30,6 +34,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
 # DESIGN
+foreach name $::env(RTL_DEFINES) {
+  read_rtl -define $name
+}
 read_rtl -top $top {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers

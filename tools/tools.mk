@@ -15,6 +15,7 @@ SIM := poppy
 SIM_OPTIONS := sim
 SCAN_SIM_OPTIONS := +nospecify --threads 4
 BENCH_SIM_OPTIONS := --threads 4
+SIM_DEFINES = $(addprefix -D,$(RTL_DEFINES))
 
 # EQUIVALENCE
 EQCHECK := eqcheck
