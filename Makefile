@@ -7,17 +7,28 @@ endif
 ifeq ($(filter $(GRADE),$(FOOTPRINT_GRADES.$(FOOTPRINT))),)
 $(error FOOTPRINT=$(FOOTPRINT) takes GRADE $(or $(FOOTPRINT_GRADES.$(FOOTPRINT)),of none), not $(GRADE); footprints are $(FOOTPRINTS))
 endif
+ifeq ($(filter $(MEMORY),$(MEMORIES)),)
+$(error MEMORY=$(MEMORY) is no memory organization, use one of $(MEMORIES))
+endif
+ifeq ($(filter $(GRADE),$(MEMORY_GRADES.$(MEMORY))),)
+$(error MEMORY=$(MEMORY) takes GRADE $(MEMORY_GRADES.$(MEMORY)), not $(GRADE))
+endif
+ifeq ($(filter $(FOOTPRINT),$(MEMORY_FOOTPRINTS.$(MEMORY))),)
+$(error MEMORY=$(MEMORY) takes FOOTPRINT $(MEMORY_FOOTPRINTS.$(MEMORY)), not $(FOOTPRINT))
+endif
 CORE_PERIOD_PS := $(GRADE_PERIOD_PS.$(GRADE))
 START_UTILIZATION_PCT := $(START_UTILIZATION.$(FOOTPRINT))
-export CORE_PERIOD_PS FOOTPRINT START_UTILIZATION_PCT
+RTL_DEFINES := $(MEMORY_DEFINES.$(MEMORY))
+SRAM_MASTERS := $(SRAM_MASTERS.$(MEMORY))
+export CORE_PERIOD_PS FOOTPRINT START_UTILIZATION_PCT MEMORY RTL_DEFINES SRAM_MASTERS
 # The folder follows the configuration even where a calling make exports
 # its own, and only the command line can name another.
-CONFIG_SUFFIX := $(GRADE_SUFFIX.$(GRADE))$(FOOTPRINT_SUFFIX.$(FOOTPRINT))
-BUILD_DIR := $(if $(FOOTPRINT_SUFFIX.$(FOOTPRINT)),build/$(FOOTPRINT),$(if $(GRADE_SUFFIX.$(GRADE)),build/grade$(GRADE_SUFFIX.$(GRADE)),build))
+CONFIG_SUFFIX := $(GRADE_SUFFIX.$(GRADE))$(FOOTPRINT_SUFFIX.$(FOOTPRINT))$(MEMORY_SUFFIX.$(MEMORY))
+BUILD_DIR := $(if $(MEMORY_SUFFIX.$(MEMORY)),build/$(MEMORY),$(if $(FOOTPRINT_SUFFIX.$(FOOTPRINT)),build/$(FOOTPRINT),$(if $(GRADE_SUFFIX.$(GRADE)),build/grade$(GRADE_SUFFIX.$(GRADE)),build)))
 export BUILD_DIR
-RTL_FILES ?= rtl/pdcch_pkg.sv $(filter-out rtl/pdcch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= rtl/pdcch_pkg.sv $(filter-out rtl/pdcch_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(MEMORY_FILES.$(MEMORY))
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(CONFIG_SUFFIX).toml
-DESIGN_FILE := design$(GRADE_SUFFIX.$(GRADE)).json
+DESIGN_FILE := design$(GRADE_SUFFIX.$(GRADE))$(MEMORY_SUFFIX.$(MEMORY)).json
 OPENROAD ?= openroad
 
 .PHONY: all synth floorplan place picture early validate lock clean FORCE
@@ -38,7 +49,7 @@ $(STAMPS)/%.sha: % FORCE
 
 $(STAMPS)/rtl_files.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; echo $(RTL_FILES) | sha256sum | cut -d' ' -f1 > $$new; \
+	@new=$@.$$$$; echo $(RTL_FILES) $(RTL_DEFINES) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The grade's period and repair price reach the scripts from the
@@ -48,13 +59,14 @@ $(STAMPS)/grade.sha: FORCE
 	@new=$@.$$$$; echo $(CORE_PERIOD_PS) $(REPAIR_AREA_PER_PERIOD) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-# The footprint reaches the layout scripts from the environment, and
-# synthesis does not read it. The stamp takes the footprint's own start
-# target, so that a check run against another target on the command line
-# leaves the stages as they are.
+# The footprint and the memory organization reach the layout scripts from
+# the environment. The stamp takes the footprint's own start target, so
+# that a check run against another target on the command line leaves the
+# stages as they are. Synthesis sees the memory organization in its files
+# and defines.
 $(STAMPS)/footprint.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; echo $(FOOTPRINT) $(START_UTILIZATION.$(FOOTPRINT)) | sha256sum | cut -d' ' -f1 > $$new; \
+	@new=$@.$$$$; echo $(FOOTPRINT) $(START_UTILIZATION.$(FOOTPRINT)) $(MEMORY_SUFFIX.$(MEMORY)) | sha256sum | cut -d' ' -f1 > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS

@@ -131,9 +131,11 @@ foreach pin $pins {
 set report [open $out/clock_slew.txt w]
 puts $report [format "clock pins %d, slew mean %.1f ps, worst %.1f ps at %s" [llength $pins] \
   [expr {$sum / [llength $pins]}] $worst $worst_pin]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"] {
-  puts $report [format "%-45s arrival %.1f ps, slew %.1f ps" [get_full_name $pin] \
-    [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+foreach master $sram_masters {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == clk"] {
+    puts $report [format "%-45s arrival %.1f ps, slew %.1f ps" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+  }
 }
 close $report
 

@@ -89,7 +89,7 @@ set core_top [expr {$die_height - $core_margin}]
 # the LL store in one pair at each east corner.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  if {[[$inst getMaster] getName] in $sram_masters} {
     lappend srams [$inst getName]
   }
 }
@@ -100,7 +100,8 @@ proc srams_of {unit} {
 set reg_buffer [srams_of u_reg_buffer]
 set estimate_store [srams_of u_dmrs_estimator]
 set ll_store [srams_of u_classifier]
-if {[llength $reg_buffer] != 4 || [llength $estimate_store] != 3 || [llength $ll_store] != 4} {
+set unit_counts [expr {$memory eq "wide" ? {2 2 2} : {4 3 4}}]
+if {[list [llength $reg_buffer] [llength $estimate_store] [llength $ll_store]] ne $unit_counts} {
   error "SRAMs not found by unit: [llength $reg_buffer] REG buffer, [llength $estimate_store] estimate, [llength $ll_store] LL"
 }
 
@@ -115,52 +116,74 @@ set south $core_bottom
 # Repair and legalization may still put cells there, such as the hold
 # buffers of the SRAM inputs.
 proc place_sram {name x y orientation label} {
-  global sram_width sram_height pin_strip_width
+  global pin_strip_width dbu
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   if {$orientation eq "R0"} {
-    set strip [list [expr {$x - $pin_strip_width}] $y $x [expr {$y + $sram_height}]]
+    set strip [list [expr {$x - $pin_strip_width}] $y $x [expr {$y + $height}]]
   } else {
-    set edge [expr {$x + $sram_width}]
-    set strip [list $edge $y [expr {$edge + $pin_strip_width}] [expr {$y + $sram_height}]]
+    set edge [expr {$x + $width}]
+    set strip [list $edge $y [expr {$edge + $pin_strip_width}] [expr {$y + $height}]]
   }
   create_blockage -region $strip -soft
   puts [format "SRAM %-4s %-40s %8.3f %8.3f %s" $label $name $x $y $orientation]
 }
 
-set x [expr {$core_left + $sram_channel}]
-place_sram [lindex $reg_buffer 0] $x $north R0 RB0
-place_sram [lindex $reg_buffer 1] [expr {$x + $sram_width}] $north MY RB1
-set x [expr {$x + 2 * $sram_width + $sram_channel}]
-place_sram [lindex $reg_buffer 2] $x $north R0 RB2
-place_sram [lindex $reg_buffer 3] [expr {$x + $sram_width}] $north MY RB3
-
-if {$estimate_store_at_keepout} {
-  set x [lindex $keepout 2]
-  place_sram [lindex $estimate_store 0] $x $south MY CE0
-  set x [expr {$x + $sram_width + $sram_channel}]
-  place_sram [lindex $estimate_store 1] $x $south R0 CE1
-  place_sram [lindex $estimate_store 2] [expr {$x + $sram_width}] $south MY CE2
-} else {
+if {$memory eq "wide"} {
+  # The wide-memory derivative's SRAMs all stand along the north edge, so
+  # that the 84 um macros leave the south half of the core and the band
+  # between the pin spans open. The REG buffer pair stands north of the
+  # input stage, the estimate store east of it, both above the precompute,
+  # and the LL pair face to face north of the classifier with the output
+  # stage east of it. None stands within the pin clearance of a pin span.
+  set tall_height 84.0
+  set tall_north [expr {$core_top - $tall_height}]
   set x [expr {[lindex $keepout 2] + $sram_channel}]
-  place_sram [lindex $estimate_store 0] $x $south R0 CE0
-  place_sram [lindex $estimate_store 1] [expr {$x + $sram_width}] $south MY CE1
+  place_sram [lindex $reg_buffer 0] $x $tall_north R0 RB0
+  place_sram [lindex $reg_buffer 1] [expr {$x + $sram_width}] $tall_north MY RB1
   set x [expr {$x + 2 * $sram_width + $sram_channel}]
-  place_sram [lindex $estimate_store 2] $x $south R0 CE2
-}
-
-set x [expr {$core_right - $sram_channel - 2 * $sram_width}]
-if {$ll_store_face_to_face} {
-  place_sram [lindex $ll_store 0] $x $north MY LL0
-  place_sram [lindex $ll_store 1] [expr {$x + $sram_width + $sram_channel}] $north R0 LL1
-  place_sram [lindex $ll_store 2] $x $south MY LL2
-  place_sram [lindex $ll_store 3] [expr {$x + $sram_width + $sram_channel}] $south R0 LL3
+  place_sram [lindex $estimate_store 1] $x $tall_north R0 CE0
+  place_sram [lindex $estimate_store 0] [expr {$x + $sram_width}] $north MY CE1
+  set x [expr {$core_right - 3 * $sram_channel - 2 * $sram_width}]
+  place_sram [lindex $ll_store 0] $x $tall_north MY LL0
+  place_sram [lindex $ll_store 1] [expr {$x + $sram_width + $sram_channel}] $tall_north R0 LL1
 } else {
-  place_sram [lindex $ll_store 0] $x $north R0 LL0
-  place_sram [lindex $ll_store 1] [expr {$x + $sram_width}] $north MY LL1
-  place_sram [lindex $ll_store 2] $x $south R0 LL2
-  place_sram [lindex $ll_store 3] [expr {$x + $sram_width}] $south MY LL3
+  set x [expr {$core_left + $sram_channel}]
+  place_sram [lindex $reg_buffer 0] $x $north R0 RB0
+  place_sram [lindex $reg_buffer 1] [expr {$x + $sram_width}] $north MY RB1
+  set x [expr {$x + 2 * $sram_width + $sram_channel}]
+  place_sram [lindex $reg_buffer 2] $x $north R0 RB2
+  place_sram [lindex $reg_buffer 3] [expr {$x + $sram_width}] $north MY RB3
+
+  if {$estimate_store_at_keepout} {
+    set x [lindex $keepout 2]
+    place_sram [lindex $estimate_store 0] $x $south MY CE0
+    set x [expr {$x + $sram_width + $sram_channel}]
+    place_sram [lindex $estimate_store 1] $x $south R0 CE1
+    place_sram [lindex $estimate_store 2] [expr {$x + $sram_width}] $south MY CE2
+  } else {
+    set x [expr {[lindex $keepout 2] + $sram_channel}]
+    place_sram [lindex $estimate_store 0] $x $south R0 CE0
+    place_sram [lindex $estimate_store 1] [expr {$x + $sram_width}] $south MY CE1
+    set x [expr {$x + 2 * $sram_width + $sram_channel}]
+    place_sram [lindex $estimate_store 2] $x $south R0 CE2
+  }
+
+  set x [expr {$core_right - $sram_channel - 2 * $sram_width}]
+  if {$ll_store_face_to_face} {
+    place_sram [lindex $ll_store 0] $x $north MY LL0
+    place_sram [lindex $ll_store 1] [expr {$x + $sram_width + $sram_channel}] $north R0 LL1
+    place_sram [lindex $ll_store 2] $x $south MY LL2
+    place_sram [lindex $ll_store 3] [expr {$x + $sram_width + $sram_channel}] $south R0 LL3
+  } else {
+    place_sram [lindex $ll_store 0] $x $north R0 LL0
+    place_sram [lindex $ll_store 1] [expr {$x + $sram_width}] $north MY LL1
+    place_sram [lindex $ll_store 2] $x $south R0 LL2
+    place_sram [lindex $ll_store 3] [expr {$x + $sram_width}] $south MY LL3
+  }
 }
 
 # KEEP-OUT

@@ -8,7 +8,8 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 thresholds = ["L", "R", "SL"]
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in thresholds]
-lef_files.append(os.path.join(platform, "lef", "fakeram_256x64.lef"))
+sram_masters = os.environ["SRAM_MASTERS"].split()
+lef_files += [os.path.join(platform, "lef", f"{master}.lef") for master in sram_masters]
 cell_gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in thresholds]
 
 # CELL LAYOUTS
@@ -21,8 +22,8 @@ for path in cell_gds_files:
 # DEF
 # The platform's technology gives the layer map and the DEF reader's
 # settings. Cells with a layout in the kit's GDS are taken from it, so
-# they stay instances of the kit's own cells. The SRAM has no layout in
-# the kit and is written as an empty cell of its own name, a black box.
+# they stay instances of the kit's own cells. The SRAMs have no layout in
+# the kit and are written as empty cells of their own names, black boxes.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -40,13 +41,13 @@ if len(top) != 1:
 top = top[0]
 
 # CHECKS
-# Every cell below the top must have a layout, except the SRAM.
+# Every cell below the top must have a layout, except the SRAMs.
 empty = []
 for index in top.called_cells():
     cell = layout.cell(index)
     if cell.bbox().empty():
         empty.append(cell.name)
-missing = sorted(name for name in empty if name != "fakeram_256x64")
+missing = sorted(name for name in empty if name not in sram_masters)
 if missing:
     raise RuntimeError(f"cells without a layout: {' '.join(missing)}")
 instances = sum(1 for _ in top.each_inst())

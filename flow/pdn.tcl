@@ -38,7 +38,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAMs obstruct M1 to M4 only, and their supply pins are M4 bars
 # across the whole width. Each draws about 6 mW, so its own M5 straps at
 # 2.16 um, in place of the core's two, take the bars to the M6 straps.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.096 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

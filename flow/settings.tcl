@@ -3,8 +3,17 @@ set design odawara_pdcch
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
-set sram_master fakeram_256x64
 set_thread_count 8
+
+# The wide-memory derivative has five 256x128 SRAMs and one 256x64.
+set memory [expr {[info exists ::env(MEMORY)] ? $::env(MEMORY) : "narrow"}]
+if {$memory eq "narrow"} {
+  set sram_masters {fakeram_256x64}
+} elseif {$memory eq "wide"} {
+  set sram_masters {fakeram_256x128 fakeram_256x64}
+} else {
+  error "memory $memory is neither narrow nor wide"
+}
 
 # LIBRARIES
 # Placement times the SS corner only; hold is repaired behind the tree.
@@ -12,8 +21,10 @@ set lef_files [list \
   $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $platform/lef/fakeram_256x64.lef]
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach master $sram_masters {
+  lappend lef_files $platform/lef/$master.lef
+}
 set lib_files {}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
@@ -21,7 +32,9 @@ foreach vt {LVT RVT SLVT} {
     lappend lib_files $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
   }
 }
-lappend lib_files $platform/lib/NLDM/fakeram_256x64.lib
+foreach master $sram_masters {
+  lappend lib_files $platform/lib/NLDM/$master.lib
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 
 # TWO-CORNER SESSIONS

@@ -131,6 +131,21 @@ module pdcch_classifier
   );
 
   // LL STORE
+`ifdef PDCCH_WIDE_MEMORY
+  pdcch_ll_store u_ll_store (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .ll_write      (ll_write),
+    .ll_write_slot (ll_write_slot),
+    .ll_word       (ll_word),
+    .bank_busy     (bank_busy),
+    .rd_issue      (rd_issue),
+    .rd_bank       (rd_bank),
+    .rd_addr       (rd_addr),
+    .rd_word       (rd_word)
+  );
+`else
   // RE r of LL place n lives in bank r mod 4 at word 14 n + r / 4. A write
   // takes its bank in the cycle it is presented and the read waits.
   logic [7:0]      wr_addr;
@@ -192,5 +207,6 @@ module pdcch_classifier
     .wdata (ll_word),
     .rdata (rd_word[3])
   );
+`endif
 
 endmodule

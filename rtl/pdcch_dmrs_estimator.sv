@@ -220,6 +220,35 @@ module pdcch_dmrs_estimator
     .gated_clk   (store_clk)
   );
 
+`ifdef PDCCH_WIDE_MEMORY
+  // Each macro has a gate of its own, placed beside it.
+  logic store_high_clk;
+
+  pdcch_clock_gate u_store_high_gate (
+    .clk         (clk),
+    .enable      (store_ce || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (store_high_clk)
+  );
+
+  pdcch_sram_256x128 u_store_low (
+    .clk   (store_clk),
+    .ce    (store_ce),
+    .we    (est_write),
+    .addr  (store_addr),
+    .wdata (est_word[127:0]),
+    .rdata (ce_rd_data[127:0])
+  );
+
+  pdcch_sram_256x64 u_store_high (
+    .clk   (store_high_clk),
+    .ce    (store_ce),
+    .we    (est_write),
+    .addr  (store_addr),
+    .wdata (est_word[191:128]),
+    .rdata (ce_rd_data[191:128])
+  );
+`else
   for (genvar i = 0; i < 3; i++) begin : g_store
     pdcch_sram_256x64 u_sram (
       .clk   (store_clk),
@@ -230,5 +259,6 @@ module pdcch_dmrs_estimator
       .rdata (ce_rd_data[64 * i +: 64])
     );
   end
+`endif
 
 endmodule

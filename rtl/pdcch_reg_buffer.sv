@@ -62,8 +62,9 @@ module pdcch_reg_buffer
   assign rb_wr_ptr = wr_ptr[8:0];
 
   // SRAM BANKS
-  // Bank b holds the REs with address bit 0 equal to b, as two macros side
-  // by side. A read always takes the bank, so a write to it waits.
+  // Bank b holds the REs with address bit 0 equal to b, as two 64-bit
+  // macros side by side or one 128-bit macro. A read always takes the bank,
+  // so a write to it waits.
   logic [127:0] bank_rdata [2];
   logic         read_bank;
 
@@ -87,6 +88,16 @@ module pdcch_reg_buffer
       .gated_clk   (bank_clk)
     );
 
+`ifdef PDCCH_WIDE_MEMORY
+    pdcch_sram_256x128 u_ram (
+      .clk   (bank_clk),
+      .ce    (read_here || write_here),
+      .we    (!read_here),
+      .addr  (address),
+      .wdata (rb_wr_data),
+      .rdata (bank_rdata[b])
+    );
+`else
     pdcch_sram_256x64 u_low (
       .clk   (bank_clk),
       .ce    (read_here || write_here),
@@ -104,6 +115,7 @@ module pdcch_reg_buffer
       .wdata (rb_wr_data[127:64]),
       .rdata (bank_rdata[b][127:64])
     );
+`endif
   end
 
   assign rd_data = bank_rdata[read_bank];

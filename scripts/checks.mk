@@ -7,7 +7,8 @@ CHECK_SPEF ?=
 CHECK_SCAN ?= 0
 XCHECK_CASE ?= tests/cases/basic_b2_1sym
 XCHECK_VARIANTS = pruned_from_reset full_then_pruned
-XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tests/xcheck/xcheck_tb.sv
+SRAM_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(SRAM_MASTERS)))
+XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv
 
 .PHONY: checks stage-balance path-survey fanout floorplan-check xcheck
 
@@ -109,7 +110,7 @@ xcheck:
 	@failed=0; \
 	for variant in $(XCHECK_VARIANTS); do \
 	  report=$(CHECKS_DIR)/xcheck_$$variant.txt; \
-	  $(SIM) $(SIM_OPTIONS) $(XCHECK_FILES) --top xcheck_tb +variant=$$variant +case=$(XCHECK_CASE) > $$report 2>&1; \
+	  $(SIM) $(SIM_OPTIONS) $(SIM_DEFINES) $(XCHECK_FILES) --top xcheck_tb +variant=$$variant +case=$(XCHECK_CASE) > $$report 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $$report | grep -q "^XCHECK PASS"; then \
 	    echo "xcheck $$variant: pass"; \
@@ -126,7 +127,7 @@ xcheck:
 GATE_TESTS = workload errors reset_alone sweep_core reset_both apb sweep_apb
 GATE_BENCH ?= tb/odawara_pdcch_tb.sv
 GATE_PLUSARGS ?=
-GATE_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+GATE_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) \
 	$(GATE_BENCH) tests/gating/pdcch_gate_tb.sv
 
 .PHONY: gate-check
@@ -138,7 +139,7 @@ gate-check:
 	@failed=0; \
 	for test in $(GATE_TESTS); do \
 	  report=$(CHECKS_DIR)/gates_$$test.txt; \
-	  $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report $(GATE_PLUSARGS) +period_ns=$$(jq -er '.clocks[0].period_ns' $(DESIGN_FILE)) > $$report 2>&1; \
+	  $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(SIM_DEFINES) $(GATE_FILES) --top pdcch_gate_tb +test=$$test +gate_report $(GATE_PLUSARGS) +period_ns=$$(jq -er '.clocks[0].period_ns' $(DESIGN_FILE)) > $$report 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $$report | grep -q "^GATES PASS"; then \
 	    echo "gate-check $$test: pass"; \
@@ -156,7 +157,7 @@ gate-check:
 # BENCH_FOUR_STATE_DIR for its logs.
 BENCH_RTL_FILES ?= $(RTL_FILES)
 BENCH_FOUR_STATE_DIR ?= $(BUILD_DIR)/bench_four_state
-BENCH_MODELS = tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v
+BENCH_MODELS = tb/models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS)
 BENCH_RUN_SECONDS ?= 600
 
 .PHONY: bench-four-state
@@ -174,7 +175,7 @@ bench-four-state:
 	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
 	  log=$(BENCH_FOUR_STATE_DIR)/$$name.log; \
 	  start=$$(date +%s); \
-	  timeout $(BENCH_RUN_SECONDS) $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(BENCH_RTL_FILES) $(BENCH_MODELS) $$bench \
+	  timeout $(BENCH_RUN_SECONDS) $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(SIM_DEFINES) $(BENCH_RTL_FILES) $(BENCH_MODELS) $$bench \
 	    --top $$top $$args +period_ns=$$period < /dev/null > $$log 2>&1; \
 	  status=$$?; runs=$$((runs + 1)); seconds=$$(( $$(date +%s) - start )); \
 	  last=$$(tail -n 1 $$log 2>/dev/null); \
@@ -267,3 +268,31 @@ swap-margin:
 	done; \
 	if [ -n "$$failed" ]; then echo "swap-margin: failed:$$failed, see $(MARGIN_DIR)/logs"; exit 1; fi; \
 	python3 scripts/swap_margin.py $(MARGIN_DIR)/tables $(MARGIN_RUN) | tee $(MARGIN_DIR)/margin.txt
+
+# LL STORE UNIT BENCH
+# The wide-memory LL store alone: words completed by the holding register
+# across aborted CCEs, core resets and new places in mid-word, and reads
+# waiting on writes. Each planted fault must fail the bench.
+LL_STORE_FILES = rtl/pdcch_pkg.sv rtl/pdcch_clock_gate.sv rtl/wide/pdcch_ll_store.sv rtl/wide/pdcch_sram_256x128.sv \
+	tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v tests/unit/ll_store/pdcch_ll_store_tb.sv
+LL_STORE_FAULTS = hold_open no_hold
+
+.PHONY: ll-store-unit
+
+ll-store-unit:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	$(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(LL_STORE_FILES) --top pdcch_ll_store_tb > $(CHECKS_DIR)/ll_store.txt 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS_DIR)/ll_store.txt)" = "BENCH PASS" ]; then \
+	  grep "^bench:" $(CHECKS_DIR)/ll_store.txt; \
+	else echo "ll-store-unit: exit $$status, see $(CHECKS_DIR)/ll_store.txt"; failed=1; fi; \
+	for fault in $(LL_STORE_FAULTS); do \
+	  report=$(CHECKS_DIR)/ll_store_$$fault.txt; \
+	  $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(LL_STORE_FILES) --top pdcch_ll_store_tb +plant=$$fault > $$report 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^BENCH FAIL: [0-9]* errors" $$report; then \
+	    echo "ll-store-unit $$fault: fails as it must, $$(grep '^BENCH FAIL' $$report)"; \
+	  else echo "ll-store-unit $$fault: the planted fault passed (exit $$status), see $$report"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CHECK LL_STORE PASS"; else echo "CHECK LL_STORE FAIL"; exit 1; fi

@@ -13,7 +13,15 @@ set utilization_tolerance 1.0
 set keepout_size 25.0
 set channel_minimum 14.0
 set top_signal_level 7
-set sram_count 11
+# SRAMs by memory organization, from the make variable.
+if {![info exists ::env(MEMORY)] || $::env(MEMORY) ni {narrow wide}} {
+  puts "CHECK FLOORPLAN FAIL: no memory organization (MEMORY)"
+  exit 1
+}
+set sram_counts [dict get {narrow {fakeram_256x64 11} wide {fakeram_256x128 5 fakeram_256x64 1}} $::env(MEMORY)]
+# No macro stands nearer an edge's pin span than this, so that the wires
+# of the fixed pins turn into the core before any macro.
+set pin_clearance 28.0
 set scan_chains 16
 # Interfaces on each edge from north to south, buses from the high bit.
 set west_interfaces {
@@ -148,7 +156,7 @@ if {[catch {
   # SETTINGS
   puts ""
   puts "SETTINGS of the flow in $settings_file"
-  foreach name {core_aspect core_utilization keepout sram_channel sram_master signal_layers clock_layers} {
+  foreach name {core_aspect core_utilization keepout sram_channel sram_masters signal_layers clock_layers} {
     if {![info exists $name]} {
       error "$settings_file sets no $name"
     }
@@ -467,17 +475,56 @@ if {[catch {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[[$inst getMaster] getName] eq $sram_master} {
+      set master_name [[$inst getMaster] getName]
+      if {[dict exists $sram_counts $master_name]} {
         lappend macros $inst
+        dict incr placed_counts $master_name
+      } else {
+        fail "macro [plain_name [$inst getName]] is a $master_name, which the memory organization lacks"
       }
     }
   }
   lappend obstacles [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
   set grid [$tech getManufacturingGrid]
   puts ""
-  puts "MACROS [llength $macros] of $sram_master"
-  if {[llength $macros] != $sram_count} {
-    fail "[llength $macros] $sram_master placed, not $sram_count"
+  puts "MACROS [llength $macros] of [join $sram_masters {, }], memory $::env(MEMORY)"
+  dict for {master_name count} $sram_counts {
+    set placed [expr {[info exists placed_counts] && [dict exists $placed_counts $master_name] ?
+                      [dict get $placed_counts $master_name] : 0}]
+    if {$placed != $count} {
+      fail "$placed $master_name placed, not $count"
+    }
+  }
+
+  # Pin spans with their clearance, and upright macros one to a column
+  # where two could not stand north and south with a channel between.
+  set core_height [expr {[$core_box yMax] - [$core_box yMin]}]
+  set clearance [expr {round($pin_clearance * $dbu)}]
+  foreach side {west east} {
+    set centres [lmap pin [dict get $found $side] {lindex $pin 1}]
+    if {[llength $centres] == 0} continue
+    set span_low [tcl::mathfunc::min {*}$centres]
+    set span_high [tcl::mathfunc::max {*}$centres]
+    set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $clearance}]
+    set x1 [expr {$side eq "west" ? [$die xMin] + $clearance : [$die xMax]}]
+    puts [format "  %s pin span y %.3f to %.3f um, clear to %.1f um from the edge" $side \
+      [microns $span_low] [microns $span_high] $pin_clearance]
+    foreach inst $macros {
+      if {[overlaps [$inst getBBox] $x0 $span_low $x1 $span_high]} {
+        fail [format "%s stands within %.1f um of the %s pin span" [plain_name [$inst getName]] $pin_clearance $side]
+      }
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    foreach other $macros {
+      if {$other eq $inst || [string compare [$other getName] [$inst getName]] < 0} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax] &&
+          [$box getDY] + [$other_box getDY] + round($channel_minimum * $dbu) > $core_height} {
+        fail "[plain_name [$inst getName]] and [plain_name [$other getName]] share a column"
+      }
+    }
   }
   foreach inst $macros {
     set name [plain_name [$inst getName]]

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Write the design file of each faster speed grade from design.json.
+"""Write the design files of the speed grades and derivatives from design.json.
 
-The grade's file differs only in the core clock's period and target, so
-that sign-off runs the bench, and with it the power workload, at the
-grade's clock. With --check, the committed files must equal the output.
+A faster grade's file differs only in the core clock's period and target,
+so that sign-off runs the bench, and with it the power workload, at the
+grade's clock. The wide-memory derivative's file adds the define and the
+files that choose its memories, and names its macros. With --check, the
+committed files must equal the output.
 """
 import argparse
 import json
@@ -14,6 +16,16 @@ import sys
 # 667 ps, the grade's limit, while the constraints time 666.7 ps.
 GRADES = {"1500": 0.667}
 CLOCK = "core_clk"
+
+# Memory organizations other than the grade's, with their define, files
+# and macros; the same lists stand in flow/config.mk.
+MEMORIES = {
+    "wide": {
+        "defines": ["PDCCH_WIDE_MEMORY"],
+        "files": ["rtl/wide/pdcch_ll_store.sv", "rtl/wide/pdcch_sram_256x128.sv"],
+        "macros": ["fakeram_256x128", "fakeram_256x64"],
+    },
+}
 
 
 def grade_design(base, period_ns):
@@ -26,6 +38,19 @@ def grade_design(base, period_ns):
     return json.dumps(design, indent=2) + "\n"
 
 
+def memory_design(base, memory):
+    design = json.loads(json.dumps(base))
+    if design.get("defines"):
+        raise SystemExit(f"grade_design: design.json already has defines {design['defines']}")
+    missing = [name for name in memory["files"] if name in design["files"]]
+    if missing:
+        raise SystemExit(f"grade_design: design.json already lists {', '.join(missing)}")
+    design["files"] = design["files"] + memory["files"]
+    design["defines"] = memory["defines"]
+    design["macros"] = memory["macros"]
+    return json.dumps(design, indent=2) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
@@ -33,9 +58,11 @@ def main():
     with open("design.json") as source:
         base = json.load(source)
     stale = []
-    for grade, period_ns in GRADES.items():
-        path = f"design_{grade}.json"
-        text = grade_design(base, period_ns)
+    outputs = [(f"design_{grade}.json", grade_design(base, period_ns), f"{CLOCK} at {period_ns} ns")
+               for grade, period_ns in GRADES.items()]
+    outputs += [(f"design_{name}.json", memory_design(base, memory), f"defines {', '.join(memory['defines'])}")
+                for name, memory in MEMORIES.items()]
+    for path, text, label in outputs:
         if args.check:
             try:
                 with open(path) as committed:
@@ -46,12 +73,12 @@ def main():
         else:
             with open(path, "w") as out:
                 out.write(text)
-            print(f"grade_design: wrote {path}, {CLOCK} at {period_ns} ns")
+            print(f"grade_design: wrote {path}, {label}")
     if stale:
-        print(f"grade_design: {', '.join(stale)} differ from design.json's grades; run scripts/grade_design.py")
+        print(f"grade_design: {', '.join(stale)} differ from design.json; run scripts/grade_design.py")
         return 1
     if args.check:
-        print(f"grade_design: {len(GRADES)} grade design files match design.json")
+        print(f"grade_design: {len(outputs)} design files match design.json")
     return 0
 
 

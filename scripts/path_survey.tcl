@@ -29,7 +29,7 @@ if {[catch {
   set gates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq $sram_master} {
+    if {$master in $sram_masters} {
       lappend srams [$inst getName]
     } elseif {[string match ICG* $master]} {
       lappend gates [$inst getName]

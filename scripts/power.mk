@@ -9,7 +9,7 @@ POWER_DIR ?= $(BUILD_DIR)/power
 POWER_LIMITS ?= signoff/$(DESIGN)$(CONFIG_SUFFIX).limits.toml
 POWER_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 POWER_LEFS ?= $(foreach threshold,L R SL,$(POWER_LEF_DIR)/asap7sc7p5t_28_$(threshold)_1x_220121a.lef) \
-	$(POWER_LEF_DIR)/fakeram_256x64.lef
+	$(addprefix $(POWER_LEF_DIR)/,$(addsuffix .lef,$(SRAM_MASTERS)))
 POWER_INPUTS = $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
 	$(POWER_NETLIST) $(POWER_DEF) $(POWER_LIMITS) $(POWER_LEFS)
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) $(addprefix --lef ,$(POWER_LEFS)) \

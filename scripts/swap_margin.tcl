@@ -116,7 +116,7 @@ foreach {corner sides scene} $tables {
 # paths out of one SRAM, whose clock-to-output delay must show the 10%
 # derate of its typical view.
 write_sdc -no_timestamp $out/${prefix}_effective.sdc
-set sram [lindex [lsort [lmap cell [get_cells -filter "ref_name == $sram_master" *] { get_full_name $cell }]] 0]
+set sram [lindex [lsort [lmap cell [get_cells -filter "ref_name == [lindex $sram_masters 0]" *] { get_full_name $cell }]] 0]
 set stream [open $out/${prefix}_sram.txt w]
 puts $stream "SRAM $sram"
 close $stream

@@ -14,7 +14,15 @@ module pdcch_gate_tb;
   localparam int ITEM_ENTRIES = 5;
   localparam int OUT_ENTRIES = 18;
   localparam int RB_BANKS = 2;
+`ifdef PDCCH_WIDE_MEMORY
+  localparam int LL_BANKS = 2;
+  localparam int LL_WORD_RES = 2;
+  localparam int STORE_GATES = 2;
+`else
   localparam int LL_BANKS = 4;
+  localparam int LL_WORD_RES = 1;
+  localparam int STORE_GATES = 1;
+`endif
   localparam int CCE_DATA_RES = 54;
   localparam int HISTORY = 9;
   localparam int SHOWN = 5;
@@ -36,7 +44,11 @@ module pdcch_gate_tb;
     SLOT_HOLD, PASS_SLOT, PASS_TERMS, PASS_T, BROADCAST,
     STAGE, LANE, NODE, TREE_MIN, ABSENT,
     C1, SIDE, FIELD, LIKE, WRITE, SUM, C3, FOLD, DONE, OUT_QUEUE, LL_FIFO, OUT_DATA, RB_BANK,
-    LL_BANK, CONTEXT, CORE_SNAPSHOT, RESPONSE, STAGED, HOLD, HOLD_MASK, APB_SNAPSHOT, KINDS
+    LL_BANK, CONTEXT, CORE_SNAPSHOT, RESPONSE, STAGED, HOLD, HOLD_MASK, APB_SNAPSHOT,
+`ifdef PDCCH_WIDE_MEMORY
+    LL_HOLD,
+`endif
+    KINDS
   } group_t;
 
   localparam string GROUP_NAME [KINDS] = '{
@@ -54,6 +66,9 @@ module pdcch_gate_tb;
     "LL read FIFO entry", "llr_data register", "REG buffer SRAM bank", "LL SRAM bank",
     "core contexts", "core status snapshot", "APB response registers", "APB staged register",
     "commit holding register", "commit holding mask", "APB status snapshot"
+`ifdef PDCCH_WIDE_MEMORY
+    , "LL word holding register"
+`endif
   };
 
   // GATED CLOCKS
@@ -69,6 +84,7 @@ module pdcch_gate_tb;
   logic [OUT_ENTRIES-1:0]      out_clk;
   logic [RB_BANKS-1:0]         rb_bank_clk;
   logic [LL_BANKS-1:0]         ll_bank_clk;
+  logic [STORE_GATES-1:0]      store_clk;
   logic [GOLD_ENTRIES-1:0]     gold_entry_clk;
   logic [PRODUCT_STAGES-1:0]   product_clk;
   logic [1:0]                  status_clk;
@@ -118,7 +134,13 @@ module pdcch_gate_tb;
     assign rb_bank_clk[b] = bench.dut.u_reg_buffer.g_bank[b].bank_clk;
   end
 
+`ifdef PDCCH_WIDE_MEMORY
+  assign ll_bank_clk = bench.dut.u_classifier.u_ll_store.macro_clk;
+  assign store_clk = {bench.dut.u_dmrs_estimator.store_high_clk, bench.dut.u_dmrs_estimator.store_clk};
+`else
   assign ll_bank_clk = bench.dut.u_classifier.bank_clk;
+  assign store_clk = bench.dut.u_dmrs_estimator.store_clk;
+`endif
 
   for (genvar i = 0; i < GOLD_ENTRIES; i++) begin : g_gold
     assign gold_entry_clk[i] = bench.dut.u_dmrs_estimator.u_gold.g_entry[i].entry_clk;
@@ -255,7 +277,9 @@ module pdcch_gate_tb;
   // The REG buffer reads its REs in the order written, and the marker of an
   // aborted CCE moves the read address past that CCE's REs, to the pointer
   // of its abort status. The output reads the 54 LL words of each decided
-  // CCE in RE order, and RE r lives in LL bank r mod 4.
+  // CCE in RE order. RE r lives in LL bank r mod 4, or in the wide-memory
+  // derivative in macro (r / 2) mod 2, where the holding register takes
+  // the first RE of each word.
   int rb_read_address = 0;
   int rb_abort_ptrs [$];
   int ll_reads = 0;
@@ -400,7 +424,7 @@ module pdcch_gate_tb;
     rb_read = bench.dut.u_reg_buffer.rd_slot_valid === 1'b1 && bench.dut.u_reg_buffer.rd_slot.is_re === 1'b1;
     rb_marker = bench.dut.u_reg_buffer.rd_slot_valid === 1'b1 && bench.dut.u_reg_buffer.rd_slot.abort === 1'b1;
     rb_read_bank = rb_read_address % RB_BANKS;
-    ll_read_bank = (ll_reads % CCE_DATA_RES) % LL_BANKS;
+    ll_read_bank = ((ll_reads % CCE_DATA_RES) / LL_WORD_RES) % LL_BANKS;
     commit_ack_after = bench.dut.u_cfg_sync.commit_ack === 1'b1;
     stat_req_after = bench.dut.u_cfg_sync.stat_req === 1'b1;
     store_read = bench.dut.u_precompute.ch_load === 1'b1;
@@ -476,7 +500,9 @@ module pdcch_gate_tb;
         judge(PRODUCT, p, product_clk[p] === 1'b1, open || product_issues[p], open);
       end
       judge(WORD, 0, bench.dut.u_dmrs_estimator.u_solver.word_clk === 1'b1, open || product_result, open);
-      judge(STORE, 0, bench.dut.u_dmrs_estimator.store_clk === 1'b1, open || store_write || store_read, open);
+      for (int m = 0; m < STORE_GATES; m++) begin
+        judge(STORE, m, store_clk[m] === 1'b1, open || store_write || store_read, open);
+      end
 
       // REG buffer status places
       judge(STATUS_PLACE, 0, status_clk[0] === 1'b1, open || head_load, open);
@@ -564,9 +590,14 @@ module pdcch_gate_tb;
       for (int b = 0; b < LL_BANKS; b++) begin
         judge(LL_BANK, b, ll_bank_clk[b] === 1'b1,
               open || (history[7].valid && history[7].is_re && history[7].pass == 3
-                       && history[7].index % LL_BANKS == b)
+                       && history[7].index / LL_WORD_RES % LL_BANKS == b)
                    || (ll_read && ll_read_bank == b), open);
       end
+`ifdef PDCCH_WIDE_MEMORY
+      judge(LL_HOLD, 0, bench.dut.u_classifier.u_ll_store.hold_clk === 1'b1,
+            open || (history[7].valid && history[7].is_re && history[7].pass == 3
+                     && history[7].index % LL_WORD_RES == 0), open);
+`endif
 
       // configuration crossing
       judge(CONTEXT, 0, bench.dut.u_cfg_sync.ctx_clk === 1'b1, open || (!commit_ack_before && commit_ack_after),

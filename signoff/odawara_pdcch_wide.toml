@@ -1,0 +1,78 @@
+include = "signoff/odawara_pdcch_wide.limits.toml"
+design = "design_wide.json"
+
+[files]
+synth = "build/wide/synth/odawara_pdcch.v"
+def = "build/wide/final/odawara_pdcch.def"
+gds = "build/wide/final/odawara_pdcch.gds"
+
+[timing]
+max_fanout = 32
+
+# The grade's core period reaches both constraint files from here.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "741" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "741" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at the clear pins of its own two-flop synchronizer and releases through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req", "u_apb_regs.stat_ack"]
+reason = "commit request and status acknowledge, levels of a four-phase handshake into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.commit_ack", "u_cfg_sync.stat_req"]
+reason = "commit acknowledge and status request, levels of a four-phase handshake into apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.g_hold*", "u_apb_regs.hold_mask*"]
+reason = "the holding register is stable from before the commit request until the acknowledge, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.stat_data*"]
+reason = "the status snapshot is stable while the status request is high, and the APB side takes it on the synchronized request"
+
+# The wide-memory derivative: the 1,350 MHz grade's leakage goal, which
+# the eleven 256x64 SRAMs alone exceed, and power no worse than the
+# grade's 80.11 mW (sign-off run signoff-15).
+[[goal]]
+figure = "power_mw"
+max = 80.3
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.9309

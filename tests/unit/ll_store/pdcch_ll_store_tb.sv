@@ -1,0 +1,219 @@
+// Unit testbench of the wide-memory LL store: word completion by the holding register, and reads beside writes.
+module pdcch_ll_store_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pdcch_pkg::*;
+
+  localparam int PLACES = 18;
+  localparam int RES = 54;
+  localparam int CCES = 400;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+
+  always #0.3705 clk = ~clk;
+
+  // DUT
+  logic             ll_write = 1'b0;
+  pdcch_slot_t      ll_write_slot = '0;
+  logic [63:0]      ll_word = '0;
+  logic [3:0]       bank_busy;
+  logic             rd_issue;
+  logic [1:0]       rd_bank;
+  logic [7:0]       rd_addr;
+  logic [3:0][63:0] rd_word;
+
+  pdcch_ll_store dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .ll_write      (ll_write),
+    .ll_write_slot (ll_write_slot),
+    .ll_word       (ll_word),
+    .bank_busy     (bank_busy),
+    .rd_issue      (rd_issue),
+    .rd_bank       (rd_bank),
+    .rd_addr       (rd_addr),
+    .rd_word       (rd_word)
+  );
+
+  // REFERENCE
+  // The word last written for each RE of each place, and how many REs of
+  // the place's current CCE have been written.
+  logic [63:0] expected [PLACES][RES];
+  int          written [PLACES];
+  int          errors = 0;
+  int          reads_done = 0;
+  int          reads_waited = 0;
+  int          reads_beside_write = 0;
+  int          aborts = 0;
+  int          resets_mid_word = 0;
+  int          switches_mid_word = 0;
+
+  // FAULTS
+  // +plant=hold_open loads the holding register at every edge, and
+  // +plant=no_hold writes the first slot from the new RE every time.
+  string plant;
+
+  initial begin
+    if ($value$plusargs("plant=%s", plant)) begin
+      $display("bench: planted fault %s", plant);
+      if (plant == "hold_open") begin
+        force dut.u_gate_hold.enable = 1'b1;
+      end else if (plant == "no_hold") begin
+        force dut.wr_second = 1'b0;
+      end else begin
+        $fatal(1, "bench: unknown fault %s", plant);
+      end
+    end
+  end
+
+  // READ PORT
+  // Reads stand in for the output stage: a request names a place and an
+  // RE, waits while a write holds its macro, and its word is checked one
+  // cycle after it was issued. The bench changes its inputs at the falling
+  // edge, so that no simulator orders them against the gated clocks.
+  typedef struct {
+    int place;
+    int re;
+  } request_t;
+
+  request_t requests [$];
+  request_t head = '{place: 0, re: 0};
+  request_t pending;
+  logic     head_valid = 1'b0;
+  logic     pending_valid = 1'b0;
+  logic     issued = 1'b0;
+
+  assign rd_bank = 2'(head.re % 4);
+  assign rd_addr = 8'(head.place * 14 + head.re / 4);
+  assign rd_issue = head_valid && !bank_busy[rd_bank];
+
+  always @(posedge clk) begin
+    if (pending_valid) begin
+      if (rd_word[pending.re % 4] !== expected[pending.place][pending.re]) begin
+        errors++;
+        if (errors <= 10) begin
+          $error("bench: place %0d RE %0d read %h, expected %h", pending.place, pending.re,
+                 rd_word[pending.re % 4], expected[pending.place][pending.re]);
+        end
+      end
+      reads_done++;
+    end
+    pending_valid <= rd_issue;
+    pending <= head;
+    issued <= rd_issue;
+    if (rd_issue && ll_write) reads_beside_write++;
+    if (head_valid && !rd_issue) reads_waited++;
+  end
+
+  always @(negedge clk) begin
+    if (issued) void'(requests.pop_front());
+    head_valid = requests.size() != 0;
+    if (head_valid) head = requests[0];
+  end
+
+  // WRITES
+  // One RE a write, with 0 to 3 idle cycles between writes; the word port
+  // carries a new value in every cycle, written or not.
+  task automatic write_re(int place, int re);
+    logic [63:0] value = {$urandom, $urandom};
+    @(negedge clk);
+    ll_write = 1'b1;
+    ll_write_slot = '{tag: 4'(place), ll_slot: 5'(place), index: 6'(re), default: '0};
+    ll_word = value;
+    expected[place][re] = value;
+    written[place] = re + 1;
+    repeat ($urandom_range(1, 4)) begin
+      @(negedge clk);
+      ll_write = 1'b0;
+      ll_word = {$urandom, $urandom};
+    end
+  endtask
+
+  task automatic read_place(int place);
+    for (int re = 0; re < written[place]; re++) begin
+      requests.push_back('{place: place, re: re});
+    end
+  endtask
+
+  task automatic drain();
+    do @(negedge clk); while (requests.size() != 0 || head_valid || issued || pending_valid);
+  endtask
+
+  task automatic reset_core();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // SEQUENCE
+  // Each CCE writes its place from RE 0. About one in six stops early after
+  // an RE that opens a word (aborted, or followed by a core reset), so the
+  // next CCE starts while the holding register keeps a stale RE. The place
+  // written before is read while the current one is written, so reads wait
+  // on writes to their macro and pass beside writes to the other.
+  initial begin
+    int place;
+    int previous;
+    int stop;
+    int kind;
+
+    for (int p = 0; p < PLACES; p++) written[p] = 0;
+    reset_core();
+    previous = -1;
+    for (int n = 0; n < CCES; n++) begin
+      place = n % PLACES;
+      written[place] = 0;
+      kind = $urandom_range(0, 5);
+      stop = (kind == 0) ? 2 * $urandom_range(0, RES / 2 - 1) : RES - 1;
+      if (previous >= 0) read_place(previous);
+      for (int re = 0; re <= stop; re++) write_re(place, re);
+      drain();
+      if (kind == 0) begin
+        if ($urandom_range(0, 1) == 0) begin
+          aborts++;
+          switches_mid_word++;
+        end else begin
+          reset_core();
+          resets_mid_word++;
+        end
+        // the first RE of the cut word is read back before the next CCE
+        requests.push_back('{place: place, re: stop});
+        drain();
+        previous = -1;
+      end else begin
+        previous = place;
+      end
+    end
+    if (previous >= 0) read_place(previous);
+    drain();
+    repeat (4) @(posedge clk);
+
+    $display("bench: %0d CCEs, %0d reads, %0d waited on a write, %0d beside a write", CCES, reads_done,
+             reads_waited, reads_beside_write);
+    $display("bench: %0d aborted and %0d reset after an RE that opens a word, %0d new places in mid-word",
+             aborts, resets_mid_word, switches_mid_word + resets_mid_word);
+    if (reads_waited == 0 || reads_beside_write == 0 || aborts == 0 || resets_mid_word == 0) begin
+      $error("bench: a case was not reached");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #2ms;
+    $fatal(1, "BENCH FAIL: watchdog");
+  end
+
+endmodule
