@@ -36,8 +36,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 # The SRAMs have a typical view only, so they are derated twice as far as the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

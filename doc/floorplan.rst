@@ -877,6 +877,147 @@ grade, and we judge the first layout at global routing. ``make
 swap-margin`` on the derivative's routed layout checks that the swap's
 margins hold there too.
 
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative (``odawara_pdcch_wide``) is the 1,350 MHz
+grade with its eleven 256x64 SRAMs replaced by three 256x128, one 256x64
+and one 256x256 (microarchitecture, Wide-memory derivative). It keeps the
+grade's outline (224.64 x 149.04 um), keep-out, pin table, clock and
+settings, so that it drops into the grade's place. ``make MEMORY=wide``
+lays it out in ``build/wide/`` and ``signoff/odawara_pdcch_wide.toml``
+judges it with its own design file. We planned the arrangement below from
+the data flow and release 1.5's routing demand before the first layout.
+
+Start utilization
+~~~~~~~~~~~~~~~~~
+
+The floorplan counts LEF footprints, and the five macros take 7,708.7
+um2 against the eleven's 7,724.6 um2 (3 x 1,404.5 + 702.2 + 2,793.0).
+The derivative's netlist has 192 more flops for the LL holding register
+and about 1,170 fewer cells, mostly address and enable logic of the
+banks it no longer has. The floorplan stage plans 63.35% on the grade's
+outline, within the check's 63% +- 1, and the floorplan check reads the
+placed design against the same target.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The 84 um macros fill 58% of the 144.72 um core height, so two of them
+can never stand in one column, and each reaches 42 um into the band
+between the grade's SRAM rows (y = 44.16 to 104.88 um), where the pins
+lie. The fixed pin spans, taken from release 1.2's pin table, are y =
+49.92 to 99.10 um on the west edge (248 pins) and y = 69.50 to 79.51 um on
+the east edge (47 pins). The floorplan check keeps every macro 28 um
+(two minimum channels) off both spans, so that the pin wires and the
+input and output stages turn into the core before any macro, and fails a
+layout with two 84 um macros in one column.
+
+.. list-table:: Routing demand of release 1.5, 1,350 MHz (``make route-demand``)
+   :header-rows: 1
+
+   * - region
+     - wire, H / V
+     - router use, H / V
+     - H gcells over 90% / 100%
+   * - band between the SRAM rows, 220.3 x 60.7 um
+     - 25.0 / 26.2%
+     - 65.4 / 56.5%
+     - 1,377 / 16
+   * - array column within the band, 67.2 x 60.7 um
+     - 31.0 / 32.2%
+     - 71.0 / 61.8%
+     - 898 / 4
+   * - array column, 67.2 x 144.7 um
+     - 23.0 / 26.2%
+     - 62.9 / 56.1%
+     - 989 / 5
+   * - north, between RB3 and LL0, 73.3 x 42.0 um
+     - 16.7 / 18.9%
+     - 55.1 / 49.0%
+     - 17 / 0
+   * - core
+     - 20.7 / 21.1%
+     - 60.5 / 53.3%
+     - 3,224 / 23
+
+The band carries the east-west flow from the west pins through the
+precompute and the array to the classifier, on the horizontal layers,
+and is the tightest region. Any 84 um macro blocks M2 and M4 in part of
+it. We therefore stand all five macros along the north edge, so that the
+strip below y = 62.88 um stays open across the whole core: 60.7 um high,
+as high as the grade's band, and free of macros where the grade had its
+south row. The band's upper 42 um loses the macros' 83.4 um of width,
+which the open south row gives back in area. The short estimate macro
+stands at the north edge too, so that it stays beside its partner.
+
+* The REG buffer pair stands back to back north of the input stage, RB0
+  with its pins west over the input stage and RB1 with its pins east.
+  RB0 stands 40.55 um from the west edge, outside the west pin span's
+  clearance.
+* The estimate store stands east of it, CE0 (bits 127:0, 84 um) with its
+  pins west facing RB1 across one channel, and CE1 (bits 191:128, 42 um)
+  back to back with it, pins east. Both feed the precompute below them
+  through the REG buffer's estimate read, and the estimator writes CE0
+  from the south-west.
+* The LL macro (33.25 um wide) stands north of the classifier with its
+  pins west, where the LL write and the output's read select meet, and
+  31.1 um of rows between it and the east core edge hold the output
+  stage. Its east side lies 33.3 um from the east edge, outside the east
+  span's clearance.
+* Channels stay 15.552 um, as in the grade, since the pin channels ran at
+  45 to 58% of the router's capacity.
+
+.. list-table:: SRAM positions of the wide-memory derivative (lower-left corners, um)
+   :header-rows: 1
+
+   * - SRAM
+     - x, y
+     - orientation
+     - pins face
+   * - RB0, RB1 (256x128)
+     - 40.552 and 57.272, 62.880
+     - R0, MY
+     - input stage, channel shared with CE0
+   * - CE0 (256x128)
+     - 89.544, 62.880
+     - R0
+     - channel shared with RB1
+   * - CE1 (256x64)
+     - 106.264, 104.880
+     - MY
+     - region north of the array
+   * - LL0 (256x256)
+     - 158.126, 62.880
+     - R0
+     - classifier
+
+A first arrangement with the estimate store in the south (CE0 at x =
+89.54 um from the south edge) cut the precompute's region in the band
+from both sides. With two 256x128 in the LL store (wide-1) both
+arrangements reached global routing alike (+19.58 and +19.05 ps after
+repair, 15 and 17 gcell edges into the router's reserve), so the plan
+keeps the open south strip, which the wider LL macro needs more.
+
+Pin access and power
+~~~~~~~~~~~~~~~~~~~~
+
+The 256x128 macros have 269 pins on the long edge, six M4 tracks apart,
+as the 256x64 has, and the 256x256 has 525, three tracks apart, which
+leaves one free track between neighbours for the router's access. Each
+pin edge keeps a 4.32 um soft blockage strip, so that global placement
+leaves room for the wires where they leave the macro, and the detailed
+router must find an access point on every macro pin (the routed DRC and
+the unconnected-pin count show it).
+
+The locked limits give each macro 2 mW of IR power for each 64 bits of
+word: 4 mW for a 256x128 and 8 mW for the 256x256, 22 mW in all as in
+the grade, now in five places along the north edge. The macro grid keeps
+its M5 straps at 2.16 um over every macro to the M6 straps. Every macro
+draws 2.85 mW per 1,000 um2 of its footprint, as the 256x64 does, so we
+expect the static drop near the grade's 1.63% (signoff-15), against the
+3% limit.
+
 Timing budget
 -------------
 

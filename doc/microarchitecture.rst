@@ -294,3 +294,134 @@ high. The REG's first RE (``reg_first``) may be read no earlier than
 ``CH_LOAD_CYCLES`` (8) cycles after the pulse. ``ch_ready`` falls at the
 pulse and rises when the REG whose terms were loaded has had its first
 RE read, so one REG's terms can be loaded while the previous REG streams.
+
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative (``odawara_pdcch_wide``) keeps the pipeline,
+ports and register set of the 1,350 MHz grade and puts its memories in
+fewer, wider SRAMs of the same kit. Its RTL is the grade's with the
+define ``PDCCH_WIDE_MEMORY`` and the three files of ``rtl/wide``, which
+its design file ``design_wide.json`` and ``make MEMORY=wide`` name.
+Without the define the grade's netlist is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - grade
+     - wide-memory derivative
+   * - REG buffer
+     - two 256x64 a bank, side by side
+     - one 256x128 a bank (``g_bank[b].u_ram``)
+   * - estimate store
+     - three 256x64 on one address and one gate
+     - a 256x128 for bits 127:0 (``u_store_low``) and a 256x64 for bits
+       191:128 (``u_store_high``), each with its own gate
+   * - LL store
+     - four 256x64, RE ``r`` in bank ``r mod 4``
+     - one 256x256, four REs a word (``u_ll_store.u_ll``)
+
+Every SRAM keeps a clock gate of its own, opened only at an edge that
+reads or writes it. Five macros replace eleven.
+
+LL store organization
+~~~~~~~~~~~~~~~~~~~~~
+
+Two organizations fit the LL store: two 256x128 with two REs a word, or
+one 256x256 with four. We take the 256x256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - two 256x128
+     - one 256x256
+   * - holding register
+     - 64 flops
+     - 192 flops in three slots, each with its own gate
+   * - writes and reads on one macro
+     - a write holds one macro in the cycle it is presented, and a read
+       of the other goes ahead
+     - every write and every read, so at full rate the output reads in
+       two cycles of three
+   * - shape and pins
+     - 16.72 x 84.0 um each, 269 pins on a long edge, six M4 tracks apart
+     - 33.25 x 84.0 um, 525 pins on a long edge, three M4 tracks apart
+   * - SRAM leakage of the block (estimate)
+     - 6 macros, 0.773 mW
+     - 5 macros, 0.645 mW
+   * - sign-off's macro power table
+     - has no use for its 256x256 row
+     - uses every row
+
+The output needs 54 reads a CCE and the input brings a CCE every 162
+cycles at full rate, so reads in two cycles of three keep the output
+queue as short as in the grade. The 256x256's pin pitch of 0.144 um still
+leaves every second M4 track between pins free. Its SRAM leakage is
+0.128 mW lower, which leaves 0.21 mW of the goal for the standard cells
+against 0.08 mW with six macros. The locked limits of the derivative give
+an IR power for both wider macros, and sign-off's power and IR runs stop
+on a row whose macro the layout lacks, so only the 256x256 gives a power
+figure at all. A first layout with two 256x128 (wide-1 in the run
+record) met timing, and its power run stopped on that row.
+
+Word layout
+~~~~~~~~~~~
+
+RE ``r`` (0 to 53) of LL place ``n`` (0 to 17) lives at word
+``14 n + r / 4``, in slot ``r mod 4`` (bits ``64 s + 63`` to ``64 s``).
+A place takes 14 words, 13 full and one with REs 52 and 53, and the 18
+places use 252 words. The address is the grade's, so the output stage
+reads as before.
+
+The SRAM has no write mask, so a word is written whole, and every RE is
+still written at edge 16, at the pass-3 LL write of the grade. The RE of
+slot ``s`` is written as
+
+* slots below ``s``: the holding register's slots, which took the word's
+  earlier REs at their own writes;
+* slot ``s`` and the slots above it: the RE itself, copies that the later
+  REs overwrite.
+
+Slot ``s`` of the holding register (``s`` < 3) takes the RE written into
+slot ``s`` at the same edge. The latency check still counts to the edge
+at which the macro captures the RE's word, at most 17 (edge 16 here),
+from ``ll_write`` and ``ll_write_slot``, which keep their grade timing.
+
+Holding register rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The register is read only by a word's later REs (slots 1 to 3). The
+  classifier writes the REs of one CCE in order, one CCE at a time, so
+  each of them follows the RE before it in the same word at the previous
+  LL write, and the slots it reads were loaded by that word's own REs.
+  The assertion ``a_word_order`` checks this at every write.
+* An aborted CCE stops writing after any RE. The cut word keeps copies
+  in its later slots, the error entry frees the place without a read,
+  and the next CCE starts at RE 0, which reads no slot of the register.
+* A core reset empties the pipeline, and the next LL write is RE 0 of a
+  new CCE. The APB reset does not reach the LL store.
+* A new place starts at RE 0 in every case, so no RE crosses into another
+  word or place through the register.
+
+Reads
+~~~~~
+
+* The output stage reads one RE a beat into its prefetch FIFO, as in the
+  grade. Back-pressure on ``llr_ready`` only holds the reads back, and a
+  place is read only after its CCE's decision, which follows the write of
+  its last RE.
+* A write holds the macro in the cycle it is presented, and a read waits
+  for the next cycle. ``bank_busy`` keeps the grade's four bits, indexed
+  by RE number mod 4, and raises all four at a write. The assertion
+  ``a_read_free`` checks that no read is issued while a write holds the
+  macro.
+* ``rd_word[b]`` is slot ``b`` of the word read, so the output's select of
+  ``rd_word[r mod 4]`` gives the beat's RE unchanged.
+
+``make ll-store-unit`` runs the LL store alone
+(``tests/unit/ll_store``), over 400 CCEs with aborted CCEs, core resets
+and new places in mid-word, reads of the place before behind writes, and
+two planted faults (slot 0 of the holding register loaded at every edge,
+every RE written as the first of its word), each of which must fail it.

@@ -28,8 +28,8 @@ PIN_TABLE.compact := tests/pins/compact_1.5.txt
 
 # MEMORY ORGANIZATIONS
 # The wide-memory derivative takes the 1,350 MHz grade's netlist with its
-# eleven 256x64 SRAMs in five 256x128 and one 256x64, on the grade's
-# outline and pins. Its RTL is chosen by a define and the files of
+# eleven 256x64 SRAMs in three 256x128, one 256x64 and one 256x256, on the
+# grade's outline and pins. Its RTL is chosen by a define and the files of
 # rtl/wide, since the bench sets no parameters.
 MEMORY ?= narrow
 MEMORIES := narrow wide
@@ -42,6 +42,6 @@ MEMORY_FOOTPRINTS.wide := full
 MEMORY_DEFINES.narrow :=
 MEMORY_DEFINES.wide := PDCCH_WIDE_MEMORY
 MEMORY_FILES.narrow :=
-MEMORY_FILES.wide := rtl/wide/pdcch_ll_store.sv rtl/wide/pdcch_sram_256x128.sv
+MEMORY_FILES.wide := rtl/wide/pdcch_ll_store.sv rtl/wide/pdcch_sram_256x128.sv rtl/wide/pdcch_sram_256x256.sv
 SRAM_MASTERS.narrow := fakeram_256x64
-SRAM_MASTERS.wide := fakeram_256x128 fakeram_256x64
+SRAM_MASTERS.wide := fakeram_256x128 fakeram_256x64 fakeram7_256x256

@@ -100,7 +100,7 @@ proc srams_of {unit} {
 set reg_buffer [srams_of u_reg_buffer]
 set estimate_store [srams_of u_dmrs_estimator]
 set ll_store [srams_of u_classifier]
-set unit_counts [expr {$memory eq "wide" ? {2 2 2} : {4 3 4}}]
+set unit_counts [expr {$memory eq "wide" ? {2 2 1} : {4 3 4}}]
 if {[list [llength $reg_buffer] [llength $estimate_store] [llength $ll_store]] ne $unit_counts} {
   error "SRAMs not found by unit: [llength $reg_buffer] REG buffer, [llength $estimate_store] estimate, [llength $ll_store] LL"
 }
@@ -137,19 +137,20 @@ if {$memory eq "wide"} {
   # that the 84 um macros leave the south half of the core and the band
   # between the pin spans open. The REG buffer pair stands north of the
   # input stage, the estimate store east of it, both above the precompute,
-  # and the LL pair face to face north of the classifier with the output
-  # stage east of it. None stands within the pin clearance of a pin span.
+  # and the LL macro north of the classifier with its pins west and the
+  # output stage east of it. None stands within the pin clearance of a pin
+  # span.
   set tall_height 84.0
   set tall_north [expr {$core_top - $tall_height}]
+  set ll_width 33.25
   set x [expr {[lindex $keepout 2] + $sram_channel}]
   place_sram [lindex $reg_buffer 0] $x $tall_north R0 RB0
   place_sram [lindex $reg_buffer 1] [expr {$x + $sram_width}] $tall_north MY RB1
   set x [expr {$x + 2 * $sram_width + $sram_channel}]
   place_sram [lindex $estimate_store 1] $x $tall_north R0 CE0
   place_sram [lindex $estimate_store 0] [expr {$x + $sram_width}] $north MY CE1
-  set x [expr {$core_right - 3 * $sram_channel - 2 * $sram_width}]
-  place_sram [lindex $ll_store 0] $x $tall_north MY LL0
-  place_sram [lindex $ll_store 1] [expr {$x + $sram_width + $sram_channel}] $tall_north R0 LL1
+  set x [expr {$core_right - 2 * $sram_channel - $ll_width}]
+  place_sram [lindex $ll_store 0] $x $tall_north R0 LL0
 } else {
   set x [expr {$core_left + $sram_channel}]
   place_sram [lindex $reg_buffer 0] $x $north R0 RB0

@@ -5,12 +5,13 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set_thread_count 8
 
-# The wide-memory derivative has five 256x128 SRAMs and one 256x64.
+# The wide-memory derivative has three 256x128 SRAMs, one 256x64 and one
+# 256x256.
 set memory [expr {[info exists ::env(MEMORY)] ? $::env(MEMORY) : "narrow"}]
 if {$memory eq "narrow"} {
   set sram_masters {fakeram_256x64}
 } elseif {$memory eq "wide"} {
-  set sram_masters {fakeram_256x128 fakeram_256x64}
+  set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x256}
 } else {
   error "memory $memory is neither narrow nor wide"
 }

@@ -273,8 +273,8 @@ swap-margin:
 # The wide-memory LL store alone: words completed by the holding register
 # across aborted CCEs, core resets and new places in mid-word, and reads
 # waiting on writes. Each planted fault must fail the bench.
-LL_STORE_FILES = rtl/pdcch_pkg.sv rtl/pdcch_clock_gate.sv rtl/wide/pdcch_ll_store.sv rtl/wide/pdcch_sram_256x128.sv \
-	tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v tests/unit/ll_store/pdcch_ll_store_tb.sv
+LL_STORE_FILES = rtl/pdcch_pkg.sv rtl/pdcch_clock_gate.sv rtl/wide/pdcch_ll_store.sv rtl/wide/pdcch_sram_256x256.sv \
+	tb/models/fakeram7_256x256.v tb/models/ICGx1_ASAP7_75t_L.v tests/unit/ll_store/pdcch_ll_store_tb.sv
 LL_STORE_FAULTS = hold_open no_hold
 
 .PHONY: ll-store-unit

@@ -18,7 +18,7 @@ if {![info exists ::env(MEMORY)] || $::env(MEMORY) ni {narrow wide}} {
   puts "CHECK FLOORPLAN FAIL: no memory organization (MEMORY)"
   exit 1
 }
-set sram_counts [dict get {narrow {fakeram_256x64 11} wide {fakeram_256x128 5 fakeram_256x64 1}} $::env(MEMORY)]
+set sram_counts [dict get {narrow {fakeram_256x64 11} wide {fakeram_256x128 3 fakeram_256x64 1 fakeram7_256x256 1}} $::env(MEMORY)]
 # No macro stands nearer an edge's pin span than this, so that the wires
 # of the fixed pins turn into the core before any macro.
 set pin_clearance 28.0

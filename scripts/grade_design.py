@@ -22,8 +22,9 @@ CLOCK = "core_clk"
 MEMORIES = {
     "wide": {
         "defines": ["PDCCH_WIDE_MEMORY"],
-        "files": ["rtl/wide/pdcch_ll_store.sv", "rtl/wide/pdcch_sram_256x128.sv"],
-        "macros": ["fakeram_256x128", "fakeram_256x64"],
+        "files": ["rtl/wide/pdcch_ll_store.sv", "rtl/wide/pdcch_sram_256x128.sv",
+                  "rtl/wide/pdcch_sram_256x256.sv"],
+        "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x256"],
     },
 }
 

@@ -101,7 +101,7 @@ def derates(path):
 
 
 def sram_delays(path):
-    found = re.findall(r"^\s*(?:\S+\s+){2}(\S+)\s+\S+ [v^] \S+/rd_out\[\d+\] \(fakeram_\w+\)",
+    found = re.findall(r"^\s*(?:\S+\s+){2}(\S+)\s+\S+ [v^] \S+/rd_out\[\d+\] \(fakeram\w+\)",
                        path.read_text(), re.M)
     if not found:
         fail(f"{path} shows no SRAM clock-to-output delay")

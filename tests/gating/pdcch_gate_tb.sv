@@ -15,8 +15,8 @@ module pdcch_gate_tb;
   localparam int OUT_ENTRIES = 18;
   localparam int RB_BANKS = 2;
 `ifdef PDCCH_WIDE_MEMORY
-  localparam int LL_BANKS = 2;
-  localparam int LL_WORD_RES = 2;
+  localparam int LL_BANKS = 1;
+  localparam int LL_WORD_RES = 4;
   localparam int STORE_GATES = 2;
 `else
   localparam int LL_BANKS = 4;
@@ -85,6 +85,7 @@ module pdcch_gate_tb;
   logic [RB_BANKS-1:0]         rb_bank_clk;
   logic [LL_BANKS-1:0]         ll_bank_clk;
   logic [STORE_GATES-1:0]      store_clk;
+  logic [LL_WORD_RES-2:0]      ll_hold_clk;
   logic [GOLD_ENTRIES-1:0]     gold_entry_clk;
   logic [PRODUCT_STAGES-1:0]   product_clk;
   logic [1:0]                  status_clk;
@@ -137,6 +138,9 @@ module pdcch_gate_tb;
 `ifdef PDCCH_WIDE_MEMORY
   assign ll_bank_clk = bench.dut.u_classifier.u_ll_store.macro_clk;
   assign store_clk = {bench.dut.u_dmrs_estimator.store_high_clk, bench.dut.u_dmrs_estimator.store_clk};
+  for (genvar s = 0; s < LL_WORD_RES - 1; s++) begin : g_ll_hold
+    assign ll_hold_clk[s] = bench.dut.u_classifier.u_ll_store.g_hold[s].hold_clk;
+  end
 `else
   assign ll_bank_clk = bench.dut.u_classifier.bank_clk;
   assign store_clk = bench.dut.u_dmrs_estimator.store_clk;
@@ -278,8 +282,8 @@ module pdcch_gate_tb;
   // aborted CCE moves the read address past that CCE's REs, to the pointer
   // of its abort status. The output reads the 54 LL words of each decided
   // CCE in RE order. RE r lives in LL bank r mod 4, or in the wide-memory
-  // derivative in macro (r / 2) mod 2, where the holding register takes
-  // the first RE of each word.
+  // derivative in slot r mod 4 of its one LL macro, where slot s of the
+  // holding register takes the word's RE s (s < 3).
   int rb_read_address = 0;
   int rb_abort_ptrs [$];
   int ll_reads = 0;
@@ -594,9 +598,11 @@ module pdcch_gate_tb;
                    || (ll_read && ll_read_bank == b), open);
       end
 `ifdef PDCCH_WIDE_MEMORY
-      judge(LL_HOLD, 0, bench.dut.u_classifier.u_ll_store.hold_clk === 1'b1,
-            open || (history[7].valid && history[7].is_re && history[7].pass == 3
-                     && history[7].index % LL_WORD_RES == 0), open);
+      for (int s = 0; s < LL_WORD_RES - 1; s++) begin
+        judge(LL_HOLD, s, ll_hold_clk[s] === 1'b1,
+              open || (history[7].valid && history[7].is_re && history[7].pass == 3
+                       && history[7].index % LL_WORD_RES == s), open);
+      end
 `endif
 
       // configuration crossing

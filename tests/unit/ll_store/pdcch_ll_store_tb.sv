@@ -1,4 +1,4 @@
-// Unit testbench of the wide-memory LL store: word completion by the holding register, and reads beside writes.
+// Unit testbench of the wide-memory LL store: word completion by the holding register, and reads behind writes.
 module pdcch_ll_store_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -48,23 +48,22 @@ module pdcch_ll_store_tb;
   int          errors = 0;
   int          reads_done = 0;
   int          reads_waited = 0;
-  int          reads_beside_write = 0;
   int          aborts = 0;
   int          resets_mid_word = 0;
   int          switches_mid_word = 0;
 
   // FAULTS
-  // +plant=hold_open loads the holding register at every edge, and
-  // +plant=no_hold writes the first slot from the new RE every time.
+  // +plant=hold_open loads slot 0 of the holding register at every edge,
+  // and +plant=no_hold writes every RE as the first of its word.
   string plant;
 
   initial begin
     if ($value$plusargs("plant=%s", plant)) begin
       $display("bench: planted fault %s", plant);
       if (plant == "hold_open") begin
-        force dut.u_gate_hold.enable = 1'b1;
+        force dut.g_hold[0].u_gate_hold.enable = 1'b1;
       end else if (plant == "no_hold") begin
-        force dut.wr_second = 1'b0;
+        force dut.wr_slot = 2'd0;
       end else begin
         $fatal(1, "bench: unknown fault %s", plant);
       end
@@ -106,7 +105,6 @@ module pdcch_ll_store_tb;
     pending_valid <= rd_issue;
     pending <= head;
     issued <= rd_issue;
-    if (rd_issue && ll_write) reads_beside_write++;
     if (head_valid && !rd_issue) reads_waited++;
   end
 
@@ -152,11 +150,10 @@ module pdcch_ll_store_tb;
   endtask
 
   // SEQUENCE
-  // Each CCE writes its place from RE 0. About one in six stops early after
-  // an RE that opens a word (aborted, or followed by a core reset), so the
-  // next CCE starts while the holding register keeps a stale RE. The place
-  // written before is read while the current one is written, so reads wait
-  // on writes to their macro and pass beside writes to the other.
+  // Each CCE writes its place from RE 0. About one in six stops early in a
+  // word (aborted, or followed by a core reset), so the next CCE starts
+  // while the holding register keeps stale REs. The place written before
+  // is read while the current one is written, so reads wait on writes.
   initial begin
     int place;
     int previous;
@@ -170,7 +167,7 @@ module pdcch_ll_store_tb;
       place = n % PLACES;
       written[place] = 0;
       kind = $urandom_range(0, 5);
-      stop = (kind == 0) ? 2 * $urandom_range(0, RES / 2 - 1) : RES - 1;
+      stop = (kind == 0) ? 4 * $urandom_range(0, RES / 4 - 1) + $urandom_range(0, 2) : RES - 1;
       if (previous >= 0) read_place(previous);
       for (int re = 0; re <= stop; re++) write_re(place, re);
       drain();
@@ -182,8 +179,8 @@ module pdcch_ll_store_tb;
           reset_core();
           resets_mid_word++;
         end
-        // the first RE of the cut word is read back before the next CCE
-        requests.push_back('{place: place, re: stop});
+        // the cut word's REs are read back before the next CCE
+        for (int re = stop - stop % 4; re <= stop; re++) requests.push_back('{place: place, re: re});
         drain();
         previous = -1;
       end else begin
@@ -194,11 +191,10 @@ module pdcch_ll_store_tb;
     drain();
     repeat (4) @(posedge clk);
 
-    $display("bench: %0d CCEs, %0d reads, %0d waited on a write, %0d beside a write", CCES, reads_done,
-             reads_waited, reads_beside_write);
-    $display("bench: %0d aborted and %0d reset after an RE that opens a word, %0d new places in mid-word",
+    $display("bench: %0d CCEs, %0d reads, %0d waited on a write", CCES, reads_done, reads_waited);
+    $display("bench: %0d aborted and %0d reset in mid-word, %0d new places in mid-word",
              aborts, resets_mid_word, switches_mid_word + resets_mid_word);
-    if (reads_waited == 0 || reads_beside_write == 0 || aborts == 0 || resets_mid_word == 0) begin
+    if (reads_waited == 0 || aborts == 0 || resets_mid_word == 0) begin
       $error("bench: a case was not reached");
       errors++;
     end
