@@ -49,6 +49,49 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates resized: $gates_resized"
 
+# SHARED GATE BRANCH
+# The tree builder splits the block by place, and a split between these
+# gates leaves their registers' clocks apart from the second level down.
+# The 5% derate on the unshared branches then cost the classifier's
+# C1 to C2 paths 15 ps, so one buffer at the gates' centre drives them all
+# and the tree balances it as a sink.
+set shared_gates {}
+foreach inst [$block getInsts] {
+  foreach unit $shared_clock_units {
+    if {[string match "$unit.*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend shared_gates $inst
+    }
+  }
+}
+if {[llength $shared_gates] > 0} {
+  set x 0
+  set y 0
+  foreach inst $shared_gates {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $shared_clock_buffer] clkbuf_shared_gates]
+  set branch_net [odb::dbNet_create $block clk_shared_gates]
+  set clock_nets {}
+  foreach inst $shared_gates {
+    set iterm [$inst findITerm CLK]
+    lappend clock_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  if {[llength [lsort -unique $clock_nets]] != 1} {
+    error "the shared gates hang on several clock nets: [lsort -unique $clock_nets]"
+  }
+  [$branch findITerm A] connect [$block findNet [lindex $clock_nets 0]]
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation [expr {$x / [llength $shared_gates]}] [expr {$y / [llength $shared_gates]}]
+  $branch setPlacementStatus PLACED
+  $branch setDoNotTouch 1
+  detailed_placement
+}
+puts "gates on the shared branch: [llength $shared_gates]"
+
 # CLOCK TREE
 # The SRAMs' clock pins are sinks of the register tree like any flop: the
 # tree builder balances them with the registers (within 31 ps over all

@@ -172,6 +172,14 @@ set routed_hold_margin 8
 set hold_repair_options {}
 set hold_recovery [expr {$footprint eq "compact"}]
 
+# CLOCK TREE
+# In the 1,500 MHz grade the LLR and decision stages of the classifier
+# pass data between gated banks every cycle with no logic to spare, so
+# the clock pins of their gates share one buffer ahead of the tree.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 741}]
+set shared_clock_units [expr {$core_period < 700 ? {u_classifier.u_llr u_classifier.u_decide} : {}}]
+set shared_clock_buffer BUFx6f_ASAP7_75t_L
+
 # SCAN ENABLE TREE
 # Groups of at most 24 pins by median splits, so every level stays under
 # the fanout limit of 32.
