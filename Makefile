@@ -145,9 +145,9 @@ include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # The function sign-off needs only the sources, so it runs beside the
-# flow, for all three configurations. The flows of CI_LAYOUTS are then
-# laid out side by side, the compact derivative's first, and the steps on
-# the routed layouts run side by side as well. Each step writes its own
+# flow, for all four configurations. The flows of CI_LAYOUTS are then
+# laid out side by side, the wide-memory derivative's first, and the steps
+# on the routed layouts run side by side as well. Each step writes its own
 # log and status, every step runs even when another fails, and the last
 # line counts them. Thread counts are pinned by the stage scripts, the
 # checks and the equivalence jobs.
@@ -155,12 +155,14 @@ CI_DIR = $(BUILD_DIR)/ci
 CONFIG_ARGS.compact := FOOTPRINT=compact
 CONFIG_ARGS.1350 :=
 CONFIG_ARGS.1500 := GRADE=1500
-CI_OTHERS := compact 1500
-# With all three flows, their three routed sign-off steps side by side ran
-# out of memory and CI took 55 minutes, so CI lays out two and leaves the
-# 1,500 MHz grade's flow out.
-CI_LAYOUTS ?= compact 1350
-CI_BESIDE := ci-function $(addprefix ci-function-,$(CI_OTHERS)) bench-four-state
+CONFIG_ARGS.wide := MEMORY=wide
+CI_OTHERS := compact 1500 wide
+# With three flows, their three routed sign-off steps side by side ran out
+# of memory and CI took 55 minutes, so CI lays out two, the wide-memory
+# derivative and the 1,350 MHz grade that the other three derive from, and
+# leaves the compact derivative's and the 1,500 MHz grade's flows out.
+CI_LAYOUTS ?= wide 1350
+CI_BESIDE := ci-function $(addprefix ci-function-,$(CI_OTHERS)) bench-four-state ci-units-wide
 CI_FIRST := ci-model ci-cases ci-flow
 CI_ROUTED := $(addprefix ci-layout-,$(CI_LAYOUTS)) ci-early ci-equiv $(addprefix ci-checks-,$(CI_LAYOUTS))
 CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)
@@ -198,11 +200,19 @@ ci-cases:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
-# The other configurations' design files differ from the default's in
-# the clock alone or not at all, so their bench runs are repeated and the
-# mutant draw is not.
-$(addprefix ci-function-,$(CI_OTHERS)): ci-function-%:
+# The compact derivative's and the 1,500 MHz grade's design files differ
+# from the default's in the clock alone or not at all, so their bench runs
+# are repeated and the mutant draw is not. The wide-memory derivative has
+# RTL of its own, so its coverage and mutant draw run too, with its unit
+# bench and gate check.
+$(addprefix ci-function-,$(filter-out wide,$(CI_OTHERS))): ci-function-%:
 	@$(MAKE) --no-print-directory $(CONFIG_ARGS.$*) ci-function-config
+
+ci-function-wide:
+	@$(MAKE) --no-print-directory MEMORY=wide ci-function
+
+ci-units-wide:
+	@$(MAKE) --no-print-directory MEMORY=wide ll-store-unit gate-check
 
 .PHONY: ci-function-config
 ci-function-config:

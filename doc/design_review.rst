@@ -265,3 +265,117 @@ the plan or the flow before the layout that release 1.5 signs.
      - minor
      - ``make swap-margin`` on the derivative before its swap is accepted.
      - Compact record, swap margins on compact-3.
+
+Wide-memory derivative
+----------------------
+
+The plan of the wide-memory derivative (microarchitecture and floorplan
+notes, sections Wide-memory derivative) rests on a plan that one
+reviewer had corrected before the RTL (W1, W2). The written plan, its
+RTL, the floorplan script and the floorplan check then had a review of
+one reviewer (R1 to R9), on the in-progress layout wide-2. The findings
+on release 1.5 (F1 to F3) were closed in the same release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The plan counted Liberty areas, but the floorplan counts LEF
+       footprints: one 64x256 in place of three 256x64 starts the fixed
+       outline at about 62.0%, on or under the 63% +- 1 floor, and its
+       521 pins sit on every M4 track.
+     - serious
+     - The 64x256 is not used. The estimate store is one 256x128 and one
+       256x64, and the plan's areas are the LEF footprints.
+     - Floorplan check on the derivative (start utilization, SRAMs by
+       kind and count).
+   * - W2
+     - Words filled in a register before one whole write move the
+       latency bound from the LL macro to the register: RE 0 of a
+       four-RE word would reach the macro at edge 28, and the last RE of
+       a place could wait without bound.
+     - minor
+     - Every RE is written at edge 16 into its own slot, with the word's
+       earlier REs from the holding register, which is read only within
+       one word.
+     - The latency assertion at the macro's write in every bench run;
+       ``make ll-store-unit``.
+   * - R1
+     - CE0 (84 um) and CE1 (42 um) stand back to back, and the
+       floorplan check demanded equal ends of partners, so it failed the
+       plan's own layout.
+     - serious
+     - Partners may share one end, and the rest of the taller one's back
+       must face at least the 14 um channel minimum (CE0: 51.9 um).
+     - Floorplan check on wide-3; the check fails a pair that shares no
+       end.
+   * - R2
+     - CI ran neither the derivative's function nor its flow, and no
+       mutant was drawn on its RTL, whose design file differs from the
+       grade's in more than the clock.
+     - serious
+     - CI runs the derivative's lock, design, bench, coverage and mutant
+       draw, its unit bench and gate check, and lays out its flow first;
+       ``make checks`` and the routed checks run the unit bench.
+     - The CI run of the release.
+   * - R3
+     - ``a_word_order`` and ``a_read_free`` had never been seen to fail,
+       and one planted fault switched the first off.
+     - minor
+     - Two more planted faults, one RE left out in mid-word and reads
+       issued while a write holds the macro, each of which must fail on
+       its own assertion.
+     - ``make ll-store-unit`` (four planted faults).
+   * - R4
+     - The unit bench reset the core only when idle, for 3 cycles, and
+       never drove ``scan_en``.
+     - minor
+     - Resets of 16 cycles in the cycle that presents a write and while
+       reads wait, and scan bursts with random writes before a reset,
+       each counted and required.
+     - ``make ll-store-unit``.
+   * - R5
+     - The notes put a CCE at 162 cycles and the reads at two cycles of
+       three, and missed that every write now holds back the output's
+       read.
+     - minor
+     - A CCE holds the array for 216 cycles, reads have three cycles of
+       four, and a CCE's beats spread over about 72 cycles instead of 58
+       while the next CCE is written, which the integration notes state.
+     - Microarchitecture and integration notes.
+   * - R6
+     - Pin tracks between the 256x256's pins, the leakage margin, the
+       start utilization and a run that the notes cited but no record
+       held were wrong or unsupported.
+     - minor
+     - Two free tracks, margins after the standard cells, 63.21% read by
+       the check, and the wide record with wide-1 and both arrangements.
+     - Wide-memory derivative run record.
+   * - R7
+     - The specification's gating text, its revisions and the
+       integration notes did not cover the derivative.
+     - minor
+     - Gating groups of the derivative, including the holding register,
+       a 1.6 revision, and an integration section.
+     - Gate check (the holding register's rule); specification and
+       integration notes.
+   * - R8
+     - Slot 1 of the holding register loaded at RE 53, which no later RE
+       reads, against the gating rule, and the gate check copied the
+       RTL's enable.
+     - minor
+     - The slots load only for REs below 53, and the gate check holds
+       that rule; it fails the earlier RTL.
+     - ``make MEMORY=wide gate-check``.
+   * - R9
+     - The floorplan script took the estimate macros by the sort order of
+       their names and used fixed sizes.
+     - minor
+     - It picks them by master and takes every size from the master.
+     - Floorplan stage and check on wide-3.

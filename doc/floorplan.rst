@@ -623,10 +623,31 @@ configuration and design file. The settings that differ:
      - 10
      - at 666.7 ps repair stopped 7.3 ps short of its margin at global
        routing with more than half the free area unused
+   * - clock gates of the classifier's LLR and decision stages
+       (``shared_clock_units``)
+     - on the tree like every gate
+     - behind one ``BUFx6f`` at their centre, placed ahead of the tree
+     - see below
    * - build folder and configuration
      - ``build/``, ``signoff/odawara_pdcch.toml``
      - ``build/grade_1500/``, ``signoff/odawara_pdcch_1500.toml``
      - each grade is judged against its own limits and goals
+
+At 666.7 ps the classifier's C1 to C2 paths (``diff*_q`` behind
+``u_gate_c1`` to ``field_q`` behind the ``g_field`` gates) are the
+grade's worst, about 594 ps of SLVT logic with nothing left to size. Their
+slack rests on the clock path that launch and capture share, and the
+tree builder's split of the block by place can fall between their gates.
+In release 1.5 the placement moved by a median of 0.3 um, and the tree
+split these gates below its second level instead of its third. The
+common path fell from 196 to 114 ps, the derate on the unshared branches
+cost the paths 15 ps, and the flow's final timing read -0.35 ps at
+``g_field[1].field_q[8]``.
+The shared buffer keeps the common path down to that buffer (about
+170 ps) whatever the split, which gives these paths 22.7 ps of
+reconvergence credit, and the grade's worst setup ends then lie in other
+units. The 1,350 MHz grade and the compact derivative keep their trees
+as they are.
 
 The crossing bound of one core period follows the grade in both modes.
 Every other setting, the swap margins below included, is shared. The
@@ -897,8 +918,8 @@ um2 against the eleven's 7,724.6 um2 (3 x 1,404.5 + 702.2 + 2,793.0).
 The derivative's netlist has 192 more flops for the LL holding register
 and about 1,170 fewer cells, mostly address and enable logic of the
 banks it no longer has. The floorplan stage plans 63.35% on the grade's
-outline, within the check's 63% +- 1, and the floorplan check reads the
-placed design against the same target.
+outline, and the floorplan check reads 63.21% on the floorplan of wide-2,
+within its 63% +- 1.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -957,7 +978,10 @@ stands at the north edge too, so that it stays beside its partner.
   clearance.
 * The estimate store stands east of it, CE0 (bits 127:0, 84 um) with its
   pins west facing RB1 across one channel, and CE1 (bits 191:128, 42 um)
-  back to back with it, pins east. Both feed the precompute below them
+  back to back with it, pins east, their tops on the core edge. The rest
+  of CE0's back, below CE1, faces 51.9 um of rows to the LL macro. The
+  floorplan check lets partners of unequal height share one end, and
+  holds the rest of the taller one's back to the 14 um channel minimum. Both feed the precompute below them
   through the REG buffer's estimate read, and the estimator writes CE0
   from the south-west.
 * The LL macro (33.25 um wide) stands north of the classifier with its
@@ -1004,7 +1028,7 @@ Pin access and power
 
 The 256x128 macros have 269 pins on the long edge, six M4 tracks apart,
 as the 256x64 has, and the 256x256 has 525, three tracks apart, which
-leaves one free track between neighbours for the router's access. Each
+leaves two free tracks between neighbours for the router's access. Each
 pin edge keeps a 4.32 um soft blockage strip, so that global placement
 leaves room for the wires where they leave the macro, and the detailed
 router must find an access point on every macro pin (the routed DRC and
@@ -1017,6 +1041,38 @@ its M5 straps at 2.16 um over every macro to the M6 straps. Every macro
 draws 2.85 mW per 1,000 um2 of its footprint, as the 256x64 does, so we
 expect the static drop near the grade's 1.63% (signoff-15), against the
 3% limit.
+
+Swap margins
+~~~~~~~~~~~~
+
+The derivative takes the threshold swap's margins from its own measure,
+``make swap-margin`` on wide-2 against that layout's sign-off timing
+(rule of Threshold swap margins below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow minus sign-off (ps), worst on near-critical ends
+     - setup at SS
+     - hold at FF
+   * - ends near the flow's worst
+     - 2.32
+     - 5.19
+   * - ends near sign-off's worst
+     - 2.32
+     - 6.47
+   * - allowance for further swaps
+     - 3.5
+     - 0.7
+   * - margin, rounded up
+     - 6
+     - 8
+
+The swap keeps 6 ps of setup at SS in the derivative (10 ps in the other
+configurations) and the hold floor of 8 ps, and hold repair on extracted
+wires keeps running to the floor. The grade's larger setup difference
+(5.8 ps) came from a few lane registers whose extraction reads slower in
+sign-off. In the derivative the worst is 2.32 ps, at a broadcast copy.
 
 Timing budget
 -------------

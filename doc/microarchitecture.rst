@@ -344,7 +344,7 @@ one 256x256 with four. We take the 256x256.
      - a write holds one macro in the cycle it is presented, and a read
        of the other goes ahead
      - every write and every read, so at full rate the output reads in
-       two cycles of three
+       three cycles of four
    * - shape and pins
      - 16.72 x 84.0 um each, 269 pins on a long edge, six M4 tracks apart
      - 33.25 x 84.0 um, 525 pins on a long edge, three M4 tracks apart
@@ -355,12 +355,17 @@ one 256x256 with four. We take the 256x256.
      - has no use for its 256x256 row
      - uses every row
 
-The output needs 54 reads a CCE and the input brings a CCE every 162
-cycles at full rate, so reads in two cycles of three keep the output
-queue as short as in the grade. The 256x256's pin pitch of 0.144 um still
-leaves every second M4 track between pins free. Its SRAM leakage is
-0.128 mW lower, which leaves 0.21 mW of the goal for the standard cells
-against 0.08 mW with six macros. The locked limits of the derivative give
+A CCE holds the array for 216 cycles at full rate (54 REs, four cycles
+a slot), and its 54 LL writes take one cycle in four, so the output still
+has three cycles in four for its 54 reads. Every write now holds back the
+read of any RE, where the grade held back only the read of the written
+bank, so a CCE's 54 beats leave over about 72 cycles instead of about 58
+while the next CCE is written (an estimate from the FIFO's two-cycle
+loop). The ports allow any gap between beats. The 256x256's pins stand
+0.144 um apart on the 0.048 um M4 grid, which leaves two free tracks
+between neighbours. Its SRAM leakage is 0.128 mW lower, and with release
+1.5's 0.076 mW of standard cells it leaves 0.21 mW of margin under the
+goal against 0.08 mW with six macros. The locked limits of the derivative give
 an IR power for both wider macros, and sign-off's power and IR runs stop
 on a row whose macro the layout lacks, so only the 256x256 gives a power
 figure at all. A first layout with two 256x128 (wide-1 in the run

@@ -605,6 +605,29 @@ No other register is gated. The two pin registers of the input stage
 use a plain load enable instead, so that the capture of primary inputs
 has no gate in its clock path.
 
+The wide-memory derivative (``odawara_pdcch_wide``) has the same groups
+with its own SRAMs, and one group more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - clocked at an edge that
+   * - DMRS estimator
+     - estimate store SRAMs, bits 127:0 and bits 191:128 (one gate each)
+     - writes an estimate or reads one for the precompute
+   * - REG buffer
+     - SRAM bank ``b`` (one SRAM)
+     - writes an RE into bank ``b`` or reads one from it
+   * - classifier
+     - LL SRAM (one for all REs)
+     - writes an LL word or reads one for the output
+   * -
+     - LL word holding register, slot ``s`` (``s`` = 0 to 2)
+     - writes RE ``r`` with ``r mod 4 = s`` and ``r`` below 53, whose
+       LL word a later RE of the same word rewrites
+
 Revisions
 ---------
 
@@ -636,3 +659,9 @@ Revisions
        compact derivative's smaller outline
      - release 1.4's function, ports and timing in all three; only the
        derivative's footprint and pin positions differ
+   * - 1.6
+     - release 1.5's three configurations, and the wide-memory
+       derivative of the 1,350 MHz grade on its outline and pins
+     - release 1.5's function, ports, latency and throughput in all
+       four; the derivative's memories are five wider SRAMs, and its LLR
+       beats may come with more gaps while the next CCE is written

@@ -140,17 +140,29 @@ if {$memory eq "wide"} {
   # and the LL macro north of the classifier with its pins west and the
   # output stage east of it. None stands within the pin clearance of a pin
   # span.
-  set tall_height 84.0
-  set tall_north [expr {$core_top - $tall_height}]
-  set ll_width 33.25
+  set masters [dict create]
+  foreach name [concat $reg_buffer $estimate_store $ll_store] {
+    set master [[$block findInst $name] getMaster]
+    dict set masters $name [list [expr {[$master getWidth] / double($dbu)}] \
+      [expr {[$master getHeight] / double($dbu)}] [$master getName]]
+  }
+  foreach name $estimate_store {
+    dict set store [lindex [dict get $masters $name] 2] $name
+  }
+  set store_low [dict get $store fakeram_256x128]
+  set store_high [dict get $store fakeram_256x64]
+  lassign [dict get $masters [lindex $reg_buffer 0]] tall_width tall_height
+  lassign [dict get $masters $store_high] short_width short_height
+  lassign [dict get $masters [lindex $ll_store 0]] ll_width ll_height
+
   set x [expr {[lindex $keepout 2] + $sram_channel}]
-  place_sram [lindex $reg_buffer 0] $x $tall_north R0 RB0
-  place_sram [lindex $reg_buffer 1] [expr {$x + $sram_width}] $tall_north MY RB1
-  set x [expr {$x + 2 * $sram_width + $sram_channel}]
-  place_sram [lindex $estimate_store 1] $x $tall_north R0 CE0
-  place_sram [lindex $estimate_store 0] [expr {$x + $sram_width}] $north MY CE1
+  place_sram [lindex $reg_buffer 0] $x [expr {$core_top - $tall_height}] R0 RB0
+  place_sram [lindex $reg_buffer 1] [expr {$x + $tall_width}] [expr {$core_top - $tall_height}] MY RB1
+  set x [expr {$x + 2 * $tall_width + $sram_channel}]
+  place_sram $store_low $x [expr {$core_top - $tall_height}] R0 CE0
+  place_sram $store_high [expr {$x + $tall_width}] [expr {$core_top - $short_height}] MY CE1
   set x [expr {$core_right - 2 * $sram_channel - $ll_width}]
-  place_sram [lindex $ll_store 0] $x $tall_north R0 LL0
+  place_sram [lindex $ll_store 0] $x [expr {$core_top - $ll_height}] R0 LL0
 } else {
   set x [expr {$core_left + $sram_channel}]
   place_sram [lindex $reg_buffer 0] $x $north R0 RB0

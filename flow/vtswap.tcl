@@ -17,6 +17,11 @@ if {[info exists ::env(VTSWAP_THREADS)]} {
 # sign-off's, with room for the swap itself, in both grades.
 set setup_margin 10.0
 set hold_floor 8.0
+# The wide-memory derivative's own measure gives 6 ps of setup margin
+# (floorplan notes, Wide-memory derivative).
+if {$memory eq "wide"} {
+  set setup_margin 6.0
+}
 set tolerance 0.001 ;# below the timer's rounding
 set room 2.0 ;# over the margin, the least slack of a cell that is tried
 set batch_size 4000

@@ -12,7 +12,7 @@ XCHECK_FILES = $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) tests/x
 
 .PHONY: checks stage-balance path-survey fanout floorplan-check xcheck
 
-checks: stage-balance fanout floorplan-check xcheck gate-check bench-four-state
+checks: stage-balance fanout floorplan-check xcheck gate-check bench-four-state $(if $(filter wide,$(MEMORY)),ll-store-unit)
 
 # A check passes only when it exits 0 with its PASS line last, so that a
 # crash or a report cut short fails as well.
@@ -244,6 +244,18 @@ check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $
 	elif grep -q "^CHECK SPARES FAIL: used spares wired wrongly: .* drives nothing" $(CHECKS_DIR)/selftest/spares.txt; then \
 	  echo "spare check refuses a used spare that drives nothing: $$(grep '^CHECK SPARES FAIL' $(CHECKS_DIR)/selftest/spares.txt)"; \
 	else echo "spare check failed the open output for another reason, see $(CHECKS_DIR)/selftest/spares.txt"; failed=1; fi; \
+	if [ "$(MEMORY)" = wide ]; then \
+	  CHECK_DB=$(BUILD_DIR)/floorplan/floorplan.odb SHIFTED_DB=$(CHECKS_DIR)/selftest/shifted.odb \
+	  SHIFTED_MACRO=u_dmrs_estimator.u_store_high.u_ram \
+	  $(PNR) $(PNR_OPTIONS) tests/floorplan/shift_macro.tcl > $(CHECKS_DIR)/selftest/shift_macro.log 2>&1 \
+	    || { echo "shifted database not written, see $(CHECKS_DIR)/selftest/shift_macro.log"; failed=1; }; \
+	  if $(MAKE) --no-print-directory floorplan-check CHECK_LAYOUT=$(CHECKS_DIR)/selftest/shifted.odb \
+	      CHECKS_DIR=$(CHECKS_DIR)/selftest/shifted > /dev/null 2>&1; then \
+	    echo "floorplan check passed a partner moved off its end"; failed=1; \
+	  elif grep -q "^CHECK FLOORPLAN FAIL: .*not aligned back to back" $(CHECKS_DIR)/selftest/shifted/floorplan.txt; then \
+	    echo "floorplan check refuses a partner moved off its end: $$(grep '^CHECK FLOORPLAN FAIL' $(CHECKS_DIR)/selftest/shifted/floorplan.txt | cut -c1-160)"; \
+	  else echo "floorplan check failed the moved partner for another reason, see $(CHECKS_DIR)/selftest/shifted/floorplan.txt"; failed=1; fi; \
+	fi; \
 	if [ $$failed -eq 0 ]; then echo "CHECK SELFTESTS PASS"; else echo "CHECK SELFTESTS FAIL"; exit 1; fi
 
 # SWAP MARGINS
@@ -271,11 +283,12 @@ swap-margin:
 
 # LL STORE UNIT BENCH
 # The wide-memory LL store alone: words completed by the holding register
-# across aborted CCEs, core resets and new places in mid-word, and reads
-# waiting on writes. Each planted fault must fail the bench.
+# across aborted CCEs, core resets, scan and new places in mid-word, and
+# reads waiting on writes. Each planted fault must fail the bench with its
+# own signature: a wrong word read, or the RTL assertion it breaks.
 LL_STORE_FILES = rtl/pdcch_pkg.sv rtl/pdcch_clock_gate.sv rtl/wide/pdcch_ll_store.sv rtl/wide/pdcch_sram_256x256.sv \
 	tb/models/fakeram7_256x256.v tb/models/ICGx1_ASAP7_75t_L.v tests/unit/ll_store/pdcch_ll_store_tb.sv
-LL_STORE_FAULTS = hold_open no_hold
+LL_STORE_FAULTS = hold_open:BENCH.FAIL no_hold:BENCH.FAIL skip:a_word_order read_busy:a_read_free
 
 .PHONY: ll-store-unit
 
@@ -287,12 +300,13 @@ ll-store-unit:
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS_DIR)/ll_store.txt)" = "BENCH PASS" ]; then \
 	  grep "^bench:" $(CHECKS_DIR)/ll_store.txt; \
 	else echo "ll-store-unit: exit $$status, see $(CHECKS_DIR)/ll_store.txt"; failed=1; fi; \
-	for fault in $(LL_STORE_FAULTS); do \
+	for entry in $(LL_STORE_FAULTS); do \
+	  fault=$${entry%%:*}; signature=$${entry#*:}; \
 	  report=$(CHECKS_DIR)/ll_store_$$fault.txt; \
 	  $(SIM) $(SIM_OPTIONS) $(BENCH_SIM_OPTIONS) $(LL_STORE_FILES) --top pdcch_ll_store_tb +plant=$$fault > $$report 2>&1; \
 	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q "^BENCH FAIL: [0-9]* errors" $$report; then \
-	    echo "ll-store-unit $$fault: fails as it must, $$(grep '^BENCH FAIL' $$report)"; \
-	  else echo "ll-store-unit $$fault: the planted fault passed (exit $$status), see $$report"; failed=1; fi; \
+	  if [ $$status -ne 0 ] && grep -q "$$signature" $$report; then \
+	    echo "ll-store-unit $$fault: fails as it must, $$(grep -m 1 "$$signature" $$report | cut -c1-120)"; \
+	  else echo "ll-store-unit $$fault: the planted fault passed or failed otherwise (exit $$status), see $$report"; failed=1; fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "CHECK LL_STORE PASS"; else echo "CHECK LL_STORE FAIL"; exit 1; fi

@@ -603,10 +603,27 @@ if {[catch {
     if {$channel < $channel_minimum} {
       fail [format "%s pin edge faces %.3f um, less than %.0f um" $name $channel $channel_minimum]
     }
+    # Partners of unequal height share one end, and the rest of the taller
+    # one's back faces a channel of its own.
     if {$partner ne ""} {
       set other_box [$partner getBBox]
-      if {[$other_box yMin] != [$box yMin] || [$other_box yMax] != [$box yMax]} {
+      set same_bottom [expr {[$other_box yMin] == [$box yMin]}]
+      set same_top [expr {[$other_box yMax] == [$box yMax]}]
+      if {!$same_bottom && !$same_top} {
         fail "$name and [plain_name [$partner getName]] are not aligned back to back"
+      } elseif {!($same_bottom && $same_top) && [$box getDY] > [$other_box getDY]} {
+        set rest [odb::Rect]
+        if {$same_bottom} {
+          $rest init [$box xMin] [$other_box yMax] [$box xMax] [$box yMax]
+        } else {
+          $rest init [$box xMin] [$box yMin] [$box xMax] [$other_box yMin]
+        }
+        set rest_width [open_width $rest $back_side $others $core]
+        puts [format "    back beyond %s faces %.3f um" [plain_name [$partner getName]] $rest_width]
+        if {$rest_width < $channel_minimum} {
+          fail [format "%s back edge beyond %s leaves %.3f um, less than %.0f um" $name \
+            [plain_name [$partner getName]] $rest_width $channel_minimum]
+        }
       }
     } elseif {$back > 0 && $back < $channel_minimum} {
       fail [format "%s back edge leaves %.3f um, neither abutted nor %.0f um" $name $back $channel_minimum]

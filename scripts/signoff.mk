@@ -13,7 +13,7 @@ FINAL_LAYOUT := $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/$(DESIGN).gds
 SIGNOFF_FLAGS ?=
 
 ROUTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xcheck gate-check scan-shift clock-check scan-enable-check vt-share check-selftests
+ROUTED_CHECKS := stage-balance fanout equiv-chain floorplan-check spare-check xcheck gate-check scan-shift clock-check scan-enable-check vt-share check-selftests $(if $(filter wide,$(MEMORY)),ll-store-unit)
 
 .PHONY: signoff checks-routed equiv-chain scan-shift clock-check scan-enable-check vt-share
 

@@ -42,13 +42,18 @@ module pdcch_ll_store
   end
 
   // HOLDING REGISTER
-  // Slot s of the register takes the RE written into slot s of a word.
+  // Slot s of the register takes the RE written into slot s of a word,
+  // unless it is the CCE's last RE, which no later RE reads.
+  logic hold_load;
+
+  assign hold_load = ll_write && ll_write_slot.index != 6'(CCE_DATA_RES - 1);
+
   for (genvar s = 0; s < 3; s++) begin : g_hold
     logic hold_clk;
 
     pdcch_clock_gate u_gate_hold (
       .clk         (clk),
-      .enable      ((ll_write && wr_slot == 2'(s)) || !rst_n),
+      .enable      ((hold_load && wr_slot == 2'(s)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (hold_clk)
     );
@@ -94,6 +99,7 @@ module pdcch_ll_store
   // ASSERTIONS
   // A later RE of a word must follow the one before it in the same word,
   // so that the holding register never carries an RE into another word.
+  // Scan shifts any value through the slots, and a core reset follows it.
   logic        armed = 1'b0;
   logic        last_valid;
   pdcch_slot_t last_slot;
@@ -109,7 +115,7 @@ module pdcch_ll_store
   end
 
   always_ff @(posedge clk) begin
-    if (armed && rst_n) begin
+    if (armed && rst_n && !scan_en) begin
       a_word_order: assert (!(ll_write && wr_slot != 2'd0)
                             || (last_valid && last_slot.ll_slot == ll_write_slot.ll_slot
                                 && last_slot.index == ll_write_slot.index - 6'd1));

@@ -601,7 +601,7 @@ module pdcch_gate_tb;
       for (int s = 0; s < LL_WORD_RES - 1; s++) begin
         judge(LL_HOLD, s, ll_hold_clk[s] === 1'b1,
               open || (history[7].valid && history[7].is_re && history[7].pass == 3
-                       && history[7].index % LL_WORD_RES == s), open);
+                       && history[7].index % LL_WORD_RES == s && history[7].index < CCE_DATA_RES - 1), open);
       end
 `endif
 

@@ -54,8 +54,10 @@ module pdcch_ll_store_tb;
 
   // FAULTS
   // +plant=hold_open loads slot 0 of the holding register at every edge,
-  // and +plant=no_hold writes every RE as the first of its word.
-  string plant;
+  // +plant=no_hold writes every RE as the first of its word, +plant=skip
+  // leaves out RE 5 of CCE 3, and +plant=read_busy issues reads while a
+  // write holds the macro.
+  string plant = "";
 
   initial begin
     if ($value$plusargs("plant=%s", plant)) begin
@@ -64,7 +66,7 @@ module pdcch_ll_store_tb;
         force dut.g_hold[0].u_gate_hold.enable = 1'b1;
       end else if (plant == "no_hold") begin
         force dut.wr_slot = 2'd0;
-      end else begin
+      end else if (plant != "skip" && plant != "read_busy") begin
         $fatal(1, "bench: unknown fault %s", plant);
       end
     end
@@ -89,7 +91,7 @@ module pdcch_ll_store_tb;
 
   assign rd_bank = 2'(head.re % 4);
   assign rd_addr = 8'(head.place * 14 + head.re / 4);
-  assign rd_issue = head_valid && !bank_busy[rd_bank];
+  assign rd_issue = head_valid && (plant == "read_busy" || !bank_busy[rd_bank]);
 
   always @(posedge clk) begin
     if (pending_valid) begin
@@ -142,48 +144,101 @@ module pdcch_ll_store_tb;
     do @(negedge clk); while (requests.size() != 0 || head_valid || issued || pending_valid);
   endtask
 
+  // A core reset of 16 cycles drops the reads that wait, as the output
+  // stage's reset does, and frees every place.
   task automatic reset_core();
-    @(negedge clk);
     rst_n = 1'b0;
-    repeat (3) @(negedge clk);
+    requests.delete();
+    head_valid = 1'b0;
+    @(negedge clk);
+    ll_write = 1'b0;
+    repeat (15) @(negedge clk);
     rst_n = 1'b1;
+    for (int p = 0; p < PLACES; p++) written[p] = 0;
   endtask
 
   // SEQUENCE
-  // Each CCE writes its place from RE 0. About one in six stops early in a
-  // word (aborted, or followed by a core reset), so the next CCE starts
-  // while the holding register keeps stale REs. The place written before
-  // is read while the current one is written, so reads wait on writes.
+  // Each CCE writes its place from RE 0, while the place written before is
+  // read, so reads wait on writes. About one CCE in six stops in mid-word:
+  // aborted, with a core reset in the cycle that presents its last write,
+  // with a core reset while reads wait, or followed by a scan burst and a
+  // reset. The next CCE then starts while the holding register keeps stale
+  // REs.
+  int resets_on_write = 0;
+  int resets_on_read = 0;
+  int scan_bursts = 0;
+
   initial begin
     int place;
     int previous;
     int stop;
     int kind;
+    int cut;
 
     for (int p = 0; p < PLACES; p++) written[p] = 0;
+    @(negedge clk);
     reset_core();
     previous = -1;
     for (int n = 0; n < CCES; n++) begin
       place = n % PLACES;
       written[place] = 0;
-      kind = $urandom_range(0, 5);
+      kind = (plant == "skip" && n == 3) ? 1 : $urandom_range(0, 5);
+      cut = $urandom_range(0, 3);
       stop = (kind == 0) ? 4 * $urandom_range(0, RES / 4 - 1) + $urandom_range(0, 2) : RES - 1;
       if (previous >= 0) read_place(previous);
-      for (int re = 0; re <= stop; re++) write_re(place, re);
-      drain();
-      if (kind == 0) begin
-        if ($urandom_range(0, 1) == 0) begin
-          aborts++;
-          switches_mid_word++;
-        end else begin
+      for (int re = 0; re <= stop; re++) begin
+        if (plant == "skip" && n == 3 && re == 5) continue;
+        if (kind == 0 && cut == 1 && re == stop) begin
+          // reset in the cycle that presents the cut word's last write
+          @(negedge clk);
+          ll_write = 1'b1;
+          ll_write_slot = '{tag: 4'(place), ll_slot: 5'(place), index: 6'(re), default: '0};
+          ll_word = {$urandom, $urandom};
+          if (head_valid || requests.size() != 0) resets_on_read++;
+          resets_on_write++;
           reset_core();
-          resets_mid_word++;
+        end else begin
+          write_re(place, re);
         end
-        // the cut word's REs are read back before the next CCE
-        for (int re = stop - stop % 4; re <= stop; re++) requests.push_back('{place: place, re: re});
-        drain();
+      end
+      if (kind == 0) begin
+        case (cut)
+          0: begin
+            drain();
+            aborts++;
+            // the cut word's REs are read back before the next CCE
+            for (int re = stop - stop % 4; re <= stop; re++) requests.push_back('{place: place, re: re});
+            drain();
+          end
+          1: begin
+          end
+          2: begin
+            read_place(place);
+            repeat ($urandom_range(1, 20)) @(negedge clk);
+            if (head_valid || requests.size() != 0) resets_on_read++;
+            reset_core();
+          end
+          default: begin
+            drain();
+            scan_bursts++;
+            scan_en = 1'b1;
+            repeat (20) begin
+              ll_write = 1'($urandom);
+              ll_write_slot = '{tag: 4'($urandom), ll_slot: 5'($urandom_range(0, PLACES - 1)),
+                                index: 6'($urandom_range(0, RES - 1)), default: '0};
+              ll_word = {$urandom, $urandom};
+              @(negedge clk);
+            end
+            ll_write = 1'b0;
+            scan_en = 1'b0;
+            reset_core();
+          end
+        endcase
+        if (cut != 0) resets_mid_word++;
+        switches_mid_word++;
         previous = -1;
       end else begin
+        drain();
         previous = place;
       end
     end
@@ -192,9 +247,10 @@ module pdcch_ll_store_tb;
     repeat (4) @(posedge clk);
 
     $display("bench: %0d CCEs, %0d reads, %0d waited on a write", CCES, reads_done, reads_waited);
-    $display("bench: %0d aborted and %0d reset in mid-word, %0d new places in mid-word",
-             aborts, resets_mid_word, switches_mid_word + resets_mid_word);
-    if (reads_waited == 0 || aborts == 0 || resets_mid_word == 0) begin
+    $display("bench: %0d aborted in mid-word, %0d core resets in mid-word (%0d on a write, %0d with reads waiting), %0d scan bursts",
+             aborts, resets_mid_word, resets_on_write, resets_on_read, scan_bursts);
+    $display("bench: %0d new places in mid-word", switches_mid_word);
+    if (reads_waited == 0 || aborts == 0 || resets_on_write == 0 || resets_on_read == 0 || scan_bursts == 0) begin
       $error("bench: a case was not reached");
       errors++;
     end
