@@ -57,6 +57,19 @@ Releases
      - speed-4
      - none; a new layout of the same outline and pins
      - ``make handoff GRADE=1500``
+   * - 1.6, wide-memory derivative
+     - wide-3
+     - none; the 1,350 MHz grade's outline, pins and clocks with five
+       wider SRAMs (section Wide-memory derivative)
+     - ``make handoff MEMORY=wide``, into ``build/wide/handoff/``
+   * - 1.6, 1,500 MHz
+     - speed-5
+     - none; a new layout of the same outline and pins
+     - ``make handoff GRADE=1500``
+   * - 1.6, 1,350 MHz and compact derivative
+     - grade-3 and compact-3, rebuilt exactly
+     - none
+     - as in release 1.5
 
 Release 1.4 comes in two speed grades of the same RTL and function as
 release 1.3. Both drop into release 1.3's slot:
@@ -522,6 +535,88 @@ change per port and table at the sign-off operating point of 40 ps and
   1.501 mW at TT (signoff-14). Its static drop reads 1.77% on VDD and
   1.71% on VSS with each SRAM at 2 mW, fed at the M9 pins.
 
+Wide-memory derivative
+----------------------
+
+``odawara_pdcch_wide`` is the 1,350 MHz grade with its memories in five
+wider SRAMs. It drops into the grade's slot: the same footprint, pins,
+clocks, constraints, modes and scan ports, and the same function,
+latency and throughput at the ports. ``make handoff MEMORY=wide`` builds
+its views, the same files as above, into ``build/wide/handoff/``, and its
+pin comparison against release 1.2's table (``tests/pins/release_1.2.txt``)
+passes, size included (224.64 x 149.04 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - wide-memory derivative
+     - 1,350 MHz grade
+   * - SRAMs, for the chip's memory lists and test
+     - 3 x ``fakeram_256x128`` (REG buffer banks, estimate store bits
+       127:0), 1 x ``fakeram_256x64`` (estimate store bits 191:128),
+       1 x ``fakeram7_256x256`` (LL store)
+     - 11 x ``fakeram_256x64``
+   * - SRAM places
+     - all along the north edge, y = 62.88 to 146.88 um (104.88 for the
+       256x64)
+     - north and south rows
+   * - IR power of the SRAMs in the limits
+     - 4 mW a 256x128, 2 mW the 256x64, 8 mW the 256x256, 22 mW in all
+     - 2 mW each, 22 mW in all
+   * - power on the bench's workload, TT
+     - 77.80 mW (signoff-17)
+     - 80.11 mW (signoff-15)
+   * - leakage, TT
+     - 0.740 mW, 0.644 mW of it the SRAMs (estimate)
+     - 1.494 mW, 1.418 mW of it the SRAMs
+   * - static drop, VDD and VSS
+     - 1.58% and 1.58%
+     - 1.63% and 1.66%
+   * - tree arrival at the registers, SS
+     - mean 280.7 ps (own clock check, wide-3)
+     - mean 277.8 ps
+
+The SRAM figures are estimates: the kit's views have a typical corner
+only and leak the same whatever their size. The LLR beats of a decided
+CCE may come with more gaps while the next CCE is written, because every
+LL write now holds back the output's read (about 72 cycles for 54 beats
+against about 58, an estimate). ``llr_valid`` and ``llr_ready`` keep
+their handshake, so a decoder that takes beats at any spacing sees no
+difference.
+
+Port timing against the 1,350 MHz grade (``make views-compare MEMORY=wide
+VIEWS_BEFORE=build/handoff`` with release 1.5's grade views, the largest
+change per port and table at 40 ps and 5 fF,
+``runs/views_1.5-1350_1.6-wide_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - table
+     - SS
+     - FF
+   * - ``scan_out[15]``
+     - clock to output, fall
+     - +126.8 ps
+     - +54.1 ps
+   * - ``llr_data[9]``
+     - clock to output, fall
+     - -78.7 ps
+     - -36.7 ps
+   * - ``cls_margin``
+     - clock to output, rise
+     - -68.3 ps (bit 6)
+     - -20.2 ps (bit 1)
+
+* Every arc of the grade's views is present in the derivative's, and only
+  the two clocks' minimum-period tables change shape.
+* ``scan_out[15]`` leaves about 127 ps later at SS, timed only in shift
+  at 10 ns. The functional outputs leave earlier, because the output
+  stage stands nearer the east pins. A top balanced to the grade keeps
+  its budgets, and the derivative's own views give the exact figures.
+
 Spare cells
 -----------
 
@@ -956,30 +1051,30 @@ whatever the slew and load.
 Open items
 ----------
 
-The block is not signed off. In release 1.5 the whole sign-off run ends
-SIGNOFF OPEN in all three configurations: the compact derivative with
-the mutant draw, its leakage goal and its cell-area goal open
-(signoff-14), the 1,350 MHz grade with the mutant draw and its leakage
-goal (signoff-15), and the 1,500 MHz grade with the mutant draw alone
-(signoff-16). Release 1.4 had the grades' same items open (signoff-12,
-signoff-13).
+The block is not signed off. In release 1.6 the whole sign-off run ends
+SIGNOFF OPEN in all four configurations: the wide-memory derivative and
+the 1,500 MHz grade with the mutant draw alone (signoff-17, signoff-18),
+the 1,350 MHz grade with the mutant draw and its leakage goal and the
+compact derivative with the mutant draw, its leakage goal and its
+cell-area goal (signoff-15, signoff-14, release 1.5's runs on layouts
+that this release rebuilds exactly).
 
-* The leakage goal of the derivative and the 1,350 MHz grade, at most
-  0.9309 mW at TT, is missed at 1.501 and 1.494 mW, because the SRAMs'
-  view alone leaks 1.418 mW. The derivative's power goal is met
-  (79.68 mW against at most 80.3 mW), and so are the grades' power goals
-  and the 1,500 MHz grade's leakage goal.
-* The derivative's cell area is 14,366.8 um2 against at most 14,150 um2
-  after three attempts (compact record, Area recovery).
-* The 1,500 MHz grade has 5.4 ps (signoff-16) of setup slack at SS, and the flow
-  reads one classifier end at -0.35 ps, which sign-off reads better.
+* The leakage goal of the 1,350 MHz grade and the compact derivative, at
+  most 0.9309 mW at TT, is missed at 1.494 and 1.501 mW, because their
+  eleven SRAMs' views alone leak 1.418 mW. The wide-memory derivative
+  meets it at 0.740 mW with five SRAMs, an estimate that rests on the
+  kit's flat SRAM leakage. Every power goal is met.
+* The compact derivative's cell area is 14,366.8 um2 against at most
+  14,150 um2 after three attempts (compact record, Area recovery).
 * The mutant draw catches 25 of 30 where 26 are needed, on the RTL of
-  every release since 1.1. The five
-  survivors change no port: two hold a clock gate open, one leaves a
-  queue entry unloaded during reset although it is written before it is
-  read, and two need inputs that cannot occur (a refused bundle code, a
-  lane that pass 0 does not clock). The project's gate check catches the
-  three gate mutants outside sign-off.
+  every release since 1.1, and 24 of 30 on the wide-memory derivative's
+  RTL. The survivors change no port: two hold a clock gate open, one
+  leaves a queue entry unloaded during reset although it is written
+  before it is read, and the others need inputs that cannot occur (a
+  refused bundle code, a lane that pass 0 does not clock) or change a
+  value that the design always writes again or moves alike at its write
+  and read. The project's gate check catches the gate mutants outside
+  sign-off.
 * The equivalence chain proves the final netlist through the synthesized
   one. The step that brings each broadcast copy to its source's value at
   reset rests on the netlist's structure, which a script checks, and not

@@ -91,3 +91,9 @@ release-9,1350,release.rst,sign-off,76461,18648,88021,220.32x144.72,70.3,10.1,0,
 release-10,1500,release.rst,sign-off,74361,18648,89273,220.32x144.72,70.9,5.4,0,5.4,7.2,,,0,14772,89.29,1.5730,release 1.5: signoff run signoff/odawara_pdcch_1500.toml --release on e558ba8 in the same clone: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; make handoff GRADE=1500 passes
 ci-16,compact+1350,release.rst,CI,,,,,,,,,,,,,,,,.ci/run in a clean clone of 42beb94 with an empty HOME: 13 passed 0 failed in 1017 s; DEFs equal compact-3 and grade-3
 ci-17,compact+1350+1500,release.rst,CI,,,,,,,,,,,,,,,,.ci/run with CI_LAYOUTS of all three in a clean clone of 42beb94: flows 663 s; the three routed sign-off steps ran out of memory; 12 passed 3 failed in 3309 s; not kept
+wide-1,wide,wide.rst,final (flow),76531,18712,,220.32x144.72,,10.00,0,10.00,9.25,127,72,0,,,,"first layout (abb633d): LL store in two 256x128, all SRAMs north; groute after repair +19.05 ps, 17 gcell edges into the reserve; sign-off slack and electrical pass (+10.0 ps, +9.5 ps), power and IR stop on the limits' 256x256 row; the estimate store at the south edge beside it: +19.58 ps, 15 edges, final +10.00 / +9.69 ps"
+wide-2,wide,wide.rst,final (flow),75301,18840,,220.32x144.72,63.21,10.01,0,10.01,10.95,107,5,0,,77.57,0.7072,"LL store in one 256x256 (093ab7e); 2 gcell edges into the reserve; sign-off power, IR, slack and electrical: +9.68 / +10.72 ps, IR 1.74%; swap margins 2.32 ps setup, 6.47 ps hold (6 ps and 8 ps floors); floorplan check failed on unequal partners (review R1)"
+wide-3,wide,wide.rst,final (flow),76484,18840,89392,220.32x144.72,63.69,6.00,0,6.00,8.57,,,0,14735,,,"release layout (4eff757): review fixes and the derivative's own swap margins; 5 gcell edges into the reserve; own routed checks 13 of 13; DEF 6b9ece2f2ca617ea"
+speed-5,1500,speed_grade.rst,final (flow),74361,18648,91017,220.32x144.72,62.78,10.00,0,10.00,10.29,,,0,14912,,,"finding 1 (cb27870): the classifier's LLR and decision clock gates behind one buffer ahead of the tree; groute after repair +15.66 ps, 1 gcell edge into the reserve; DEF 45529c3cd855f35a"
+signoff-17,wide,wide.rst,sign-off,76479,18840,89392,220.32x144.72,70.8,8.56,0,8.56,8.29,,,0,14735,77.80,0.7400,"make MEMORY=wide signoff SIGNOFF_FLAGS=--record in a clean clone of 4bab9bd, nothing copied in: SIGNOFF OPEN; 27 passed; open mutants (24 of 30); goals 4 of 4; IR 1.58% / 1.58%; own routed checks 13 of 13; 1401 s with synthesis and layout"
+signoff-18,1500,speed_grade.rst,sign-off,74361,18648,91017,220.32x144.72,71.4,9.27,0,9.27,9.93,,,0,14912,88.91,1.5551,"make GRADE=1500 signoff SIGNOFF_FLAGS=--record in a clean clone of 4bab9bd, nothing copied in: SIGNOFF OPEN; 27 passed; open mutants; goals 4 of 4; synthesized netlist equal to release 1.5's (SHA-256 6f44b646...); IR 1.75% / 1.80%; own routed checks 12 of 12; 1586 s with synthesis and layout"

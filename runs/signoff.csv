@@ -14,19 +14,19 @@ odawara_pdcch,synth_cells,76461
 odawara_pdcch,timed_endpoints,77482
 odawara_pdcch,wire_length_um,637066
 odawara_pdcch_1500,bench_cycles_per_re,3
-odawara_pdcch_1500,cell_area_um2,14771.5
+odawara_pdcch_1500,cell_area_um2,14912.1
 odawara_pdcch_1500,core_area_um2,31884.7
 odawara_pdcch_1500,die_area_um2,33480.3
 odawara_pdcch_1500,excepted_endpoints,1328
 odawara_pdcch_1500,exceptions,16
-odawara_pdcch_1500,hold_slack_ns,0.007157
+odawara_pdcch_1500,hold_slack_ns,0.009927
 odawara_pdcch_1500,max_delays_ns,10.6667
 odawara_pdcch_1500,period_ns,0.6667
-odawara_pdcch_1500,power_mw,89.2914
-odawara_pdcch_1500,setup_slack_ns,0.00542
+odawara_pdcch_1500,power_mw,88.9095
+odawara_pdcch_1500,setup_slack_ns,0.009274
 odawara_pdcch_1500,synth_cells,74361
 odawara_pdcch_1500,timed_endpoints,77402
-odawara_pdcch_1500,wire_length_um,610942
+odawara_pdcch_1500,wire_length_um,614405
 odawara_pdcch_compact,bench_cycles_per_re,3
 odawara_pdcch_compact,cell_area_um2,14366.8
 odawara_pdcch_compact,core_area_um2,28964
@@ -41,3 +41,17 @@ odawara_pdcch_compact,setup_slack_ns,0.008996
 odawara_pdcch_compact,synth_cells,76461
 odawara_pdcch_compact,timed_endpoints,77482
 odawara_pdcch_compact,wire_length_um,599537
+odawara_pdcch_wide,bench_cycles_per_re,3
+odawara_pdcch_wide,cell_area_um2,14735
+odawara_pdcch_wide,core_area_um2,31884.7
+odawara_pdcch_wide,die_area_um2,33480.3
+odawara_pdcch_wide,excepted_endpoints,1328
+odawara_pdcch_wide,exceptions,16
+odawara_pdcch_wide,hold_slack_ns,0.008292
+odawara_pdcch_wide,max_delays_ns,10.741
+odawara_pdcch_wide,period_ns,0.741
+odawara_pdcch_wide,power_mw,77.802
+odawara_pdcch_wide,setup_slack_ns,0.00856
+odawara_pdcch_wide,synth_cells,76479
+odawara_pdcch_wide,timed_endpoints,78124
+odawara_pdcch_wide,wire_length_um,608264

@@ -424,3 +424,144 @@ of setup at sign-off, the swap's margin of 10 ps less the difference
 between the flow's timing and sign-off's. Every stage's worst path
 ends at that margin (table above), so a change that needs more slack
 anywhere must be made ahead of the swap.
+
+Release 1.6: margin lost in release 1.5
+---------------------------------------
+
+Release 1.5 left the grade with +5.4 ps of setup at sign-off (signoff-16)
+against +9.7 ps in release 1.4, and the flow's final timing read -0.35 ps
+at ``u_classifier.u_llr.g_field[1].field_q[8]``, because repair on global
+routes had stopped at +0.9 ps against its 15 ps aim. Release 1.5 changed
+three things that reach this grade: the scan-enable root buffer, the
+library order of the two-corner sessions, and the hold floor. We reverted
+each alone, from the first stage that it reaches, with the thread count
+pinned at 4 (at which the flow rebuilds release 1.5's cts, groute and
+droute DEFs exactly).
+
+.. list-table:: Flow timing (ps); the end is diff1_q[9] into g_field[1].field_q[8]
+   :header-rows: 1
+
+   * - run
+     - change
+     - cts
+     - groute, before and after repair
+     - swap input
+     - final setup SS, hold FF
+     - end: launch - capture, shared-path credit, slack
+   * - release 1.4
+     - b41c9ec
+     - 9.47
+     - 6.74, 11.62
+     - 10.97
+     - 10.00, 6.67
+     - 34.9, 24.0, 10.0
+   * - release 1.5
+     - speed-4
+     - 2.81
+     - -0.97, 0.90
+     - -0.36
+     - -0.35, 8.98
+     - 41.1, 14.9, -0.3
+   * - eA
+     - scan-enable root reverted, from place
+     - 4.01
+     - 5.07, 11.88
+     - 10.58
+     - 10.00, 8.18
+     - 42.0, 23.6, 10.0
+   * - eB
+     - library order reverted, from cts
+     - 6.67
+     - 4.20, 9.09
+     - 6.50
+     - 6.52, 8.20
+     - 40.7, 16.0, 6.5
+   * - eC
+     - hold floor 9 ps and routed hold repair to 3 ps, from droute
+     - as 1.5
+     - as 1.5
+     - -0.36
+     - -0.35, 8.98
+     - DEF equal to release 1.5's
+   * - speed-5
+     - the fix below, from cts
+     - 0.08
+     - 5.23, 15.66
+     - 14.57
+     - 10.00, 10.29
+     - 34.8, 22.7, 10.0
+
+The data path of the end is 593.6 ps in release 1.5 against 597.7 ps in
+release 1.4, all SLVT with nothing left to size, so the loss is in the
+clock. Launch sits behind ``u_gate_c1`` and capture behind the
+``g_field`` gates. In release 1.4, eA and speed-5 their clock paths share
+the tree down to its third level (about 196 ps); in release 1.5 and eB
+they part after the second (114 to 117 ps). That costs 9.1 ps of
+reconvergence credit and 6.2 ps more launch than capture, about 15 ps,
+which repair could not win back on global routes (18 cells resized) or
+after routing (2 cells), and which the swap, which only slows cells, kept.
+
+* The scan-enable root is the trigger but not the mechanism. The extra
+  buffer moved 74,713 of 85,860 cells by a median of 0.32 um, the clock
+  gates themselves stay within 0.3 um, and the tree builder's split by
+  place then fell between them. The split follows the placement with
+  either library order (release 1.5 and eB against release 1.4 and eA).
+* The library order changes the tree on one placement (1,242 against
+  1,155 clock buffers), by the linked views and not by which file is read
+  first (a cts-only trial read an SS file first with the RVT cells linked
+  at FF and built release 1.5's tree), but not the split.
+* The hold floor does not reach this layout: droute's hold repair never
+  ran in release 1.5, and eC gives release 1.5's DEFs.
+
+The fix takes the split out of the builder's hands. In this grade the
+clock pins of the 15 gates of the classifier's LLR and decision stages
+hang on one ``BUFx6f`` at their centre, placed and fixed ahead of the
+tree (``shared_clock_units`` in the settings, ``flow/cts.tcl``), which
+the tree then balances as one sink. The paths keep the common path down
+to that buffer (about 170 ps) whatever the split, and 22.7 ps of credit.
+Applied to eA's placement as well, the fix gave +13.57 ps at the swap's
+input and +10.00 ps at the end. The 1,350 MHz grade and the compact
+derivative build no shared branch, and their DEFs equal release 1.5's.
+
+The fix costs area: one end lay 0.011 ps under the 8 ps floor after
+routing, hold repair on extracted wires ran, and it padded 1,780 hold
+buffers at ends that met the margin (speed-5: 91,017 cells, 14,912.1 um2
+against 89,273 and 14,771.5 um2). A trial with hold repair padding
+nothing in this grade, as in the compact derivative, ended at +10.00 ps
+setup and +8.15 ps hold with 266 um2 less, but it is a second change to
+the grade and was not taken.
+
+``make GRADE=1500 signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+4bab9bd (signoff-18, nothing copied in, 1,586 s with synthesis and
+layout) rebuilt the synthesized netlist of release 1.5 exactly (SHA-256
+6f44b646...) and the DEF of speed-5, and ends SIGNOFF OPEN with the
+mutant draw alone open, 27 passed, own routed checks 12 of 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (signoff-16)
+     - release 1.6 (signoff-18)
+   * - worst setup, func SS
+     - +5.4 ps
+     - +9.3 ps
+   * - worst hold, func FF
+     - +7.2 ps
+     - +9.9 ps
+   * - power_mw, leakage_power_mw
+     - 89.29, 1.573
+     - 88.91, 1.555
+   * - cell area, placed cells
+     - 14,771.5 um2, 89,273
+     - 14,912.1 um2, 91,017
+   * - SLVT share
+     - 11.32%
+     - 9.91%
+   * - static IR drop, worst rail
+     - 1.84%
+     - 1.80%
+
+Both goals hold (at most 94.7 mW and 1.75 mW). The grade has 4.0 ps more
+setup and 2.7 ps more hold than in release 1.5 for 141 um2 and 1,744
+cells more, most of them the hold buffers above.
