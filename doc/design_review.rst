@@ -379,3 +379,32 @@ on release 1.5 (F1 to F3) were closed in the same release.
      - minor
      - It picks them by master and takes every size from the master.
      - Floorplan stage and check on wide-3.
+   * - F1
+     - The 1,500 MHz grade kept +5.4 ps of setup at sign-off against
+       +9.7 ps in release 1.4, and the flow read -0.35 ps at a classifier
+       end: the scan-enable root moved the placement, and the tree builder
+       then split the classifier's C1 and C2 gates below its second level,
+       15 ps of shared clock path lost to the derate.
+     - serious
+     - In that grade the 15 gates share one buffer ahead of the tree; the
+       other configurations keep their trees.
+     - Reverts of each release 1.5 change (speed grade record); speed-5
+       (flow +10.00 ps); signoff-18 (+9.27 ps) and release-12.
+   * - F2
+     - Release 1.5's sign-off clones took their synthesized netlists from
+       the project's build.
+     - minor
+     - The sign-off runs of this release start from clean clones with
+       nothing copied in.
+     - signoff-17 and signoff-18, with their times; the 1,500 MHz grade's
+       netlist equal to release 1.5's by SHA-256.
+   * - F3
+     - The compact derivative's own swap margins gave a 9 ps hold floor
+       where its flow used 8 ps.
+     - minor
+     - The wide-memory derivative takes the margins of its own measure
+       (6 ps setup, 8 ps hold floor) before its release layout. The
+       compact derivative's 8 ps stands, because its 7.72 ps was measured
+       on the layout that the 8 ps floor had swapped.
+     - ``make swap-margin`` on wide-2; signoff-17; signoff-14's hold
+       (+7.5 ps, every end met).

@@ -667,6 +667,17 @@ In the workload run the estimate store takes 599 pulses, for 288 writes,
 288 reads and 23 reset edges, the REG buffer banks 5,230 and the LL
 banks 5,276. ``+gate_report`` lists the pulses of every group.
 
+The wide-memory derivative runs the same check with its own groups
+(``make MEMORY=wide gate-check``): the two gates of the estimate store
+(1,198 pulses in the workload run, 599 each), the REG buffer's two banks
+(5,230), its one LL SRAM (5,207, every write and every read) and the
+three slots of the LL word holding register (1,989). A slot is allowed
+only at the write of an RE in its place in the word, below RE 53, whose
+value a later RE of the same word takes; with the slots loaded at RE 53
+as well, the check fails on slot 1. ``make ll-store-unit`` runs the LL
+store alone (microarchitecture notes, Wide-memory derivative) with four
+planted faults, each of which must fail it by its own signature.
+
 Layout checks
 -------------
 

@@ -6,8 +6,9 @@ reach the landed repository.
 
 Each release is rebuilt from a clean clone of its own commit, with
 ``build/`` linked to an empty folder. Release 1.4 has two speed grades
-on one commit, each rebuilt and judged with its ``GRADE``, and release
-1.5 adds the compact derivative, selected with ``FOOTPRINT=compact``. Main no longer builds releases 1.0
+on one commit, each rebuilt and judged with its ``GRADE``, release 1.5
+adds the compact derivative, selected with ``FOOTPRINT=compact``, and
+release 1.6 the wide-memory derivative, selected with ``MEMORY=wide``. Main no longer builds releases 1.0
 to 1.2: their sources were folded or changed after them, and release
 1.2's ECO stage is retired there.
 
@@ -19,6 +20,26 @@ to 1.2: their sources were folded or changed after them, and release
      - rebuild
      - judge
      - release run
+   * - 1.6, wide-memory derivative
+     - 1e23919
+     - ``make MEMORY=wide layout``
+     - ``make MEMORY=wide signoff``, or ``signoff run
+       signoff/odawara_pdcch_wide.toml``
+     - release-11: SIGNOFF FAIL on the mutant draw alone, 28 checks
+       pass
+   * - 1.6, 1,500 MHz
+     - 1e23919
+     - ``make layout GRADE=1500``
+     - ``make signoff GRADE=1500``, or ``signoff run
+       signoff/odawara_pdcch_1500.toml``
+     - release-12: SIGNOFF FAIL on the mutant draw alone, 28 checks
+       pass
+   * - 1.6, 1,350 MHz and compact derivative
+     - 1e23919
+     - ``make layout``, ``make FOOTPRINT=compact layout``
+     - as for release 1.5
+     - the DEFs and netlists are release 1.5's, so release-9 and
+       release-8 stand for them
    * - 1.5, compact derivative
      - e558ba8
      - ``make FOOTPRINT=compact layout``
@@ -106,6 +127,99 @@ exactly:
      - 245 s
      - ``d49bc26bbb1c3a15`` (``build/eco/final``), with final-8 under it
      - eco-1
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 1e23919, in four configurations: the
+wide-memory derivative (``MEMORY=wide``), new in this release, and the
+three of release 1.5. The derivative is the 1,350 MHz grade on its own
+outline and pins with five wider SRAMs (wide record, ``runs/wide.rst``).
+The 1,500 MHz grade's layout moved with finding 1 (speed grade record),
+and the 1,350 MHz grade and the compact derivative rebuild release 1.5's
+DEFs exactly (``cb4089c9cbda29cd``, ``17cc00134e69b680``), with their
+synthesized netlists (SHA-256 ``14ac5759...``) and the 1,500 MHz grade's
+(``6f44b646...``) equal to release 1.5's.
+
+Each sign-off run started from a clean clone of 4bab9bd with ``build/``
+linked to an empty folder and nothing copied in, so every stage from
+synthesis on was rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - time, with synthesis and layout
+     - verdict
+   * - signoff-17
+     - ``make MEMORY=wide signoff SIGNOFF_FLAGS=--record``
+     - 1,401 s
+     - SIGNOFF OPEN, 27 passed, open the mutant draw; goals 4 of 4; own
+       routed checks 13 of 13; DEF ``6b9ece2f2ca617ea``
+   * - signoff-18
+     - ``make GRADE=1500 signoff SIGNOFF_FLAGS=--record``
+     - 1,586 s
+     - SIGNOFF OPEN, 27 passed, open the mutant draw; goals 4 of 4; own
+       routed checks 12 of 12; DEF ``45529c3cd855f35a``
+
+The release commit 1e23919 adds the records of these runs and changes no
+stage. In the same clones, taken to it, ``signoff run
+signoff/odawara_pdcch_wide.toml --release`` (release-11, 18.7 minutes)
+and ``signoff run signoff/odawara_pdcch_1500.toml --release``
+(release-12, 18.7 minutes) judged the layouts with the release bars,
+under which nothing may be open::
+
+  release-11
+  FAIL  mutants      1 of 2 items passed, 811 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent) [open: ...]
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_wide (not signed off): 28 passed; failed: mutants
+
+::
+
+  release-12
+  FAIL  mutants      1 of 2 items passed, 840 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent) [open: ...]
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_1500 (not signed off): 28 passed; failed: mutants
+
+The 1,350 MHz grade and the compact derivative were not judged again:
+their configurations, netlists and DEFs are release 1.5's, so release-9
+and release-8 stand for them.
+
+Release 1.6 is therefore **not signed off**. ``make handoff MEMORY=wide``
+and ``make handoff GRADE=1500`` in the sign-off clones pass the pin
+comparison with release 1.2's table (size and 295 shapes) and both
+equivalence links (EQUIVALENT). ``make views-compare MEMORY=wide
+VIEWS_BEFORE=build/handoff`` compares the derivative's views with
+release 1.5's 1,350 MHz views, copied into the clone's ``build/handoff``
+from the release 1.5 clone (``runs/views_1.5-1350_1.6-wide_*.txt``).
+
+CI (``.ci/run`` in a clean clone of 1e23919 with ``build/`` on an empty
+cache folder, an empty ``HOME`` and only ``PATH``, ``FLOW_HOME`` and
+``PYTHON_EXE`` in the environment, ci-18) passed 15 of 15 steps in
+1,072 s, with the wide-memory derivative's and the 1,350 MHz grade's
+flows from synthesis to GDS side by side in 607 s. Its DEFs equal the
+release layouts' (``6b9ece2f2ca617ea`` and ``cb4089c9cbda29cd``)::
+
+  == ci-function         pass   321 s, see build/ci/ci-function.log
+  == ci-function-wide    pass   341 s, see build/ci/ci-function-wide.log
+  == ci-units-wide       pass    52 s, see build/ci/ci-units-wide.log
+  == ci-flow             pass   607 s, see build/ci/ci-flow.log
+  == ci-layout-wide      pass   408 s, see build/ci/ci-layout-wide.log
+  == ci-layout-1350      pass   428 s, see build/ci/ci-layout-1350.log
+  == ci-checks-wide      pass   172 s, see build/ci/ci-checks-wide.log
+  15 passed, 0 failed, 1072 s
+
+CI leaves out the compact derivative's and the 1,500 MHz grade's flows,
+because three routed sign-off steps side by side ran out of memory in
+ci-17. The compact derivative's DEF was rebuilt in the project's build
+after this release's flow changes and equals release 1.5's
+(``17cc00134e69b680``), and the 1,500 MHz grade's is the one that
+signoff-18 rebuilt in its clean clone.
 
 Release 1.5
 -----------

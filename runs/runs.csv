@@ -97,3 +97,6 @@ wide-3,wide,wide.rst,final (flow),76484,18840,89392,220.32x144.72,63.69,6.00,0,6
 speed-5,1500,speed_grade.rst,final (flow),74361,18648,91017,220.32x144.72,62.78,10.00,0,10.00,10.29,,,0,14912,,,"finding 1 (cb27870): the classifier's LLR and decision clock gates behind one buffer ahead of the tree; groute after repair +15.66 ps, 1 gcell edge into the reserve; DEF 45529c3cd855f35a"
 signoff-17,wide,wide.rst,sign-off,76479,18840,89392,220.32x144.72,70.8,8.56,0,8.56,8.29,,,0,14735,77.80,0.7400,"make MEMORY=wide signoff SIGNOFF_FLAGS=--record in a clean clone of 4bab9bd, nothing copied in: SIGNOFF OPEN; 27 passed; open mutants (24 of 30); goals 4 of 4; IR 1.58% / 1.58%; own routed checks 13 of 13; 1401 s with synthesis and layout"
 signoff-18,1500,speed_grade.rst,sign-off,74361,18648,91017,220.32x144.72,71.4,9.27,0,9.27,9.93,,,0,14912,88.91,1.5551,"make GRADE=1500 signoff SIGNOFF_FLAGS=--record in a clean clone of 4bab9bd, nothing copied in: SIGNOFF OPEN; 27 passed; open mutants; goals 4 of 4; synthesized netlist equal to release 1.5's (SHA-256 6f44b646...); IR 1.75% / 1.80%; own routed checks 12 of 12; 1586 s with synthesis and layout"
+release-11,wide,release.rst,sign-off,76479,18840,89392,220.32x144.72,70.8,8.56,0,8.56,8.29,,,0,14735,77.80,0.7400,"release 1.6: signoff run signoff/odawara_pdcch_wide.toml --release on 1e23919 in the clone of signoff-17: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; 1124 s; make handoff MEMORY=wide passes"
+release-12,1500,release.rst,sign-off,74361,18648,91017,220.32x144.72,71.4,9.27,0,9.27,9.93,,,0,14912,88.91,1.5551,"release 1.6: signoff run signoff/odawara_pdcch_1500.toml --release on 1e23919 in the clone of signoff-18: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; 1122 s; make handoff GRADE=1500 passes"
+ci-18,wide+1350,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 1e23919 with an empty HOME: 15 passed 0 failed in 1072 s; flows side by side 607 s; DEFs equal wide-3 and grade-3"
