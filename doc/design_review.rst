@@ -313,8 +313,9 @@ on release 1.5 (F1 to F3) were closed in the same release.
      - serious
      - Partners may share one end, and the rest of the taller one's back
        must face at least the 14 um channel minimum (CE0: 51.9 um).
-     - Floorplan check on wide-3; the check fails a pair that shares no
-       end.
+     - Floorplan check on wide-3; its self-tests on the derivative's
+       floorplan fail a partner moved off its end, a macro within the
+       west pin span's clearance, and two 84 um macros in one column.
    * - R2
      - CI ran neither the derivative's function nor its flow, and no
        mutant was drawn on its RTL, whose design file differs from the

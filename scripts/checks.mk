@@ -211,6 +211,13 @@ spare-check: $(CHECK_LAYOUT)
 # The other footprint's start target is a bad input for this one.
 OTHER_START = $(START_UTILIZATION.$(firstword $(filter-out $(FOOTPRINT),$(FOOTPRINTS))))
 
+# Floorplan trials of the wide-memory derivative: a name, the SRAM moved,
+# the move (dy=UM, or at=X,Y in um for the lower-left corner) and the
+# failure that the check must give among any others.
+MACRO_SELFTESTS = partner_off_end:u_dmrs_estimator.u_store_high.u_ram:dy=-4.32:not.aligned.back.to.back \
+	near_west_pins:u_dmrs_estimator.u_store_low.u_ram:at=12.0,62.88:within.28.0.um.of.the.west.pin.span \
+	shared_column:u_classifier.u_ll_store.u_ll.u_ram:at=40.552,2.16:share.a.column
+
 check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $(BUILD_DIR)/final/final.odb
 	@mkdir -p $(CHECKS_DIR)/selftest
 	@CHECK_DB=$(BUILD_DIR)/floorplan/floorplan.odb SHUFFLED_DB=$(CHECKS_DIR)/selftest/shuffled.odb \
@@ -245,16 +252,23 @@ check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $
 	  echo "spare check refuses a used spare that drives nothing: $$(grep '^CHECK SPARES FAIL' $(CHECKS_DIR)/selftest/spares.txt)"; \
 	else echo "spare check failed the open output for another reason, see $(CHECKS_DIR)/selftest/spares.txt"; failed=1; fi; \
 	if [ "$(MEMORY)" = wide ]; then \
-	  CHECK_DB=$(BUILD_DIR)/floorplan/floorplan.odb SHIFTED_DB=$(CHECKS_DIR)/selftest/shifted.odb \
-	  SHIFTED_MACRO=u_dmrs_estimator.u_store_high.u_ram \
-	  $(PNR) $(PNR_OPTIONS) tests/floorplan/shift_macro.tcl > $(CHECKS_DIR)/selftest/shift_macro.log 2>&1 \
-	    || { echo "shifted database not written, see $(CHECKS_DIR)/selftest/shift_macro.log"; failed=1; }; \
-	  if $(MAKE) --no-print-directory floorplan-check CHECK_LAYOUT=$(CHECKS_DIR)/selftest/shifted.odb \
-	      CHECKS_DIR=$(CHECKS_DIR)/selftest/shifted > /dev/null 2>&1; then \
-	    echo "floorplan check passed a partner moved off its end"; failed=1; \
-	  elif grep -q "^CHECK FLOORPLAN FAIL: .*not aligned back to back" $(CHECKS_DIR)/selftest/shifted/floorplan.txt; then \
-	    echo "floorplan check refuses a partner moved off its end: $$(grep '^CHECK FLOORPLAN FAIL' $(CHECKS_DIR)/selftest/shifted/floorplan.txt | cut -c1-160)"; \
-	  else echo "floorplan check failed the moved partner for another reason, see $(CHECKS_DIR)/selftest/shifted/floorplan.txt"; failed=1; fi; \
+	  for trial in $(MACRO_SELFTESTS); do \
+	    name=$${trial%%:*}; rest=$${trial#*:}; macro=$${rest%%:*}; rest=$${rest#*:}; move=$${rest%%:*}; expected=$${rest#*:}; \
+	    case $$move in \
+	      dy=*) move_env="SHIFTED_DY=$${move#dy=}";; \
+	      *) move_env="SHIFTED_AT=$$(echo $${move#at=} | tr , ' ')";; \
+	    esac; \
+	    env CHECK_DB=$(BUILD_DIR)/floorplan/floorplan.odb SHIFTED_DB=$(CHECKS_DIR)/selftest/$$name.odb \
+	      SHIFTED_MACRO=$$macro "$$move_env" \
+	      $(PNR) $(PNR_OPTIONS) tests/floorplan/shift_macro.tcl > $(CHECKS_DIR)/selftest/$$name.log 2>&1 \
+	      || { echo "$$name database not written, see $(CHECKS_DIR)/selftest/$$name.log"; failed=1; continue; }; \
+	    if $(MAKE) --no-print-directory floorplan-check CHECK_LAYOUT=$(CHECKS_DIR)/selftest/$$name.odb \
+	        CHECKS_DIR=$(CHECKS_DIR)/selftest/$$name > /dev/null 2>&1; then \
+	      echo "floorplan check passed $$name"; failed=1; \
+	    elif grep -q "^CHECK FLOORPLAN FAIL: .*$$expected" $(CHECKS_DIR)/selftest/$$name/floorplan.txt; then \
+	      echo "floorplan check refuses $$name: $$(grep -o "$$expected" $(CHECKS_DIR)/selftest/$$name/floorplan.txt | head -n 1)"; \
+	    else echo "floorplan check failed $$name for another reason, see $(CHECKS_DIR)/selftest/$$name/floorplan.txt"; failed=1; fi; \
+	  done; \
 	fi; \
 	if [ $$failed -eq 0 ]; then echo "CHECK SELFTESTS PASS"; else echo "CHECK SELFTESTS FAIL"; exit 1; fi
 
