@@ -2,7 +2,8 @@ Odawara-PDCCH interface
 =======================
 
 The block has two clocks, ``core_clk`` (741 ps in the 1,350 MHz grade
-and its compact derivative, 666.7 ps in the 1,500 MHz grade) and
+and its compact and wide-memory derivatives, 666.7 ps in the 1,500 MHz
+grade) and
 ``apb_clk`` (10 ns),
 which are asynchronous to each other. Every port but the APB port and
 ``apb_rst_n`` belongs to ``core_clk``.
@@ -320,3 +321,8 @@ Revisions
      - metal-only change on the base layers of release 1.1
      - LLRs on ``llr_data`` from -127 to +127, with every other port,
        the timing and the handshakes as in release 1.1
+   * - 1.3 to 1.6
+     - new layouts, speed grades and derivatives of release 1.2's RTL
+     - none; in the wide-memory derivative of release 1.6 the beats of
+       ``llr_valid`` may come with more gaps while the next CCE is
+       written, with the handshake unchanged
