@@ -322,7 +322,7 @@ Revisions
      - LLRs on ``llr_data`` from -127 to +127, with every other port,
        the timing and the handshakes as in release 1.1
    * - 1.3 to 1.6
-     - new layouts, speed grades and derivatives of release 1.2's RTL
+     - release 1.2's function in new layouts, speed grades and derivatives
      - none; in the wide-memory derivative of release 1.6 the beats of
        ``llr_valid`` may come with more gaps while the next CCE is
        written, with the handshake unchanged
