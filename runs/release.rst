@@ -214,6 +214,11 @@ release layouts' (``6b9ece2f2ca617ea`` and ``cb4089c9cbda29cd``)::
   == ci-checks-wide      pass   172 s, see build/ci/ci-checks-wide.log
   15 passed, 0 failed, 1072 s
 
+The same CI on a720714, which adds the floorplan check's macro
+self-tests and notes to the release (ci-19, a clean clone with an empty
+``HOME``), passed 15 of 15 steps in 1,118 s, with the three macro trials
+refused in ``ci-checks-wide`` and the same DEFs.
+
 CI leaves out the compact derivative's and the 1,500 MHz grade's flows,
 because three routed sign-off steps side by side ran out of memory in
 ci-17. The compact derivative's DEF was rebuilt in the project's build

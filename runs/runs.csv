@@ -100,3 +100,4 @@ signoff-18,1500,speed_grade.rst,sign-off,74361,18648,91017,220.32x144.72,71.4,9.
 release-11,wide,release.rst,sign-off,76479,18840,89392,220.32x144.72,70.8,8.56,0,8.56,8.29,,,0,14735,77.80,0.7400,"release 1.6: signoff run signoff/odawara_pdcch_wide.toml --release on 1e23919 in the clone of signoff-17: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; 1124 s; make handoff MEMORY=wide passes"
 release-12,1500,release.rst,sign-off,74361,18648,91017,220.32x144.72,71.4,9.27,0,9.27,9.93,,,0,14912,88.91,1.5551,"release 1.6: signoff run signoff/odawara_pdcch_1500.toml --release on 1e23919 in the clone of signoff-18: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; 1122 s; make handoff GRADE=1500 passes"
 ci-18,wide+1350,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 1e23919 with an empty HOME: 15 passed 0 failed in 1072 s; flows side by side 607 s; DEFs equal wide-3 and grade-3"
+ci-19,wide+1350,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of a720714 with an empty HOME: 15 passed 0 failed in 1118 s; flows side by side 646 s; floorplan macro self-tests refused in ci-checks-wide; DEFs equal wide-3 and grade-3"
