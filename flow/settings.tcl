@@ -164,13 +164,13 @@ set broadcast_fanout_limit 24
 # Margin of hold repair behind the tree and on global routes: the swap's
 # floor of 8 ps and the 1.3 ps that hold loses from the global routes to
 # the routed extraction, rounded up. On extracted wires the floor itself
-# is the margin. The repair hook may add options, and the compact
-# derivative takes out the hold buffers that the global routes show to be
-# spare.
+# is the margin. The repair hook may add options, and the compact and
+# wide-memory derivatives take out the hold buffers that the global routes
+# show to be spare.
 set hold_margin 10
 set routed_hold_margin 8
 set hold_repair_options {}
-set hold_recovery [expr {$footprint eq "compact"}]
+set hold_recovery [expr {$footprint eq "compact" || $memory eq "wide"}]
 
 # CLOCK TREE
 # In the 1,500 MHz grade the LLR and decision stages of the classifier
