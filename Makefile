@@ -145,38 +145,47 @@ include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # The function sign-off needs only the sources, so it runs beside the
-# flow, for all four configurations. The flows of CI_LAYOUTS are then
-# laid out side by side, the wide-memory derivative's first, and the steps
-# on the routed layouts run side by side as well. Each step writes its own
+# flows, for all four configurations. The four flows are then laid out
+# side by side, each on the thread count that its stage scripts pin, so
+# that every DEF equals the release layout's. Each step writes its own
 # log and status, every step runs even when another fails, and the last
-# line counts them. Thread counts are pinned by the stage scripts, the
-# checks and the equivalence jobs.
+# lines give each DEF's checksum and count the steps.
 CI_DIR = $(BUILD_DIR)/ci
 CONFIG_ARGS.compact := FOOTPRINT=compact
 CONFIG_ARGS.1350 :=
 CONFIG_ARGS.1500 := GRADE=1500
 CONFIG_ARGS.wide := MEMORY=wide
+CONFIG_BUILD.compact := build/compact
+CONFIG_BUILD.1350 := build
+CONFIG_BUILD.1500 := build/grade_1500
+CONFIG_BUILD.wide := build/wide
 CI_OTHERS := compact 1500 wide
-# With three flows, their three routed sign-off steps side by side ran out
-# of memory and CI took 55 minutes, so CI lays out two, the wide-memory
-# derivative and the 1,350 MHz grade that the other three derive from, and
-# leaves the compact derivative's and the 1,500 MHz grade's flows out.
-CI_LAYOUTS ?= wide 1350
-CI_BESIDE := ci-function $(addprefix ci-function-,$(CI_OTHERS)) bench-four-state ci-units-wide
+CI_LAYOUTS ?= 1350 compact 1500 wide
+CI_BESIDE := ci-function $(addprefix ci-function-,$(CI_OTHERS)) bench-four-state ci-units-wide beat-spacing
 CI_FIRST := ci-model ci-cases ci-flow
-CI_ROUTED := $(addprefix ci-layout-,$(CI_LAYOUTS)) ci-early ci-equiv $(addprefix ci-checks-,$(CI_LAYOUTS))
-CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_ROUTED)
-ci_step = ( start=$$(date +%s); $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; \
-	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$(1).status )
+
+# ROUTED STEPS
+# A routed sign-off step reached 22.5 GB on the 1,350 MHz grade, most of
+# it in the router's DRC tiles and the timing sessions that the command
+# runs at once on every core, and three side by side were killed (ci-17).
+# These steps and the early sign-off run therefore take one slot, one at a
+# time, and the own checks and equivalence jobs, a few GB each, two.
+CI_HEAVY := $(addprefix ci-layout-,$(CI_LAYOUTS)) ci-early
+CI_LIGHT := ci-equiv $(addprefix ci-checks-,$(CI_LAYOUTS))
+CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_HEAVY) $(CI_LIGHT)
+ci_step = flock $(CI_DIR)/slot_$(2).lock sh -c 'start=$$(date +%s); \
+	$(MAKE) --no-print-directory $$0 > $(CI_DIR)/$$0.log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$0.status' $(1)
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@start=$$(date +%s); \
-	for step in $(CI_BESIDE); do $(call ci_step,$$step) & done; \
-	for step in $(CI_FIRST); do $(call ci_step,$$step); done; \
-	for step in $(CI_ROUTED); do $(call ci_step,$$step) & done; \
+	@start=$$(date +%s); index=0; \
+	for step in $(CI_BESIDE); do index=$$((index + 1)); $(call ci_step,$$step,beside_$$index) & done; \
+	for step in $(CI_FIRST); do $(call ci_step,$$step,first); done; \
+	for step in $(CI_HEAVY); do $(call ci_step,$$step,heavy) & done; \
+	index=0; for step in $(CI_LIGHT); do index=$$((index + 1)); $(call ci_step,$$step,light_$$((index % 2))) & done; \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -185,6 +194,7 @@ ci:
 	  else failed=$$((failed + 1)); result=FAIL; tail -n 20 $(CI_DIR)/$$step.log; fi; \
 	  printf "== %-19s %-4s %5d s, see %s\n" $$step $$result $$seconds $(CI_DIR)/$$step.log; \
 	done; \
+	$(foreach config,$(CI_LAYOUTS),echo "DEF $(config) $$(sha256sum $(CONFIG_BUILD.$(config))/final/$(DESIGN).def | cut -c1-16)";) \
 	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
@@ -255,3 +265,5 @@ $(addprefix ci-checks-,$(filter-out 1350,$(CI_LAYOUTS))): ci-checks-%:
 # routed database.
 include eco/eco.mk
 include scripts/pin_access.mk
+include scripts/beats.mk
+include scripts/hold_trace.mk
