@@ -4,7 +4,7 @@
 # design's name, which the sign-off configuration reads.
 .PHONY: cts groute droute vtswap final gds views layout equiv
 
-$(eval $(call stage,cts,$(BUILD_DIR)/place/place.odb))
+$(eval $(call stage,cts,$(BUILD_DIR)/place/place.odb,flow/scan_enable_tree.tcl))
 $(eval $(call stage,groute,$(BUILD_DIR)/cts/cts.odb,flow/hold_recovery.tcl))
 $(eval $(call stage,droute,$(BUILD_DIR)/groute/groute.odb))
 $(eval $(call stage,vtswap,$(BUILD_DIR)/droute/droute.odb))

@@ -106,6 +106,13 @@ set clock_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUF
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 30 -max_slew 40 -apply_ndr none
 assign_ndr -ndr clock_double -all_clocks
 
+# SCAN ENABLE LOADS
+# The tree builder has moved most clock gates towards their registers
+# since the scan enable tree was built, so their SE pins are handed to the
+# nearest leaf again.
+source flow/scan_enable_tree.tcl
+regroup_enable_loads scan_en
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read
 # again with the clocks propagated.

@@ -1,5 +1,6 @@
 # Sourced by the placement stage, which calls build_enable_tree once the
-# broadcast copies exist. Needs settings.tcl.
+# broadcast copies exist, and by the clock tree stage, which calls
+# regroup_enable_loads. Needs settings.tcl.
 # The tree's buffers and nets are dont_touch. Repair had strung the
 # enable's buffers into chains of up to 16 cells (1.4 ns at SS), since no
 # mode times a change of scan_en and nothing holds its depth.
@@ -73,6 +74,64 @@ proc enable_sinks {net inverted sinks_name removed_name} {
       lappend sinks [list $iterm $inverted]
     }
   }
+}
+
+# Loads farther than the reach from their leaf move to the nearest leaf
+# that is closer and holds fewer loads than the cap. The tree's nets are
+# freed for the move and held again behind it.
+proc regroup_enable_loads {port_name} {
+  global enable_tree_reach enable_tree_leaf_loads
+  set block [ord::get_db_block]
+  set reach [expr {$enable_tree_reach * [$block getDbUnitsPerMicron]}]
+  set leaves {}
+  set places [dict create]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ${port_name}_tree_l0_* [$inst getName]]} continue
+    lappend leaves $inst
+    dict set places $inst [load_place [$inst findITerm Y]]
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    dict set counts $inst $count
+  }
+
+  set moved 0
+  foreach leaf $leaves {
+    lassign [dict get $places $leaf] leaf_x leaf_y
+    set net [[$leaf findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [load_place $iterm] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $reach} continue
+      set nearest ""
+      foreach other $leaves {
+        if {[dict get $counts $other] >= $enable_tree_leaf_loads} continue
+        lassign [dict get $places $other] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $distance} {
+          set distance $other_distance
+          set nearest $other
+        }
+      }
+      if {$nearest eq ""} continue
+      set target [[$nearest findITerm Y] getNet]
+      $net setDoNotTouch 0
+      $target setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $target
+      $net setDoNotTouch 1
+      $target setDoNotTouch 1
+      dict incr counts $leaf -1
+      dict incr counts $nearest
+      incr moved
+    }
+  }
+  puts "ENABLE TREE $port_name: $moved loads moved to a nearer leaf"
 }
 
 proc build_enable_tree {port_name} {
@@ -150,4 +209,8 @@ proc build_enable_tree {port_name} {
     }
   }
   puts "ENABLE TREE $port_name: $loads loads, [llength $removed] old buffers removed, buffers by level from the loads up: [join $counts {, }]"
+
+  # Median splits count pins and not distance, so a group in a channel
+  # between SRAMs can take in a few pins from across them.
+  regroup_enable_loads $port_name
 }

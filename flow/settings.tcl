@@ -190,6 +190,13 @@ set enable_tree_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 if {$footprint eq "compact"} {
   lset enable_tree_cells 0 BUFx2_ASAP7_75t_L
 }
+# A pin farther than 20 um from its leaf is handed to the nearest leaf
+# with fewer than 20 loads. This runs once the tree is built and again
+# after clock tree synthesis, which moves most clock gates, some of them
+# by more than 50 um. Groups hold 18 or 19 pins, so a leaf gains one or
+# two at most.
+set enable_tree_reach 20
+set enable_tree_leaf_loads 20
 
 # SPARE CELLS
 # Clusters of ten cells for metal-only changes, one in every tile of a
