@@ -267,3 +267,4 @@ include eco/eco.mk
 include scripts/pin_access.mk
 include scripts/beats.mk
 include scripts/hold_trace.mk
+include scripts/scan_enable_leaves.mk
