@@ -409,3 +409,66 @@ on release 1.5 (F1 to F3) were closed in the same release.
        on the layout that the 8 ps floor had swapped.
      - ``make swap-margin`` on wide-2; signoff-17; signoff-14's hold
        (+7.5 ps, every end met).
+
+Release 1.7
+-----------
+
+The findings on release 1.6 (G1 to G5) were closed in release 1.7, whose
+label rebuilt and judged all four configurations from one clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The wide-memory derivative's LLR beat spacing (about 72 cycles a
+       CCE against 58) was an estimate from the output FIFO's loop.
+     - minor
+     - Measured: 54 beats in 71 cycles against 58 in the grade, gaps of
+       one cycle at most, one CCE every 216 cycles in both; the
+       integration notes give the figures and what the decoder must
+       take.
+     - ``make beat-spacing`` (in CI), with a two-cycle gap and a silent
+       port planted, each of which fails it.
+   * - G2
+     - The wide-memory derivative's 732 hold buffers more than the
+       grade's were not traced.
+     - minor
+     - Traced by end group: about 350 are needed at the 256x256's and
+       the estimate store's write data, the rest padding and spares.
+       The derivative's flow pads no end that meets the margin and takes
+       out the spare buffers on global routes, as the compact derivative
+       does: 5,015 to 3,141 hold buffers, 148 um2 and 0.024 mW less, hold
+       at FF +7.75 ps.
+     - ``make hold-trace`` on wide-3 and wide-4; wide record, Hold
+       buffers; the label's sign-off run of the derivative.
+   * - G3
+     - The 1,500 MHz grade kept 1,780 padded hold buffers.
+     - minor
+     - Hold repair pads no end that meets the margin in that grade:
+       266.8 um2 and 3,383 cells less, sign-off hold at FF +7.28 ps with
+       every end met.
+     - speed-6 (speed grade record, Release 1.7); the label's sign-off
+       run of the grade.
+   * - G4
+     - The leakage rows of the 1,350 MHz grade and the compact
+       derivative did not name the configuration that meets the goal.
+     - minor
+     - Both rows name the wide-memory derivative and its leakage.
+     - ``signoff/pending``; the label's runs.
+   * - G5
+     - The compact derivative's scan-enable slew (225.4 ps) stood far
+       above the others' (110.8 to 143.1 ps) without a reason.
+     - minor
+     - Two causes: its ``BUFx2`` leaves, an area choice, and far loads
+       in every configuration, mostly clock gates that the tree builder
+       moved after the enable tree was built. Loads farther than 20 um
+       from their leaf move to the nearest leaf with room, after the
+       enable tree and again after the clock tree.
+     - ``make scan-enable-leaves``; compact record, Scan-enable slew;
+       the own scan-enable check on the label's layouts.

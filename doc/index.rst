@@ -37,3 +37,6 @@ below in the order in which a new reader needs them.
      - ``design_review.rst``
      - failing cases found in the plan, their fixes and the tests that
        cover them
+   * - Building and testing
+     - ``building.rst``
+     - the repository's folders and every make target

@@ -578,12 +578,47 @@ passes, size included (224.64 x 149.04 um).
      - mean 277.8 ps
 
 The SRAM figures are estimates: the kit's views have a typical corner
-only and leak the same whatever their size. The LLR beats of a decided
-CCE may come with more gaps while the next CCE is written, because every
-LL write now holds back the output's read (about 72 cycles for 54 beats
-against about 58, an estimate). ``llr_valid`` and ``llr_ready`` keep
-their handshake, so a decoder that takes beats at any spacing sees no
-difference.
+only and leak the same whatever their size.
+
+The LLR beats of a decided CCE come with more gaps while the next CCE is
+written, because every LL write holds back the output's read for one
+cycle. ``make beat-spacing`` measures them with the input kept full and
+``llr_ready`` high, over 203 decided CCEs of 15 cases (bundles of 2, 3
+and 6 REGs, one to three symbols, every interferer class), on the RTL of
+both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - wide-memory derivative
+     - 1,350 MHz grade
+   * - beats per CCE
+     - 54
+     - 54
+   * - first beat to ``llr_last``, CCE with another behind it
+     - 71 cycles
+     - 58 cycles
+   * - the same, last CCE before the input idles
+     - 54 cycles
+     - 54 cycles
+   * - ``llr_last`` to ``llr_last``, back to back
+     - 216 cycles
+     - 216 cycles
+   * - longest gap between two beats of one CCE
+     - 1 cycle
+     - 1 cycle
+   * - limit that the run holds
+     - 72 cycles, gap 1
+     - 60 cycles, gap 1
+
+The CCE rate is the same, one every 216 cycles (54 data REs at four
+cycles each). A polar decoder behind the port must take 54 beats within
+72 cycles, with ``llr_valid`` low for single cycles but never for two in
+a row inside a CCE, or hold ``llr_ready`` low as it needs, since the
+handshake is unchanged. The two planted faults of the run, a two-cycle
+gap made by ``llr_ready`` and a port that goes silent, each fail it.
+The compact derivative and the 1,500 MHz grade have the grade's RTL.
 
 Port timing against the 1,350 MHz grade (``make views-compare MEMORY=wide
 VIEWS_BEFORE=build/handoff`` with release 1.5's grade views, the largest

@@ -321,8 +321,9 @@ Revisions
      - metal-only change on the base layers of release 1.1
      - LLRs on ``llr_data`` from -127 to +127, with every other port,
        the timing and the handshakes as in release 1.1
-   * - 1.3 to 1.6
+   * - 1.3 to 1.7
      - release 1.2's function in new layouts, speed grades and derivatives
-     - none; in the wide-memory derivative of release 1.6 the beats of
-       ``llr_valid`` may come with more gaps while the next CCE is
-       written, with the handshake unchanged
+     - none; in the wide-memory derivative (release 1.6 on) a CCE's 54
+       beats take up to 71 cycles with single-cycle gaps while the next
+       CCE is written, against 58 in the grades, with the handshake
+       unchanged (integration notes)

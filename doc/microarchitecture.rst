@@ -359,9 +359,9 @@ A CCE holds the array for 216 cycles at full rate (54 REs, four cycles
 a slot), and its 54 LL writes take one cycle in four, so the output still
 has three cycles in four for its 54 reads. Every write now holds back the
 read of any RE, where the grade held back only the read of the written
-bank, so a CCE's 54 beats leave over about 72 cycles instead of about 58
-while the next CCE is written (an estimate from the FIFO's two-cycle
-loop). The ports allow any gap between beats. The 256x256's pins stand
+bank, so a CCE's 54 beats leave over 71 cycles instead of 58 while the
+next CCE is written (measured by ``make beat-spacing``, integration
+notes). The ports allow any gap between beats. The 256x256's pins stand
 0.144 um apart on the 0.048 um M4 grid, which leaves two free tracks
 between neighbours. Its SRAM leakage is 0.128 mW lower, and with release
 1.5's 0.076 mW of standard cells it leaves 0.21 mW of margin under the

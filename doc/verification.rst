@@ -192,6 +192,27 @@ the start. Until the queues ahead of the array have filled, the first
 CCEs are taken 83 and 93 cycles apart, and the input's own first and
 last RE gave 2.926.
 
+Beat spacing
+------------
+
+``make beat-spacing`` runs a bench outside sign-off around the top-level
+testbench, whose workload run drives the block at full input with
+``llr_ready`` high and still checks every record against the model. It
+watches the LLR port and counts, for each decided CCE, the beats, the
+cycles from the first beat to ``llr_last``, the cycles from one
+``llr_last`` to the next and the longest gap inside the CCE. It runs 15
+cases with 203 decided CCEs on the 1,350 MHz grade's RTL and on the
+wide-memory derivative's, and fails on a CCE of other than 54 beats, on
+a gap of more than one cycle, on a CCE over 60 cycles (grade) or 72
+cycles (derivative), and on a CCE count other than the case index's.
+The limits follow from the LL writes, which come at most one in four
+cycles and hold back a read for one cycle: every write in the
+derivative, and only a read of the written bank in the grade. Two
+planted faults must fail it: ``llr_ready`` low for two cycles inside a
+CCE, and a port that goes silent. The figures are in the integration
+notes. The bench reads one signal inside the block, the classifier's
+LL write, for a count that it reports and does not check.
+
 Simulators
 ----------
 

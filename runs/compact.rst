@@ -399,6 +399,65 @@ Findings on release 1.4
   power figure is now given to two decimals as the records round it,
   80.24 mW (signoff-12).
 
+Scan-enable slew
+----------------
+
+Release 1.6 gave the derivative 225.4 ps of slew at its worst SE pin at
+SS, against 110.8 to 143.1 ps in the other configurations (limit
+320 ps). ``make scan-enable-leaves`` reports every leaf with its loads,
+routed wire and capacitance. On every layout the slew follows the load
+capacitance with under 1 ps rms of residual, so two causes stack:
+
+* The leaf cell. A ``BUFx2`` gives 128.2 ps into the median leaf's
+  21.5 fF at SS, where the grades' ``BUFx4f`` give 67.1 ps, so the
+  derivative's median leaf reads 133.7 ps against 70.3 ps. This is the
+  derivative's area choice (44.5 um2, Area recovery above).
+* Far loads, in all four configurations alike. The median leaf has 12 to
+  13 um of route, but the worst one of the derivative had 109.1 um and
+  16.7 fF of wire. Of the 25 worst leaves, 19 had clock gates among their
+  loads that the tree builder moved after the enable tree was built
+  (238 of the 272 gates move more than 5 um from placement to the tree
+  stage, up to 73.5 um), and 6 came from a median split by pin count that
+  put a few pins across an SRAM into a group of the channel beside it.
+
+The tree was at fault in the second case. A load farther than 20 um
+from its leaf now moves to the nearest leaf that has fewer than 20 loads,
+once the tree is built and again after clock tree synthesis (commit
+ac646ca). Leaves keep their cells. A trial from the derivative's scan
+stage, whose unchanged rerun gave release 1.6's database byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6 (compact-3)
+     - trial with the move
+   * - worst SE slew, SS
+     - 225.4 ps
+     - 164.1 ps
+   * - leaves over 160 ps
+     - 22
+     - 1
+   * - longest leaf route, most leaf wire
+     - 109.1 um, 16.7 fF
+     - 44.0 um, 7.6 fF
+   * - loads moved, at placement and after the tree
+     - none
+     - 9 and 67
+   * - latest SE arrival, SS
+     - 343.5 ps
+     - 352.5 ps
+   * - minimum period, DRC
+     - 731.00 ps, 0
+     - 731.00 ps, 0
+
+The 1,350 MHz grade's trial went from 143.1 to 88.9 ps with 100 loads
+moved. What remains in the derivative is the ``BUFx2`` drive, within the
+limit, so the leaves stay ``BUFx2`` (``BUFx4f`` would give about 88 ps
+for 44.8 um2 more, an estimate from the same extraction). The release
+layouts of all four configurations carry the change and were judged
+again in release 1.7.
+
 The grades
 ----------
 

@@ -141,6 +141,34 @@ DEFs exactly (``cb4089c9cbda29cd``, ``17cc00134e69b680``), with their
 synthesized netlists (SHA-256 ``14ac5759...``) and the 1,500 MHz grade's
 (``6f44b646...``) equal to release 1.5's.
 
+What changed since release 1.5:
+
+* ``MEMORY=wide`` selects the derivative for every target, in
+  ``build/wide/``, judged by ``signoff/odawara_pdcch_wide.toml`` with its
+  own design file (the define ``PDCCH_WIDE_MEMORY`` and ``rtl/wide``).
+  The LL store takes four REs a word, each written at edge 16 with the
+  word's earlier REs from a holding register, every SRAM has its own
+  clock gate, and the macros stand along the north edge (microarchitecture
+  and floorplan notes, Wide-memory derivative; design review, W1, W2 and
+  R1 to R9; run record ``runs/wide.rst``). ``make ll-store-unit`` tests
+  the LL store alone with four planted faults.
+* The other three configurations build as before: their synthesized
+  netlists and the 1,350 MHz grade's and the compact derivative's DEFs
+  equal release 1.5's by SHA-256.
+* Findings on release 1.5: the 1,500 MHz grade's classifier clock gates
+  share one buffer ahead of the tree, which brings its flow's final
+  timing back to +10.00 ps and its sign-off setup slack from +5.4 to
+  +9.3 ps (speed grade record); the sign-off runs of this release rebuild
+  every stage from a clean clone; the derivative takes its own swap
+  margins (6 ps setup, 8 ps hold floor), and the compact derivative's
+  8 ps floor stands (wide record, Swap margins).
+* CI runs lock, design and bench for all four configurations, the
+  derivative's coverage, mutant draw, unit bench and gate check, and
+  lays out the derivative's and the 1,350 MHz grade's flows side by side.
+  It leaves out the compact derivative's and the 1,500 MHz grade's
+  flows, because three routed sign-off steps side by side ran out of
+  memory (ci-17).
+
 Each sign-off run started from a clean clone of 4bab9bd with ``build/``
 linked to an empty folder and nothing copied in, so every stage from
 synthesis on was rebuilt:

@@ -101,3 +101,6 @@ release-11,wide,release.rst,sign-off,76479,18840,89392,220.32x144.72,70.8,8.56,0
 release-12,1500,release.rst,sign-off,74361,18648,91017,220.32x144.72,71.4,9.27,0,9.27,9.93,,,0,14912,88.91,1.5551,"release 1.6: signoff run signoff/odawara_pdcch_1500.toml --release on 1e23919 in the clone of signoff-18: SIGNOFF FAIL; 28 pass; mutants alone fail; goals 4 of 4; record 16 of 16; 1122 s; make handoff GRADE=1500 passes"
 ci-18,wide+1350,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 1e23919 with an empty HOME: 15 passed 0 failed in 1072 s; flows side by side 607 s; DEFs equal wide-3 and grade-3"
 ci-19,wide+1350,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of a720714 with an empty HOME: 15 passed 0 failed in 1118 s; flows side by side 646 s; floorplan macro self-tests refused in ci-checks-wide; DEFs equal wide-3 and grade-3"
+wide-4,wide,wide.rst,sign-off partial,76484,18840,87518,220.32x144.72,70.3,7.58,0,7.58,7.75,,,0,14587,77.43,0.7163,"wide-3 with hold padding off and hold-buffer recovery on global routes (3f71c1a): 3,141 hold buffers against 5,015; flow +6.00 ps setup, +8.13 ps hold FF; signoff run -j 7 --only placement,macros,grid,routing,slack,electrical,power,ir,clocks: 9 groups pass, IR 1.58%"
+speed-6,1500,speed_grade.rst,sign-off partial,74361,18648,87634,220.32x144.72,70.5,8.30,0,8.30,7.28,,,0,14645,88.36,1.5552,"speed-5 with hold padding off (55b05f3): 4,051 hold buffers against 7,472; flow +10.00 ps setup, +8.15 ps hold FF as release 1.6's trial; signoff run -j 7 --only placement,macros,grid,routing,slack,electrical,power,ir,clocks: 9 groups pass, IR 1.79%"
+ci-20,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 0ff9a3f with an empty HOME: 20 passed 0 failed in 2786 s; four flows side by side 966 s; routed sign-off steps one at a time (414 to 426 s each); peak 23.5 GB; DEFs 1350 1ad53b5fb91e6613, compact d3bc32c414a90b67, 1500 6d91cc7970b0ec10, wide d9cdcfa404a718c1"

@@ -565,3 +565,72 @@ mutant draw alone open, 27 passed, own routed checks 12 of 12:
 Both goals hold (at most 94.7 mW and 1.75 mW). The grade has 4.0 ps more
 setup and 2.7 ps more hold than in release 1.5 for 141 um2 and 1,744
 cells more, most of them the hold buffers above.
+
+Release 1.7: hold padding taken out
+-----------------------------------
+
+The fix of release 1.6 left 1,780 padded hold buffers in the grade. From
+release 1.7 on, hold repair pads no end that meets the margin in this
+grade either (``HOLD_PADDING`` off, as in the compact and wide-memory
+derivatives), which is release 1.6's trial. speed-6 is speed-5 with this
+alone (commit 55b05f3, same netlist ``6f44b646...``). It reproduced the
+trial's flow figures exactly (+10.00 ps setup, +8.15 ps hold at FF), and
+``make hold-trace`` gives the buffers by group of ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - speed-5
+     - speed-6
+     - speed-6 worst hold, FF
+   * - SRAM inputs
+     - 547
+     - 520
+     - +13.5 ps
+   * - scan
+     - 6,322
+     - 3,173
+     - +8.8 ps
+   * - other
+     - 603
+     - 358
+     - +9.8 ps
+   * - all
+     - 7,472
+     - 4,051
+     - +8.8 ps
+
+Sign-off's slack, electrical, power, IR and clock groups on speed-6
+(``signoff run signoff/odawara_pdcch_1500.toml -j 7 --only
+placement,macros,grid,routing,slack,electrical,power,ir,clocks``, all
+nine passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - speed-5 (signoff-18)
+     - speed-6
+   * - worst setup, func SS
+     - +9.27 ps
+     - +8.30 ps
+   * - worst hold, func FF
+     - +9.93 ps
+     - +7.28 ps
+   * - power_mw, leakage_power_mw
+     - 88.91, 1.555
+     - 88.36, 1.555
+   * - cell area, placed cells
+     - 14,912.1 um2, 91,017
+     - 14,645.3 um2, 87,634
+   * - static IR drop, worst rail
+     - 1.80%
+     - 1.79%
+
+Sign-off's hold at FF is 0.87 ps under the flow's, and every end meets
+it in every mode and corner, so nothing speaks against the saving and we
+took it: 266.8 um2 and 3,383 cells less. The setup slack is 1 ps less,
+since the tree and the routes moved with the buffers. The release
+layout adds the scan-enable change of release 1.7 on top (compact
+record, Scan-enable slew).

@@ -308,12 +308,124 @@ each kit view charges the same energy a clocked edge or access whatever
 its width. The standard cells leak 0.019 mW more, with 642 more SLVT
 cells and the holding register.
 
+Hold buffers
+------------
+
+Release 1.6's layout (wide-3) had 5,015 hold buffers against 4,283 in
+the 1,350 MHz grade. ``make hold-trace`` follows every hold buffer to the
+ends it feeds and counts it in the group of most of its ends, with the
+hold slack at FF (func mode, routed SPEF). "bare" is the worst slack of a
+route with every hold buffer on it taken out, "padding" counts buffers
+whose routes keep the 8 ps floor bare, and "spare" the buffers that no
+route needs to keep it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - grade-3 buffers
+     - wide-3 buffers
+     - wide-3 spare
+     - wide-3 bare
+     - wide-4 buffers
+     - wide-4 worst, FF
+   * - SRAM inputs
+     - 543
+     - 1,071
+     - 430
+     - -49.8 ps
+     - 771
+     - +10.7 ps
+   * - LL holding register
+     - 0
+     - 6
+     - 5
+     - +5.7 ps
+     - 1
+     - +43.9 ps
+   * - scan
+     - 3,319
+     - 3,513
+     - 1,934
+     - -31.4 ps
+     - 2,008
+     - +8.7 ps
+   * - other
+     - 421
+     - 425
+     - 218
+     - -13.6 ps
+     - 361
+     - +11.9 ps
+   * - all
+     - 4,283
+     - 5,015
+     - 2,587
+     - -49.8 ps
+     - 3,141
+     - +8.7 ps
+
+Of the 732 more buffers, 528 sit at SRAM inputs, and about 350 of them
+are needed. The 256x256's write data takes 533 buffers against 123 on
+the grade's four LL macros, since all 256 bits run from the LLR field
+flops through the word select into ``wd_in``, and the macro asks for
+50 ps of hold plus the 8 ps uncertainty (bare -49.8 ps against
+-26.2 ps). The estimate store's write data adds 142 needed buffers. The
+rest is padding at ends that meet the floor, 257 of it on scan hops of
+the classifier and the DMRS estimator, and spare buffers at ``u_input``
+whose ends follow the port budgets.
+
+The derivative's flow now takes the compact derivative's rule: hold
+repair pads no end that meets the margin (``HOLD_PADDING`` off), and the
+spare hold buffers that global routing shows are taken out
+(``flow/hold_recovery.tcl``, 154 of 3,281 there). wide-4 is wide-3 with
+this alone (commit 3f71c1a, same netlist ``db5d1eb1...``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - wide-3 (signoff-17)
+     - wide-4
+   * - hold buffers
+     - 5,015
+     - 3,141
+   * - placed cells
+     - 89,392
+     - 87,518
+   * - cell area
+     - 14,735.0 um2
+     - 14,587.0 um2
+   * - leakage_power_mw
+     - 0.740
+     - 0.716
+   * - power_mw
+     - 77.80
+     - 77.43
+   * - setup slack, func SS
+     - +8.56 ps
+     - +7.58 ps
+   * - hold slack, func FF
+     - +8.29 ps
+     - +7.75 ps
+   * - gcell edges into the reserve, routed DRC
+     - 5, 0
+     - 2, 0
+
+wide-4's figures come from ``signoff run signoff/odawara_pdcch_wide.toml
+-j 7 --only placement,macros,grid,routing,slack,electrical,power,ir,clocks``
+on its layout (all nine groups passed, IR drop 1.58%). Its remaining
+684 padded buffers were needed on the estimates on which hold repair
+ran, before routing. The release layout adds the scan-enable change of
+release 1.7 on top (compact record, Scan-enable slew).
+
 Not checked
 -----------
 
-* The beat spacing of the LLR output while the next CCE is written
-  (about 72 cycles a CCE against 58) is an estimate from the output
-  FIFO's loop, not a bench figure.
+* Release 1.6 gave the beat spacing of the LLR output as an estimate.
+  ``make beat-spacing`` now measures it (integration notes, Wide-memory
+  derivative): 71 cycles for the 54 beats of a CCE with another behind it,
+  against 58 in the 1,350 MHz grade.
 * The pin access of the 256x256's 525-pin edge rests on the router's
   clean routes and sign-off's routing and DRC groups, not on a separate
   trial.
