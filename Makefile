@@ -127,7 +127,7 @@ lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD_DIR)/signoff/lock
 
 early: $(BUILD_DIR)/place/place.odb
-	signoff run $(SIGNOFF_CONFIG) $(EARLY_FLAGS) --early $(BUILD_DIR)/place/place.def --out $(BUILD_DIR)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/place.def --out $(BUILD_DIR)/signoff/early
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan $(BUILD_DIR)/place $(STAMPS)
@@ -167,12 +167,10 @@ CI_FIRST := ci-model ci-cases ci-flow
 # ROUTED STEPS
 # A routed sign-off step reached 22.5 GB on the 1,350 MHz grade, most of
 # it in the router's DRC tiles and the timing sessions that the command
-# runs at once on every core, and three side by side were killed (ci-17).
-# On 8 cores it still reached 21.4 GB, but on 4 cores about 13 GB, and on
-# 15 cores it kept only six to eight busy. These steps and the early
-# sign-off run therefore take two slots on 4 cores each, and the own
-# checks and equivalence jobs, a few GB each, two more.
-CI_SIGNOFF_JOBS := -j 4
+# runs at once, and still 21.4 GB on 8 cores. Three side by side were
+# killed (ci-17). These steps and the early sign-off run therefore take
+# one slot, one at a time on every core, and the own checks and
+# equivalence jobs, a few GB each, two.
 CI_HEAVY := $(addprefix ci-layout-,$(CI_LAYOUTS)) ci-early
 CI_LIGHT := ci-equiv $(addprefix ci-checks-,$(CI_LAYOUTS))
 CI_STEPS := $(CI_BESIDE) $(CI_FIRST) $(CI_HEAVY) $(CI_LIGHT)
@@ -187,7 +185,7 @@ ci:
 	@start=$$(date +%s); index=0; \
 	for step in $(CI_BESIDE); do index=$$((index + 1)); $(call ci_step,$$step,beside_$$index) & done; \
 	for step in $(CI_FIRST); do $(call ci_step,$$step,first); done; \
-	index=0; for step in $(CI_HEAVY); do index=$$((index + 1)); $(call ci_step,$$step,heavy_$$((index % 2))) & done; \
+	for step in $(CI_HEAVY); do $(call ci_step,$$step,heavy) & done; \
 	index=0; for step in $(CI_LIGHT); do index=$$((index + 1)); $(call ci_step,$$step,light_$$((index % 2))) & done; \
 	wait; \
 	passed=0; failed=0; \
@@ -244,13 +242,12 @@ ci-flow:
 # router marker, open or unrouted net, and no negative slack that the
 # pending list does not name.
 ci-layout: layout
-	signoff run $(SIGNOFF_CONFIG) $(CI_SIGNOFF_JOBS) --only placement,macros,grid,routing,slack --out $(BUILD_DIR)/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(BUILD_DIR)/signoff/layout
 
 $(addprefix ci-layout-,$(CI_LAYOUTS)): ci-layout-%:
 	@$(MAKE) --no-print-directory $(CONFIG_ARGS.$*) ci-layout
 
-ci-early:
-	@$(MAKE) --no-print-directory early EARLY_FLAGS="$(CI_SIGNOFF_JOBS)"
+ci-early: early
 
 # The chain from the RTL to the final netlist: both proofs must pass.
 ci-equiv: equiv-synth

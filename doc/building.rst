@@ -64,8 +64,7 @@ and the installed ``signoff`` command, which is the project's sign-off.
        the four flows to GDS side by side, and for each the sign-off
        layout and slack checks, the own routed checks and the equivalence
        chain, with the early sign-off run; the routed sign-off steps run
-       two at a time on 4 cores each (``CI_HEAVY``, ``CI_SIGNOFF_JOBS``),
-       since each takes up to 22.5 GB on every core; each
+       one at a time (``CI_HEAVY``), since each takes up to 22.5 GB; each
        step has its log and time under ``build/ci``, and the last lines
        give each DEF's checksum and ``N passed, N failed, T s``
    * - ``GRADE=1500``
