@@ -8,7 +8,9 @@ pins are the M8 and M9 straps of the grid. ``core_clk`` runs at 741 ps in
 the 1,350 MHz grade and its compact derivative and at 666.7 ps in the
 1,500 MHz grade, at SS (0.63 V, 100 C), and ``apb_clk`` at 10 ns,
 asynchronous to each other. The compact derivative has its own footprint
-(section Compact derivative); everything else below holds for all three.
+(section Compact derivative) and the wide-memory derivative five wider
+SRAMs in place of the eleven (section Wide-memory derivative); everything
+else below holds for all four.
 
 The block is not signed off, and the open items are listed at the end.
 Each figure below names the run that made it.
@@ -70,6 +72,11 @@ Releases
      - grade-3 and compact-3, rebuilt exactly
      - none
      - as in release 1.5
+   * - 1.7, all four configurations
+     - the label, signoff-19 to signoff-22, commit 89ac10b
+     - none; new layouts of the same outlines and pins
+     - ``make handoff`` with ``GRADE=1500``, ``FOOTPRINT=compact`` or
+       ``MEMORY=wide``, in the label's clone
 
 Release 1.4 comes in two speed grades of the same RTL and function as
 release 1.3. Both drop into release 1.3's slot:
@@ -237,6 +244,73 @@ power. The chip took it into the same slot:
 * The spare cells are the same 880 of the same mix and tiling, at new
   places, and all are free: release 1.2's clamp is now logic of the
   netlist.
+
+Release 1.7
+-----------
+
+Release 1.7 is the label of all four configurations, commit 89ac10b,
+each rebuilt and judged in one clean clone (signoff-19 to signoff-22).
+Its ports, outlines, pins, clocks, constraints and function are release
+1.6's. Every layout is new, with fewer hold buffers in the 1,500 MHz grade
+and the wide-memory derivative and the scan-enable loads moved to nearer
+leaves in all four, so every view is new. Each hand-off was made in the
+label's clone and passes the pin comparison with release 1.2's table
+(the compact derivative with its own table). The figures below supersede
+the earlier releases' figures above and in the derivatives' sections,
+which describe each configuration as its release introduced it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,350 MHz
+     - 1,500 MHz
+     - compact
+     - wide-memory
+   * - run
+     - signoff-19
+     - signoff-21
+     - signoff-20
+     - signoff-22
+   * - hand-off folder
+     - ``build/handoff``
+     - ``build/grade_1500/handoff``
+     - ``build/compact/handoff``
+     - ``build/wide/handoff``
+   * - mean tree arrival at the ``core_clk`` registers, SS and FF (own
+       clock check)
+     - 277.7 ps, 167.9 ps
+     - 282.9 ps, 169.6 ps
+     - 281.7 ps, 166.8 ps
+     - 280.4 ps, 168.2 ps
+   * - power on the bench's workload, TT
+     - 80.63 mW
+     - 87.10 mW
+     - 79.54 mW
+     - 77.46 mW
+   * - leakage, TT
+     - 1.497 mW
+     - 1.565 mW
+     - 1.491 mW
+     - 0.710 mW, 0.644 mW of it the SRAMs (estimate)
+   * - static IR drop, worst rail
+     - 1.69%
+     - 1.86%
+     - 1.81%
+     - 1.61%
+   * - largest change of a port arc against release 1.6, at 40 ps and
+       5 fF, SS
+     - ``re_ready`` output -98.6 ps (earlier); ``scan_out[15]`` +74.9 ps
+     - ``re_data[6]`` setup -118.4 ps (less); ``scan_out[15]`` +122.9 ps
+     - ``apb_pready`` output +65.7 ps; ``scan_out[7]`` -182.4 ps
+     - ``re_data[10]`` setup -53.3 ps (less); ``scan_out[15]`` -198.9 ps
+
+A top that balances its clock to the block takes the arrival of its own
+configuration's views. The release 1.6 views that the last row compares
+with are those of the release 1.6 hand-offs for the 1,500 MHz grade and
+the wide-memory derivative, and for the other two are written again
+from release 1.6's routed databases by the flow's view script
+(``make views-compare`` in the label's clone, ``runs/views_1.6_1.7-*.txt``). Scan outputs are timed only in shift, at 10 ns.
 
 Outline and keep-out
 --------------------

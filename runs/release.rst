@@ -8,7 +8,8 @@ Each release is rebuilt from a clean clone of its own commit, with
 ``build/`` linked to an empty folder. Release 1.4 has two speed grades
 on one commit, each rebuilt and judged with its ``GRADE``, release 1.5
 adds the compact derivative, selected with ``FOOTPRINT=compact``, and
-release 1.6 the wide-memory derivative, selected with ``MEMORY=wide``. Main no longer builds releases 1.0
+release 1.6 the wide-memory derivative, selected with ``MEMORY=wide``.
+Release 1.7 is the label of all four, rebuilt in one clone. Main no longer builds releases 1.0
 to 1.2: their sources were folded or changed after them, and release
 1.2's ECO stage is retired there.
 
@@ -20,6 +21,14 @@ to 1.2: their sources were folded or changed after them, and release
      - rebuild
      - judge
      - release run
+   * - 1.7, all four configurations (the label)
+     - 89ac10b
+     - ``make layout``, with ``GRADE=1500``, ``FOOTPRINT=compact`` or
+       ``MEMORY=wide``
+     - ``make signoff`` with the same, or ``signoff run signoff/NAME.toml``
+     - release-13 (1,350 MHz), release-14 (compact), release-15
+       (1,500 MHz), release-16 (wide-memory): SIGNOFF FAIL on the listed
+       rows alone; CI's DEFs (ci-20) equal the label's, Release 1.7 below
    * - 1.6, wide-memory derivative
      - 1e23919
      - ``make MEMORY=wide layout``
@@ -127,6 +136,202 @@ exactly:
      - 245 s
      - ``d49bc26bbb1c3a15`` (``build/eco/final``), with final-8 under it
      - eco-1
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 89ac10b, the label of the four configurations:
+the 1,350 MHz grade, the 1,500 MHz grade (``GRADE=1500``), the compact
+derivative (``FOOTPRINT=compact``) and the wide-memory derivative
+(``MEMORY=wide``). Every one was rebuilt from nothing and judged in one
+clean clone of that commit, with ``build/`` linked to an empty folder and
+nothing copied in. The records, the README and the return of CI to the
+schedule of ci-20 (8039c33, which changes no flow) came after it.
+
+What changed since release 1.6:
+
+* Hold repair pads no end that meets the margin in the 1,500 MHz grade
+  and the wide-memory derivative, as in the compact derivative, and the
+  wide-memory derivative takes out the spare hold buffers on global
+  routes (speed grade record, Release 1.7; wide record, Hold buffers).
+  Only the 1,350 MHz grade still pads.
+* Scan-enable loads farther than 20 um from their leaf move to the
+  nearest leaf with room, once the enable tree is built and again after
+  the clock tree, in every configuration (compact record, Scan-enable
+  slew). This moved every DEF.
+* ``make beat-spacing`` measures the LLR beat spacing under back-to-back
+  CCEs on both RTLs (integration notes), ``make hold-trace`` and ``make
+  scan-enable-leaves`` report hold buffers by end group and the enable
+  tree's leaves.
+* CI lays out all four configurations, with their routed sign-off steps,
+  own checks and equivalence chains.
+* The README is short, and its command table and this release's history
+  moved to ``doc/building.rst`` and here.
+
+The label's runs, in one clone of 89ac10b. The four flows ran side by
+side first (``make layout`` each, 612 s, at most 2.1 GB each). The
+1,350 MHz grade's and the compact derivative's ``make signoff`` then ran
+as a pair with ``-j 4`` added to ``SIGNOFF_FLAGS``, since a whole run on
+every core reaches about 31 GB and two would not fit in the machine's
+47 GB. The pair took 43 minutes against about 20 for a run alone, so
+the rest ran one at a time on every core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - time, peak memory
+     - verdict
+   * - signoff-19
+     - ``make signoff SIGNOFF_FLAGS="--record -j 4"``
+     - 2,596 s, 17.4 GB (beside signoff-20)
+     - SIGNOFF OPEN, 26 passed, open the mutant draw and the leakage
+       goal; own routed checks 12 of 12
+   * - signoff-20
+     - ``make FOOTPRINT=compact signoff SIGNOFF_FLAGS="--record -j 4"``
+     - 2,549 s, 18.1 GB (beside signoff-19)
+     - SIGNOFF OPEN, 26 passed, open the mutant draw, the leakage and
+       the cell-area goals; own routed checks 12 of 12
+   * - release-13
+     - ``signoff run signoff/odawara_pdcch.toml --release``
+     - 1,055 s, 31.4 GB
+     - SIGNOFF FAIL, 27 passed, failed the mutant draw and the leakage
+       goal; record 16 of 16
+   * - release-14
+     - ``signoff run signoff/odawara_pdcch_compact.toml --release``
+     - 1,063 s, 29.5 GB
+     - SIGNOFF FAIL, 27 passed, failed the mutant draw and the leakage
+       and cell-area goals; record 16 of 16
+   * - signoff-21
+     - ``make GRADE=1500 signoff SIGNOFF_FLAGS=--record``
+     - 1,241 s, 30.4 GB
+     - SIGNOFF OPEN, 27 passed, open the mutant draw alone; goals 4 of
+       4; own routed checks 12 of 12
+   * - release-15
+     - ``signoff run signoff/odawara_pdcch_1500.toml --release``
+     - 1,147 s, 32.5 GB
+     - SIGNOFF FAIL, 28 passed, failed the mutant draw alone; goals 4 of
+       4; record 16 of 16
+   * - signoff-22
+     - ``make MEMORY=wide signoff SIGNOFF_FLAGS=--record``
+     - 1,220 s, 28.9 GB
+     - SIGNOFF OPEN, 27 passed, open the mutant draw alone; goals 4 of
+       4; own routed checks 13 of 13
+   * - release-16
+     - ``signoff run signoff/odawara_pdcch_wide.toml --release``
+     - 1,249 s, 30.0 GB
+     - SIGNOFF FAIL, 28 passed, failed the mutant draw alone; goals 4 of
+       4; record 16 of 16
+
+The verdict lines of the label's runs, with the rows that did not pass::
+
+  signoff-19 (1350)
+  OPEN  mutants      1 of 2 items passed, 2497 s
+  OPEN  goals        3 of 4 items passed, 0 s
+  SIGNOFF OPEN odawara_pdcch (not signed off): 26 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff-20 (compact)
+  OPEN  mutants      1 of 2 items passed, 2452 s
+  OPEN  goals        3 of 5 items passed, 0 s
+  SIGNOFF OPEN odawara_pdcch_compact (not signed off): 26 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff-21 (1500)
+  OPEN  mutants      1 of 2 items passed, 815 s
+  SIGNOFF OPEN odawara_pdcch_1500 (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff-22 (wide)
+  OPEN  mutants      1 of 2 items passed, 814 s
+  SIGNOFF OPEN odawara_pdcch_wide (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  release-13 (1350)
+  FAIL  mutants      1 of 2 items passed, 732 s
+  FAIL  goals        3 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  release-14 (compact)
+  FAIL  mutants      1 of 2 items passed, 774 s
+  FAIL  goals        3 of 5 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_compact (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  release-15 (1500)
+  FAIL  mutants      1 of 2 items passed, 888 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_1500 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+  release-16 (wide)
+  FAIL  mutants      1 of 2 items passed, 864 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL odawara_pdcch_wide (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each hand-off (``make handoff`` with the configuration's variable, in the
+same clone, 67 to 83 s) passes the pin comparison (size and 295 signal
+pins; the compact derivative's table is derived from release 1.2's) and
+both equivalence links (EQUIVALENT twice). The pictures in ``runs/`` are
+the label's layouts (``make record-pictures``).
+
+Checksums (SHA-256, first 16 digits; every synthesized netlist equals
+release 1.6's, so no change of this release reached synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - netlist, 1.6 and 1.7
+     - DEF, 1.6
+     - DEF, 1.7 label
+     - DEF, CI (ci-20)
+     - what moved the DEF
+   * - 1,350 MHz
+     - ``14ac5759c6da0d9d``
+     - ``cb4089c9cbda29cd``
+     - ``1ad53b5fb91e6613``
+     - ``1ad53b5fb91e6613``
+     - the scan-enable loads (ac646ca)
+   * - compact
+     - ``14ac5759c6da0d9d``
+     - ``17cc00134e69b680``
+     - ``d3bc32c414a90b67``
+     - ``d3bc32c414a90b67``
+     - the scan-enable loads
+   * - 1,500 MHz
+     - ``6f44b6460df4ff19``
+     - ``45529c3cd855f35a``
+     - ``6d91cc7970b0ec10``
+     - ``6d91cc7970b0ec10``
+     - hold padding off (55b05f3), the scan-enable loads
+   * - wide-memory
+     - ``db5d1eb1de30a004``
+     - ``6b9ece2f2ca617ea``
+     - ``d9cdcfa404a718c1``
+     - ``d9cdcfa404a718c1``
+     - hold padding off and recovery (55b05f3, 3f71c1a), the
+       scan-enable loads
+
+Every DEF moved, so every configuration was judged again above. CI
+(``.ci/run`` in a clean clone of 0ff9a3f with ``build/`` on an empty
+cache folder, an empty ``HOME`` and only ``PATH``, ``FLOW_HOME`` and
+``PYTHON_EXE`` in the environment, ci-20) laid out all four flows and
+gave the label's DEFs; the flows are the same on 89ac10b, whose later
+commits changed records, pending reasons and CI's slots only. It passed
+20 of 20 steps in 2,786 s, with a peak of 23.5 GB::
+
+  == ci-function         pass   449 s, see build/ci/ci-function.log
+  == ci-function-wide    pass   442 s, see build/ci/ci-function-wide.log
+  == beat-spacing        pass    11 s, see build/ci/beat-spacing.log
+  == ci-flow             pass   966 s, see build/ci/ci-flow.log
+  == ci-layout-1350      pass   414 s, see build/ci/ci-layout-1350.log
+  == ci-layout-compact   pass   426 s, see build/ci/ci-layout-compact.log
+  == ci-layout-1500      pass   426 s, see build/ci/ci-layout-1500.log
+  == ci-layout-wide      pass   342 s, see build/ci/ci-layout-wide.log
+  == ci-early            pass   171 s, see build/ci/ci-early.log
+  == ci-checks-wide      pass   127 s, see build/ci/ci-checks-wide.log
+  DEF 1350 1ad53b5fb91e6613
+  DEF compact d3bc32c414a90b67
+  DEF 1500 6d91cc7970b0ec10
+  DEF wide d9cdcfa404a718c1
+  20 passed, 0 failed, 2786 s
+
+CI misses its 30-minute aim. The four flows take 966 s side by side,
+and the four routed sign-off steps and the early run 1,779 s one after
+the other. A routed step reaches 22.5 GB on every core (21.4 GB on 8),
+in the command's DRC tiles, its timing sessions and itself, and three
+side by side were killed in ci-17, so they run one at a time.
 
 Release 1.6
 -----------

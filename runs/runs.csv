@@ -104,3 +104,11 @@ ci-19,wide+1350,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of a7207
 wide-4,wide,wide.rst,sign-off partial,76484,18840,87518,220.32x144.72,70.3,7.58,0,7.58,7.75,,,0,14587,77.43,0.7163,"wide-3 with hold padding off and hold-buffer recovery on global routes (3f71c1a): 3,141 hold buffers against 5,015; flow +6.00 ps setup, +8.13 ps hold FF; signoff run -j 7 --only placement,macros,grid,routing,slack,electrical,power,ir,clocks: 9 groups pass, IR 1.58%"
 speed-6,1500,speed_grade.rst,sign-off partial,74361,18648,87634,220.32x144.72,70.5,8.30,0,8.30,7.28,,,0,14645,88.36,1.5552,"speed-5 with hold padding off (55b05f3): 4,051 hold buffers against 7,472; flow +10.00 ps setup, +8.15 ps hold FF as release 1.6's trial; signoff run -j 7 --only placement,macros,grid,routing,slack,electrical,power,ir,clocks: 9 groups pass, IR 1.79%"
 ci-20,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 0ff9a3f with an empty HOME: 20 passed 0 failed in 2786 s; four flows side by side 966 s; routed sign-off steps one at a time (414 to 426 s each); peak 23.5 GB; DEFs 1350 1ad53b5fb91e6613, compact d3bc32c414a90b67, 1500 6d91cc7970b0ec10, wide d9cdcfa404a718c1"
+signoff-19,1350,release.rst,sign-off,76461,18874,88261,220.32x144.72,70.3,10.98,0,10.98,9.14,,,0,14568,80.63,1.4969,"release 1.7 label: make signoff SIGNOFF_FLAGS=""--record -j 4"" in a clean clone of 89ac10b beside signoff-20: SIGNOFF OPEN, 26 passed, open mutants (25 of 30) and leakage; own routed checks 12 of 12; 2596 s, 17.4 GB; IR 1.69%; DEF 1ad53b5fb91e6613"
+signoff-20,compact,release.rst,sign-off,76461,18874,85895,209.52x138.24,76.6,11.92,0,11.92,6.59,,,0,14350,79.54,1.4914,"release 1.7 label: make FOOTPRINT=compact signoff SIGNOFF_FLAGS=""--record -j 4"" in the clone of 89ac10b beside signoff-19: SIGNOFF OPEN, 26 passed, open mutants (25 of 30), leakage and cell area; own routed checks 12 of 12; 2549 s, 18.1 GB; IR 1.81%; DEF d3bc32c414a90b67"
+release-13,1350,release.rst,sign-off,76461,18874,88261,220.32x144.72,70.3,10.98,0,10.98,9.14,,,0,14568,80.63,1.4969,"release 1.7: signoff run signoff/odawara_pdcch.toml --release on the build of signoff-19: SIGNOFF FAIL, 27 passed, failed mutants and goals (leakage); record 16 of 16; 1055 s, 31.4 GB"
+release-14,compact,release.rst,sign-off,76461,18874,85895,209.52x138.24,76.6,11.92,0,11.92,6.59,,,0,14350,79.54,1.4914,"release 1.7: signoff run signoff/odawara_pdcch_compact.toml --release on the build of signoff-20: SIGNOFF FAIL, 27 passed, failed mutants and goals (leakage, cell area); record 16 of 16; 1063 s, 29.5 GB"
+signoff-21,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,0,10.57,6.30,,,0,14430,87.10,1.5652,"release 1.7 label: make GRADE=1500 signoff SIGNOFF_FLAGS=--record in the clone of 89ac10b: SIGNOFF OPEN, 27 passed, open mutants alone; goals 4 of 4; own routed checks 12 of 12; 1241 s, 30.4 GB; IR 1.86%; DEF 6d91cc7970b0ec10"
+release-15,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,0,10.57,6.30,,,0,14430,87.10,1.5652,"release 1.7: signoff run signoff/odawara_pdcch_1500.toml --release on the build of signoff-21: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1147 s, 32.5 GB"
+signoff-22,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.7 label: make MEMORY=wide signoff SIGNOFF_FLAGS=--record in the clone of 89ac10b: SIGNOFF OPEN, 27 passed, open mutants alone (24 of 30); goals 4 of 4; own routed checks 13 of 13; 1220 s, 28.9 GB; IR 1.61%; DEF d9cdcfa404a718c1"
+release-16,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.7: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-22: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1249 s, 30.0 GB"
