@@ -327,6 +327,10 @@ commits changed records, pending reasons and CI's slots only. It passed
   DEF wide d9cdcfa404a718c1
   20 passed, 0 failed, 2786 s
 
+The same CI on ed9039a, the last records commit with CI back on ci-20's
+schedule (ci-21, a clean clone with an empty ``HOME``), passed 20 of 20
+in 2,466 s with a peak of 22.4 GB and the same four DEFs.
+
 CI misses its 30-minute aim. The four flows take 966 s side by side,
 and the four routed sign-off steps and the early run 1,779 s one after
 the other. A routed step reaches 22.5 GB on every core (21.4 GB on 8),
