@@ -197,6 +197,7 @@ ci:
 	done; \
 	$(foreach config,$(CI_LAYOUTS),echo "DEF $(config) $$(sha256sum $(CONFIG_BUILD.$(config))/final/$(DESIGN).def | cut -c1-16)";) \
 	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	df -h $(BUILD_DIR)/ | tail -n 1; \
 	test $$failed -eq 0
 
 ci-model:

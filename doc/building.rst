@@ -66,7 +66,12 @@ and the installed ``signoff`` command, which is the project's sign-off.
        chain, with the early sign-off run; the routed sign-off steps run
        one at a time (``CI_HEAVY``), since each takes up to 22.5 GB; each
        step has its log and time under ``build/ci``, and the last lines
-       give each DEF's checksum and ``N passed, N failed, T s``
+       give each DEF's checksum, ``N passed, N failed, T s`` and the
+       free disk; ``.ci/run`` calls it after ``scripts/ci_room.sh build``,
+       which prints the cores, memory and free disk and fails with less
+       than 20 GB free under ``build/`` (``CI_DISK_GB``) or 30 GB of
+       memory (``CI_MEMORY_GB``), since CI writes about 14 GB there and a
+       routed sign-off step takes up to 22.5 GB
    * - ``GRADE=1500``
      - on any target below, the 1,500 MHz grade in ``build/grade_1500``
        and its configuration ``signoff/odawara_pdcch_1500.toml``; the
