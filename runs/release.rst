@@ -331,9 +331,22 @@ The same CI on ed9039a, the last records commit with CI back on ci-20's
 schedule (ci-21, a clean clone with an empty ``HOME``), passed 20 of 20
 in 2,466 s with a peak of 22.4 GB and the same four DEFs.
 
-CI misses its 30-minute aim. The four flows take 966 s side by side,
-and the four routed sign-off steps and the early run 1,779 s one after
-the other. A routed step reaches 22.5 GB on every core (21.4 GB on 8),
+The landing after ci-21 failed: the landing CI ended with exit 1 after
+1,600 s and kept no output. This machine had 12 GB free on its disk
+afterwards, and CI writes about 14 GB into ``build/`` (14.2 GB in
+ci-22, free disk 67 GB before and 55 GB at the end), so a full disk is
+the likely cause; it is not proven. Since 2a40821 ``.ci/run`` first runs
+``scripts/ci_room.sh``, which prints the cores, memory and free disk and
+fails at once with less than 20 GB free under ``build/`` or 30 GB of
+memory; it was seen to fail with ``CI_DISK_GB=100000``,
+``CI_MEMORY_GB=64`` and on a missing folder. CI on 2a40821 (ci-22, a
+clean clone with an empty ``HOME``) passed 20 of 20 in 2,110 s with a
+peak of 23.2 GB and the label's four DEFs; the flows took 752 s side by
+side and the routed steps 270 to 317 s each.
+
+CI misses its 30-minute aim. The four flows took 966 s side by side in
+ci-20 (752 s in ci-22), and the four routed sign-off steps and the early
+run 1,779 s one after the other (1,328 s in ci-22). A routed step reaches 22.5 GB on every core (21.4 GB on 8),
 in the command's DRC tiles, its timing sessions and itself, and three
 side by side were killed in ci-17, so they run one at a time.
 

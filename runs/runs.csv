@@ -113,3 +113,4 @@ release-15,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,
 signoff-22,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.7 label: make MEMORY=wide signoff SIGNOFF_FLAGS=--record in the clone of 89ac10b: SIGNOFF OPEN, 27 passed, open mutants alone (24 of 30); goals 4 of 4; own routed checks 13 of 13; 1220 s, 28.9 GB; IR 1.61%; DEF d9cdcfa404a718c1"
 release-16,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.7: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-22: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1249 s, 30.0 GB"
 ci-21,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of ed9039a with an empty HOME: 20 passed 0 failed in 2466 s; peak 22.4 GB; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
+ci-22,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 2a40821 with an empty HOME: room check 15 cores, 47 GB, 67 GB free; 20 passed 0 failed in 2110 s; peak 23.2 GB; build 14.2 GB; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
