@@ -312,6 +312,48 @@ the wide-memory derivative, and for the other two are written again
 from release 1.6's routed databases by the flow's view script
 (``make views-compare`` in the label's clone, ``runs/views_1.6_1.7-*.txt``). Scan outputs are timed only in shift, at 10 ns.
 
+The label's hand-off views by SHA-256 (first 16 digits), from the
+``MANIFEST.sha256`` that ``make handoff`` now writes into each hand-off
+folder beside the views, with the checksum of every view in it. The
+manifests of the label were written in the label's clone, with the
+manifest rule added to its tree and nothing rebuilt: the views are those
+of the label's hand-offs. A chip team checks a copy with ``sha256sum -c
+MANIFEST.sha256`` in its folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 1,350 MHz
+     - 1,500 MHz
+     - compact
+     - wide-memory
+   * - GDS
+     - ``fb219eb398ffab87``
+     - ``8591c4500361e6a2``
+     - ``1fd84b898691a258``
+     - ``87d6eb907e81af20``
+   * - LEF abstract
+     - ``63f63b047ec39a85``
+     - ``75f388bee484dbed``
+     - ``eee2160237099fce``
+     - ``fdb54326769364ee``
+   * - routed netlist
+     - ``5d0370d0752d51fe``
+     - ``25ffb19874f330d1``
+     - ``c5d4b249cfef38ad``
+     - ``59f66384e542c245``
+   * - timing view, slow
+     - ``58223f6a194ca03b``
+     - ``bb17d0ffa6830b8e``
+     - ``4a022462126e03c9``
+     - ``4c7a7814002dfab3``
+   * - timing view, fast
+     - ``27c8a78e04f25c08``
+     - ``61bd9ef52a613739``
+     - ``96bfbdc04febcb99``
+     - ``3c3f73a8cf1b6eb7``
+
 Outline and keep-out
 --------------------
 
@@ -378,6 +420,13 @@ committed.
        placement copies and the verdicts of the equivalence chain
      - ``handoff`` (``scripts/fanout_check.tcl``,
        ``flow/broadcast_copies.tcl``, ``make equiv-synth equiv``)
+   * - ``pins.txt``
+     - the abstract's size and signal pins compared with the
+       footprint's pin table
+     - ``handoff`` (``scripts/lef_pins.py``)
+   * - ``MANIFEST.sha256``
+     - the SHA-256 of every file above, for ``sha256sum -c``
+     - ``handoff`` (``flow/handoff.mk``)
 
 ``build/handoff/logs/`` keeps the log of every step.
 

@@ -18,9 +18,18 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN), .gds .lef .v .spef _slow.
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
   $(HANDOFF_DIR)/stage_balance.txt $(HANDOFF_DIR)/fanout.txt $(HANDOFF_DIR)/pins.txt
 
-handoff-views: $(HANDOFF_FILES)
+handoff-views: $(HANDOFF_DIR)/MANIFEST.sha256
 	@echo "hand-off views in $(HANDOFF_DIR):"
 	@ls -l $(HANDOFF_FILES) | awk '{printf "  %12d  %s\n", $$5, $$NF}'
+	@echo "  checksums in $(HANDOFF_DIR)/MANIFEST.sha256 (sha256sum -c in that folder)"
+
+# MANIFEST
+# The SHA-256 of every view, so that the chip team can check what it took
+# against what was signed off.
+$(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_FILES)
+	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST.sha256.new \
+	  && test $$(wc -l < MANIFEST.sha256.new) -eq $(words $(HANDOFF_FILES)) \
+	  && mv MANIFEST.sha256.new MANIFEST.sha256 || { rm -f MANIFEST.sha256.new; echo "hand-off manifest FAIL"; exit 1; }
 
 # COPIES
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
