@@ -114,3 +114,4 @@ signoff-22,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0
 release-16,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.7: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-22: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1249 s, 30.0 GB"
 ci-21,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of ed9039a with an empty HOME: 20 passed 0 failed in 2466 s; peak 22.4 GB; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
 ci-22,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 2a40821 with an empty HOME: room check 15 cores, 47 GB, 67 GB free; 20 passed 0 failed in 2110 s; peak 23.2 GB; build 14.2 GB; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
+ci-23,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 25723c9 with an empty HOME: room check 15 cores, 47 GB, 67 GB free; 20 passed 0 failed in 2096 s; peak 23.2 GB; 55 GB free at the end; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
