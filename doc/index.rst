@@ -22,7 +22,8 @@ below in the order in which a new reader needs them.
      - units, signals between them, pipeline edges, broadcast bus
    * - Floorplan and clocking
      - ``floorplan.rst``
-     - outline, SRAM and pin placement, power grid, clocks, stage budget
+     - outline, keep-out, SRAM and pin placement, power grid, clock and
+       scan-enable trees, hold repair, stage budget
    * - Integration notes
      - ``integration.rst``
      - hand-off views, port budgets, clock, reset and scan rules, power
