@@ -16,7 +16,8 @@ FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN), .gds .lef .v .spef _slow.lib _fast.lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(HANDOFF_DIR)/stage_balance.txt $(HANDOFF_DIR)/fanout.txt $(HANDOFF_DIR)/pins.txt
+  $(HANDOFF_DIR)/stage_balance.txt $(HANDOFF_DIR)/fanout.txt $(HANDOFF_DIR)/pins.txt \
+  $(HANDOFF_DIR)/scan_chains.txt
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST.sha256
 	@echo "hand-off views in $(HANDOFF_DIR):"
@@ -61,6 +62,18 @@ $(HANDOFF_DIR)/pins.txt: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_PIN_TABLE) scrip
 	@python3 scripts/lef_pins.py $< --compare $(HANDOFF_PIN_TABLE) > $@.new || (cat $@.new; rm -f $@.new; exit 1)
 	@mv $@.new $@
 	@cat $@
+
+# SCAN CHAINS
+# Every chain as the final layout stitched it, flop by flop in shift order
+# with the polarity of each stored bit, so that a tester can load and
+# unload the chains of this layout.
+$(HANDOFF_DIR)/scan_chains.txt: $(call stamp,$(FINAL_DB) flow/scan_chains.tcl flow/settings.tcl)
+	@mkdir -p $(HANDOFF_LOGS)
+	@SCAN_CHAINS_DB=$(FINAL_DB) SCAN_CHAINS_FILE=$@.new \
+	$(PNR) $(PNR_OPTIONS) flow/scan_chains.tcl > $(HANDOFF_LOGS)/scan_chains.log 2>&1 \
+	  || (tail -3 $(HANDOFF_LOGS)/scan_chains.log; rm -f $@.new; exit 1)
+	@mv $@.new $@
+	@grep "^SCAN CHAINS" $(HANDOFF_LOGS)/scan_chains.log
 
 # VIEWS AGAINST AN EARLIER RELEASE
 # Every timing table of both corners is read at the earlier view's index
