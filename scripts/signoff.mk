@@ -72,10 +72,26 @@ equiv-chain:
 
 # SCAN SHIFT
 # The netlist runs in the simulator from unknown flops with the kit's cell
-# models, written again for every threshold under the build folder.
+# models, written again for every threshold under the build folder. The
+# chain view is traced on the same layout by the hand-off's script, unless
+# SCAN_CHAIN_VIEW names one, and the simulation loads every chain, reads
+# back each flop and unloads it as the view predicts. CHECK_PLANT and
+# CHECK_PLANT_VIEW plant a fault in the netlist or in the view.
+SCAN_CHAIN_VIEW ?=
+SCAN_VIEW_FILE = $(or $(SCAN_CHAIN_VIEW),$(CHECKS_DIR)/scan_chains.txt)
+CHECK_PLANT ?=
+CHECK_PLANT_VIEW ?=
+
 scan-shift: $(ROUTED_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
+	@if [ -z "$(SCAN_CHAIN_VIEW)" ]; then \
+	  rm -f $(SCAN_VIEW_FILE); \
+	  SCAN_CHAINS_DB=$(ROUTED_DB) SCAN_CHAINS_FILE=$(SCAN_VIEW_FILE) \
+	  $(PNR) $(PNR_OPTIONS) flow/scan_chains.tcl > $(CHECKS_DIR)/scan_chains.log 2>&1 \
+	  || { rm -f $(SCAN_VIEW_FILE); echo "CHECK SCAN_SHIFT FAIL: no chain view of $(ROUTED_DB), see $(CHECKS_DIR)/scan_chains.log"; exit 1; }; \
+	fi
 	@CHECK_NETLIST=$(ROUTED_NETLIST) CHECK_WORK=$(CHECKS_DIR)/scan_shift CHECK_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
+	CHECK_CHAIN_VIEW=$(SCAN_VIEW_FILE) CHECK_PLANT=$(CHECK_PLANT) CHECK_PLANT_VIEW=$(CHECK_PLANT_VIEW) \
 	CHECK_SIM="$(SIM) $(SIM_OPTIONS) $(SCAN_SIM_OPTIONS)" \
 	python3 scripts/scan_shift.py > $(CHECKS_DIR)/scan_shift.txt 2>&1; \
 	$(call verdict,SCAN_SHIFT,$(CHECKS_DIR)/scan_shift.txt)
