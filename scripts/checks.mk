@@ -270,7 +270,27 @@ check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $
 	    else echo "floorplan check failed $$name for another reason, see $(CHECKS_DIR)/selftest/$$name/floorplan.txt"; failed=1; fi; \
 	  done; \
 	fi; \
+	$(MAKE) --no-print-directory scan-shift-selftests || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "CHECK SELFTESTS PASS"; else echo "CHECK SELFTESTS FAIL"; exit 1; fi
+
+# SCAN SHIFT FAULTS
+# The shift simulation must refuse two flops of chain 3 exchanged in the
+# chain view and one flop left out of it, and the netlist whose chain 3
+# skips a flop. Each is told apart by the line that the bench prints.
+.PHONY: scan-shift-selftests
+
+scan_selftest = $(MAKE) --no-print-directory scan-shift $(2) CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_$(1) > /dev/null 2>&1; \
+	status=$$?; report=$(CHECKS_DIR)/selftest/scan_$(1)/scan_shift.txt; \
+	if [ $$status -eq 0 ]; then echo "scan shift passed $(1)"; failed=1; \
+	elif grep -q "$(3)" $$report; then echo "scan shift refuses $(1): $$(grep -m 1 "$(3)" $$report)"; \
+	else echo "scan shift failed $(1) for another reason, see $$report"; failed=1; fi
+
+scan-shift-selftests:
+	@failed=0; \
+	$(call scan_selftest,view_swap,CHECK_PLANT_VIEW=swap:3,^mismatch chain 3: 2 flops hold other than predicted); \
+	$(call scan_selftest,view_omit,CHECK_PLANT_VIEW=omit:3,^mismatch chain 3: first known bit at cycle [0-9]*. the view gives [0-9]* flops); \
+	$(call scan_selftest,netlist_skip,CHECK_PLANT=3,^mismatch chain 3: first known bit at cycle [0-9]*. the view gives [0-9]* flops); \
+	test $$failed -eq 0
 
 # SWAP MARGINS
 # The flow's timing of the final layout against a sign-off run's, end by
