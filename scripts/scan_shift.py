@@ -253,8 +253,8 @@ def compare_view(view, chains, instances):
             differences.append(f"chain {chain.number}: header differs from the netlist trace")
         for position, (entry, actual) in enumerate(zip(listed, traced)):
             if entry != actual:
-                differences.append(f"chain {chain.number} position {position}: the view lists {entry[0]}, "
-                                   f"the netlist has {actual[0]}")
+                differences.append(f"chain {chain.number} position {position}: the view lists "
+                                   f"{' '.join(map(str, entry))}, the netlist has {' '.join(map(str, actual))}")
                 break
         else:
             if len(listed) != len(traced):
