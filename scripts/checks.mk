@@ -276,7 +276,9 @@ check-selftests: $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/pdn/pdn.odb $
 # SCAN SHIFT FAULTS
 # The shift simulation must refuse two flops of chain 3 exchanged in the
 # chain view and one flop left out of it, and the netlist whose chain 3
-# skips a flop. Each is told apart by the line that the bench prints.
+# skips a flop. Each is told apart by the line that the bench prints. The
+# chain view must refuse a layout whose chain 3 has an open SI pin, and
+# write no file. That copy of the layout is deleted after the trial.
 .PHONY: scan-shift-selftests
 
 scan_selftest = $(MAKE) --no-print-directory scan-shift $(2) CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_$(1) > /dev/null 2>&1; \
@@ -290,6 +292,17 @@ scan-shift-selftests:
 	$(call scan_selftest,view_swap,CHECK_PLANT_VIEW=swap:3,^mismatch chain 3: 2 flops hold other than predicted); \
 	$(call scan_selftest,view_omit,CHECK_PLANT_VIEW=omit:3,^mismatch chain 3: first known bit at cycle [0-9]*. the view gives [0-9]* flops); \
 	$(call scan_selftest,netlist_skip,CHECK_PLANT=3,^mismatch chain 3: first known bit at cycle [0-9]*. the view gives [0-9]* flops); \
+	trial=$(CHECKS_DIR)/selftest/scan_open_input; mkdir -p $$trial; rm -f $$trial/scan_chains.txt; \
+	if ! CHECK_DB=$(ROUTED_DB) OPEN_SCAN_DB=$$trial/open.odb \
+	    $(PNR) $(PNR_OPTIONS) tests/scan/open_scan_input.tcl > $$trial/open.log 2>&1; then \
+	  echo "open scan input not written, see $$trial/open.log"; failed=1; \
+	elif SCAN_CHAINS_DB=$$trial/open.odb SCAN_CHAINS_FILE=$$trial/scan_chains.txt \
+	    $(PNR) $(PNR_OPTIONS) flow/scan_chains.tcl > $$trial/scan_chains.log 2>&1; then \
+	  echo "chain view passed an open scan input"; failed=1; \
+	elif grep -q "chain 3 after [0-9]* flops: 0 scan sinks" $$trial/scan_chains.log && [ ! -e $$trial/scan_chains.txt ]; then \
+	  echo "chain view refuses an open scan input: $$(grep -o "chain 3 after [0-9]* flops: 0 scan sinks.*" $$trial/scan_chains.log)"; \
+	else echo "chain view failed the open scan input for another reason, see $$trial/scan_chains.log"; failed=1; fi; \
+	rm -f $$trial/open.odb; \
 	test $$failed -eq 0
 
 # SWAP MARGINS
