@@ -136,8 +136,9 @@ and the installed ``signoff`` command, which is the project's sign-off.
    * - ``make handoff``
      - every view for chip integration in ``build/handoff``: GDS, LEF,
        Liberty at SS and FF, netlist, SPEF, plain SDC for each mode, the
-       stage-balance and fanout reports, and the comparison of the
-       abstract's pins with the footprint's table; ``make views-compare
+       stage-balance and fanout reports, the comparison of the
+       abstract's pins with the footprint's table, and the scan chain
+       view (``scan_chains.txt``); ``make views-compare
        VIEWS_BEFORE=DIR`` compares the timing views with an earlier
        release's hand-off folder
    * - ``make route-diff``, ``make touched-paths``
