@@ -222,7 +222,87 @@ not cleared, and every word is written before it is read.
 Scan chains
 -----------
 
-See the chain view.
+The block has full scan in 16 chains, from ``scan_in[k]`` on the west
+edge to ``scan_out[k]`` on the east edge. Chains 0 to 14 hold the
+``core_clk`` flops and chain 15 the ``apb_clk`` flops, so no chain
+changes clock and none needs a lock-up latch. The chains are stitched by
+placement, so their order changes with every layout. ``make handoff``
+therefore traces them on the final database (``flow/scan_chains.tcl``)
+and writes ``scan_chains.txt``, whose checksum is in ``MANIFEST.sha256``.
+A tester must take the chain view of the same hand-off as the netlist.
+
+Every flop is an ``SDFH`` cell, which stores the bit on ``SI`` in shift
+and drives its complement on ``QN``, so the data inverts at every stage.
+Some scan paths also hold inverter pairs. The view gives the polarity of
+every flop, so none of this needs to be traced by the chip team.
+
+The view is plain text with fields separated by spaces, and ``#`` starts
+a comment. A ``design NAME chains N flops TOTAL`` line comes first, then
+each chain's header and one line for each of its flops in shift order,
+and a line that holds ``end`` alone closes the file. A file without it is
+cut short and must be refused.
+
+==============  ===========================================================================
+chain header    ``chain K in scan_in[K] out scan_out[K] clock C enable scan_en length L parity P tail T``
+``clock``       the port that clocks every flop of the chain through the tree and its gates
+``enable``      the port that reaches every SE pin of the chain without inversion, active high
+``parity``      1 if ``scan_out`` gives the complement of the bit applied ``L`` shift cycles earlier
+``tail``        inverters between the last flop's ``QN`` and ``scan_out``
+flop line       ``flop K POSITION INSTANCE PIN MASTER INVERTERS STATE UNLOAD``
+``POSITION``    0 next to ``scan_in``, ``L - 1`` next to ``scan_out``
+``INSTANCE``    the flat netlist name (escaped in Verilog)
+``PIN``         the pin that takes the scan data (``SI``)
+``INVERTERS``   inverters between the previous flop's ``QN`` (or ``scan_in``) and this pin
+``STATE``       0 if the flop stores the bit applied at ``scan_in``, 1 if its complement
+``UNLOAD``      0 if the stored bit reaches ``scan_out`` unchanged, 1 if complemented
+==============  ===========================================================================
+
+A chain of length ``L`` is loaded with ``N`` shift cycles, ``N`` at
+least ``L``. The bit applied in cycle ``c`` (0 for the first) ends in the
+flop at position ``N - 1 - c``, so to store ``s`` at position ``p`` the
+tester applies ``s`` XOR ``STATE`` in cycle ``N - 1 - p``. After a load
+or a capture, ``scan_out`` shows position ``L - 1`` before the first
+shift edge and position ``p`` after ``L - 1 - p`` edges, as the stored
+bit XOR ``UNLOAD``.
+
+The tester's procedure is below. In shift both clocks run at 10 ns, and
+every scan input and output budget is 3 ns from the clock's mean arrival
+at the registers (Port budgets). Capture is function mode.
+
+====================  ==============================  ===============  ===================================
+step                  ``core_rst_n``, ``apb_rst_n``    ``scan_en``      clocks and length
+====================  ==============================  ===============  ===================================
+reset                 0                               0                both at 10 ns, at least 16
+                                                                       ``core_clk`` and 4 ``apb_clk`` cycles
+release               1 to the end of the test        0                at least 2 cycles of each clock
+load                  1                               1                both at 10 ns, the longest chain's
+                                                                       length in cycles
+``scan_en`` falls     1                               1 to 0           after the last shift edge, settled
+                                                                       before the next rising edge
+capture               1                               0                the first rising edge after
+                                                                       ``scan_en`` falls, one clock at a time
+unload and next load  1                               1                as the load
+====================  ==============================  ===============  ===================================
+
+* In shift every clock gate passes its clock, because ``scan_en`` drives
+  the SE pin of all 272 gates. At the capture edge a gate passes the
+  clock only if its enable, computed from the loaded state, is high, and
+  the flops behind a closed gate keep their loaded bit.
+* The four reset synchronizer flops are on no chain. With both resets
+  held high the synchronized resets stay released through the test.
+* The two clocks have no phase relation. When both capture in the same
+  cycle, the synchronizers' first stages and the flops that take data
+  from the other clock capture an undefined value, so one clock is
+  captured at a time, or those flops are treated as unknown.
+* The SRAMs are on no chain and have no bypass. A shift can write them,
+  because their enables come from function logic, and the flops that
+  take their read data capture unknown values.
+* The 88 spare flops have SE and SI tied low and are on no chain.
+
+Not delivered: test patterns of any kind (STIL, WGL or other), an ATPG
+run or fault coverage, a test protocol or procedure file for a test
+tool, scan compression, memory BIST, the list of flops that capture
+unknown values, and timing for an at-speed capture.
 
 SRAM model
 ----------

@@ -734,8 +734,9 @@ CI). Each passes only when it exits 0 with its PASS line last.
    * - ``gate-check``
      - the clock-gating rule at every checked gate
    * - ``scan-shift``
-     - every chain of the final netlist shifts its pattern with the
-       traced parity, and spare flops stay off the chains
+     - every chain of the final netlist loads, reads back flop by flop
+       and unloads as the hand-off's chain view predicts, the view equals
+       the netlist trace, and spare flops stay off the chains
    * - ``clock-check``
      - 60 ps of slew at every clock tree pin, func and shift, SS and FF
    * - ``scan-enable-check``
@@ -747,11 +748,25 @@ CI). Each passes only when it exits 0 with its PASS line last.
      - at most 32% SLVT cells
    * - ``check-selftests``
      - the floorplan check refuses the floorplan with ``re_data[3]`` and
-       ``re_data[4]`` exchanged, and the spare check refuses the grid
-       stage's database, which holds no spares
+       ``re_data[4]`` exchanged, the spare check refuses the grid
+       stage's database, which holds no spares, and the scan shift
+       refuses a chain view with two flops of chain 3 exchanged, one with
+       a flop of chain 3 left out, a netlist whose chain 3 skips a flop,
+       and the chain view refuses a layout with an open SI pin
 
-The last item runs the bad inputs of the pin order and the spares on
-every build. The other checks were each seen to fail once on a planted
+The last item runs the bad inputs of the pin order, the spares and the
+scan chains on every build.
+
+The scan shift simulates the final netlist from unknown flops. It loads
+every chain with a pseudo-random stream for as many cycles as the
+longest chain holds flops, reads each flop's ``QN`` through a
+hierarchical reference that it generates from the chain view
+(``dut.\<instance> .QN``), compares it with the view's prediction, and
+then unloads and compares ``scan_out`` with the view's polarities. A pure
+shift-through cannot see the order of the flops, and this check can.
+A single random load misses an exchange of two flops that hold the same
+bit, so the planted exchange takes two flops whose bits differ, and the
+comparison of the view with the netlist trace catches any exchange. The other checks were each seen to fail once on a planted
 input: the scan shift on a netlist with one flop of chain 3 skipped
 (``CHECK_PLANT=3``), the clock check with ideal clocks, the SLVT share
 on a DEF with every R cell renamed to SL, the gate check with
