@@ -35,11 +35,7 @@ REPAIR_AREA_PER_PERIOD = $(REPAIR_AREA_PER_PERIOD.$(GRADE))
 export REPAIR_HOOK REPAIR_AREA_PER_PERIOD
 
 # HOLD PADDING
-# Hold repair also pads ends that meet the margin, unless a configuration
-# turns that off: the compact derivative, the 1,500 MHz grade and the
-# wide-memory derivative do, so only the 1,350 MHz grade pads.
-HOLD_PADDING.compact := off
-HOLD_PADDING.1500 := off
-HOLD_PADDING.wide := off
-HOLD_PADDING = $(if $(filter off,$(HOLD_PADDING.$(FOOTPRINT)) $(HOLD_PADDING.$(GRADE)) $(HOLD_PADDING.$(MEMORY))),off)
+# Hold repair pads no end that already meets the margin, in every
+# configuration.
+HOLD_PADDING := off
 export HOLD_PADDING
