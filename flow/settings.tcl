@@ -4,6 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set_thread_count 8
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 741}]
 
 # The wide-memory derivative has three 256x128 SRAMs, one 256x64 and one
 # 256x256.
@@ -164,19 +165,18 @@ set broadcast_fanout_limit 24
 # Margin of hold repair behind the tree and on global routes: the swap's
 # floor of 8 ps and the 1.3 ps that hold loses from the global routes to
 # the routed extraction, rounded up. On extracted wires the floor itself
-# is the margin. The repair hook may add options, and the compact and
-# wide-memory derivatives take out the hold buffers that the global routes
-# show to be spare.
+# is the margin. The repair hook may add options. Every layout of the
+# 741 ps period takes out the hold buffers that the global routes show to
+# be spare; the 1,500 MHz grade keeps them.
 set hold_margin 10
 set routed_hold_margin 8
 set hold_repair_options {}
-set hold_recovery [expr {$footprint eq "compact" || $memory eq "wide"}]
+set hold_recovery [expr {$core_period > 700}]
 
 # CLOCK TREE
 # In the 1,500 MHz grade the LLR and decision stages of the classifier
 # pass data between gated banks every cycle with no logic to spare, so
 # the clock pins of their gates share one buffer ahead of the tree.
-set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 741}]
 set shared_clock_units [expr {$core_period < 700 ? {u_classifier.u_llr u_classifier.u_decide} : {}}]
 set shared_clock_buffer BUFx6f_ASAP7_75t_L
 
