@@ -472,3 +472,68 @@ label rebuilt and judged all four configurations from one clean clone.
        enable tree and again after the clock tree.
      - ``make scan-enable-leaves``; compact record, Scan-enable slew;
        the own scan-enable check on the label's layouts.
+
+Release 1.8
+-----------
+
+The findings on release 1.7 (H1 to H5) read the hand-off as a chip
+integration team reads it. They were closed in release 1.8, whose label
+rebuilt and judged all four configurations from one clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The README's targets table had no row for either required result,
+       and no record gave the label's figures for them.
+     - major
+     - Two rows with one figure per configuration: the slowest and the
+       fastest of the stages P1 to T2 with the spread and the limit, and
+       the largest register fanout with the placement copies and both
+       equivalence verdicts. The release record gives each stage's worst
+       path.
+     - The routed stage-balance, fanout and equivalence checks of the
+       label's signoff runs, read by ``scripts/required_results.py``.
+   * - H2
+     - The integration notes kept a section for every release since 1.1
+       and gave release 1.6's figures under Open items.
+     - major
+     - The notes describe the release they ship with: its commit at the
+       top, one table of figures per configuration with the run of each,
+       one section per configuration's differences, the label's open
+       rows, and a short table of earlier releases.
+     - The label's runs; the release record keeps the history.
+   * - H3
+     - The hand-off did not describe the scan chains, whose order changes
+       with every layout.
+     - major
+     - ``make handoff`` writes ``scan_chains.txt``, traced on the final
+       database, into the manifest. The scan shift reads every flop
+       against it and unloads as it predicts. The integration notes give
+       its format and the tester's procedure.
+     - ``make scan-shift``; ``make scan-shift-selftests`` (two flops
+       exchanged, one left out, a skipped flop in the netlist, an open SI
+       pin) in the own-check self-tests.
+   * - H4
+     - The 1,350 MHz grade still padded hold at ends that met the margin
+       (4,281 hold buffers, 1,901 of them padding and 2,215 spare).
+     - minor
+     - The grade follows the rule of the other 741 ps layouts: no
+       padding, spare hold buffers taken out on global routes.
+     - grade-4 (closure record, Hold repair of the 1,350 MHz grade);
+       ``make hold-trace``; the label's sign-off run of the grade.
+   * - H5
+     - The power record (3,110 lines) and the floorplan notes (1,355
+       lines, with their trials) were far longer than their content.
+     - minor
+     - The power record holds one short record per decision. The
+       floorplan notes give the plan as it stands, and the trials moved
+       to the floorplan trials record.
+     - Line counts in the release record; the citations of moved
+       sections were searched and fixed.
