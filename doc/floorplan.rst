@@ -482,9 +482,7 @@ Hold repair pads no end that already meets its margin, in any
 configuration. The 741 ps layouts (the 1,350 MHz grade, the compact
 derivative and the wide-memory derivative) also take out the hold
 buffers that the global routes show to be spare (``flow/hold_recovery.tcl``).
-The 1,500 MHz grade pads nothing and keeps its spare buffers. The
-release 1.7 label was built before this rule reached the 1,350 MHz
-grade, whose layout there still pads and keeps its spares.
+The 1,500 MHz grade pads nothing and keeps its spare buffers.
 
 Cell libraries
 --------------

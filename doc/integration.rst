@@ -457,9 +457,6 @@ cell area     compact derivative   14,350.1 um2 (signoff-20)         at most 14,
   leakage goal, so only the wide-memory derivative meets it.
 * The compact derivative's cell area lies mostly in the scan flops and
   the logic and needs a netlist or a clock tree of another kind.
-* Hold repair in the 1,350 MHz grade still pads ends that already meet
-  the hold margin, unlike the other three configurations. The next
-  release changes it, so the grade's layout and views will change.
 * Sign-off's rtl check rests some compare points of the LL field
   registers on random cycles, and the equivalence chain proves them. The
   chain's step that brings each broadcast copy to its source's value at

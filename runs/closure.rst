@@ -381,3 +381,74 @@ alone, and the own checks, the equivalence chain among them, passed 9 of
 because make had kept a GDS that the final stage had deleted, and its
 drc and lvs checks could not run; the rule was mended (commit 94cbbf9)
 before the release run.
+
+Hold repair of the 1,350 MHz grade
+----------------------------------
+
+Until release 1.7 the 1,350 MHz grade was the only configuration whose
+hold repair still padded ends that already met the margin, and it kept
+the hold buffers that the global routes showed to be spare. On the
+release 1.7 label's layout (signoff-19) ``make hold-trace`` counted
+4,281 hold buffers (330.98 um2), 1,901 of them padding and 2,215 spare.
+
+The fix is the rule of the compact and wide-memory derivatives, which
+lay out the same netlist at the same period. Hold repair pads no end in
+any configuration (``HOLD_PADDING`` off, commit 8a18ca2), and every
+741 ps layout takes out the spare hold buffers on global routes (commit
+5ece7f2). The 1,500 MHz grade already padded nothing and keeps its
+spare buffers, so its flow is unchanged.
+
+grade-4 laid out the label's synthesized netlist (``14ac5759...``) from
+the floorplan stage with this rule and ran ``make signoff`` on it:
+
+::
+
+   HOLD RECOVERY removed 34 of 2466 hold buffers, 2.54 um2
+   VTSWAP PASS: 14927 cells swapped in 263 s
+   total                 2436   186.86    119.6   2452     0     9.89 ...   (make hold-trace)
+   SIGNOFF OPEN odawara_pdcch (not signed off): 27 passed; open: mutants, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7 label (signoff-19)
+     - grade-4
+   * - hold buffers (``make hold-trace``)
+     - 4,281 (330.98 um2)
+     - 2,436 (186.86 um2)
+   * - of them padding, spare (trace's measure on routed wires)
+     - 1,901, 2,215
+     - 471, 542
+   * - cell area, placed cells
+     - 14,567.6 um2, 88,261
+     - 14,421.0 um2, 86,416
+   * - ``power_mw``, ``leakage_power_mw``
+     - 80.63 mW, 1.497 mW
+     - 80.38 mW, 1.497 mW
+   * - worst hold, func and shift FF
+     - +9.14 ps
+     - +5.33 ps
+   * - worst setup, func SS
+     - +10.98 ps
+     - +9.66 ps
+   * - flow hold at FF, setup at SS
+     - +9.84 ps, +10.01 ps
+     - +8.44 ps, +10.01 ps
+
+Sign-off hold at FF stays positive at every end of both modes, so the
+change is kept. The worst end is the estimate store's SRAM 0 write data
+(``u_solver.est_word[62]`` to ``g_store[0].u_sram``, +5.33 ps), where the
+flow's routed repair read +8.44 ps; the SRAM's typical-only view makes
+every such figure an estimate. Leakage moves by less than 0.001 mW,
+because a hold buffer leaks about 0.05 nW at FF against the SRAMs'
+1.418 mW. By the trace's own measure on the routed wires, 471 buffers
+still pad and 542 are spare: repair and recovery both work on the
+global routes' estimates with a 10 ps margin, while the trace holds the
+routed ends to the 8 ps floor. They were left, since taking them out
+would need a recovery step on the routed database, which no
+configuration has. grade-4 ran without ``--record`` in a scratch clone, and its
+own routed checks, chain view and hand-off were run on it
+(``make check-selftests``, ``make scan-shift``, ``make handoff``, all
+passing). The label of release 1.8 judges the same rule from a clean
+clone.

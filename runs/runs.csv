@@ -115,3 +115,4 @@ release-16,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0
 ci-21,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of ed9039a with an empty HOME: 20 passed 0 failed in 2466 s; peak 22.4 GB; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
 ci-22,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 2a40821 with an empty HOME: room check 15 cores, 47 GB, 67 GB free; 20 passed 0 failed in 2110 s; peak 23.2 GB; build 14.2 GB; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
 ci-23,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 25723c9 with an empty HOME: room check 15 cores, 47 GB, 67 GB free; 20 passed 0 failed in 2096 s; peak 23.2 GB; 55 GB free at the end; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
+grade-4,1350,closure.rst,sign-off,76461,18874,86416,220.32x144.72,,9.66,0,9.66,5.33,,,0,14421,80.38,1.4969,"label 1.7 netlist from the floorplan with hold padding off and hold-buffer recovery on global routes (8a18ca2, 5ece7f2): 2,436 hold buffers against 4,281; flow +10.01 ps setup, +8.44 ps hold FF; make signoff without --record in a scratch clone: SIGNOFF OPEN, 27 passed, open mutants and leakage; IR 1.68%"
