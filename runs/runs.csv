@@ -116,3 +116,11 @@ ci-21,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of ed9039
 ci-22,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 2a40821 with an empty HOME: room check 15 cores, 47 GB, 67 GB free; 20 passed 0 failed in 2110 s; peak 23.2 GB; build 14.2 GB; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
 ci-23,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 25723c9 with an empty HOME: room check 15 cores, 47 GB, 67 GB free; 20 passed 0 failed in 2096 s; peak 23.2 GB; 55 GB free at the end; DEFs equal the label (1ad53b5fb91e6613, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
 grade-4,1350,closure.rst,sign-off,76461,18874,86416,220.32x144.72,,9.66,0,9.66,5.33,,,0,14421,80.38,1.4969,"label 1.7 netlist from the floorplan with hold padding off and hold-buffer recovery on global routes (8a18ca2, 5ece7f2): 2,436 hold buffers against 4,281; flow +10.01 ps setup, +8.44 ps hold FF; make signoff without --record in a scratch clone: SIGNOFF OPEN, 27 passed, open mutants and leakage; IR 1.68%"
+signoff-23,1350,release.rst,sign-off,76461,18874,86416,220.32x144.72,69.8,9.66,0,9.66,5.33,,,0,14421,80.38,1.4969,"release 1.8 label: make signoff SIGNOFF_FLAGS=--record in a clean clone of 3a6bc5d, one run at a time: SIGNOFF OPEN, 26 passed, open mutants (25 of 30) and leakage; own routed checks 12 of 12; 1119 s; IR 1.68%; DEF f87410ed50a1c904"
+release-17,1350,release.rst,sign-off,76461,18874,86416,220.32x144.72,69.8,9.66,0,9.66,5.33,,,0,14421,80.38,1.4969,"release 1.8: signoff run signoff/odawara_pdcch.toml --release on the build of signoff-23: SIGNOFF FAIL, 27 passed, failed mutants and goals (leakage); record 16 of 16; 951 s"
+signoff-24,compact,release.rst,sign-off,76461,18874,85895,209.52x138.24,76.6,11.92,0,11.92,6.59,,,0,14350,79.54,1.4914,"release 1.8 label: make FOOTPRINT=compact signoff SIGNOFF_FLAGS=--record in a clean clone of 3a6bc5d, one run at a time: SIGNOFF OPEN, 26 passed, open mutants (25 of 30), leakage and cell area; own routed checks 12 of 12; 910 s; IR 1.81%; DEF d3bc32c414a90b67"
+release-18,compact,release.rst,sign-off,76461,18874,85895,209.52x138.24,76.6,11.92,0,11.92,6.59,,,0,14350,79.54,1.4914,"release 1.8: signoff run signoff/odawara_pdcch_compact.toml --release on the build of signoff-24: SIGNOFF FAIL, 27 passed, failed mutants and goals (leakage, cell area); record 16 of 16; 991 s"
+signoff-25,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,0,10.57,6.30,,,0,14430,87.10,1.5647,"release 1.8 label: make GRADE=1500 signoff SIGNOFF_FLAGS=--record in a clean clone of 3a6bc5d, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone; goals 4 of 4; own routed checks 12 of 12; 1092 s; IR 1.86%; DEF 6d91cc7970b0ec10"
+release-19,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,0,10.57,6.30,,,0,14430,87.10,1.5647,"release 1.8: signoff run signoff/odawara_pdcch_1500.toml --release on the build of signoff-25: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 931 s"
+signoff-26,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.8 label: make MEMORY=wide signoff SIGNOFF_FLAGS=--record in a clean clone of 3a6bc5d, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone (24 of 30); goals 4 of 4; own routed checks 13 of 13; 1098 s; IR 1.61%; DEF d9cdcfa404a718c1"
+release-20,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.8: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-26: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1012 s"

@@ -1,18 +1,18 @@
 name,figure,value
 odawara_pdcch,bench_cycles_per_re,3
-odawara_pdcch,cell_area_um2,14567.6
+odawara_pdcch,cell_area_um2,14421
 odawara_pdcch,core_area_um2,31884.7
 odawara_pdcch,die_area_um2,33480.3
 odawara_pdcch,excepted_endpoints,1328
 odawara_pdcch,exceptions,16
-odawara_pdcch,hold_slack_ns,0.009144
+odawara_pdcch,hold_slack_ns,0.005326
 odawara_pdcch,max_delays_ns,10.741
 odawara_pdcch,period_ns,0.741
-odawara_pdcch,power_mw,80.6293
-odawara_pdcch,setup_slack_ns,0.010977
+odawara_pdcch,power_mw,80.3824
+odawara_pdcch,setup_slack_ns,0.009659
 odawara_pdcch,synth_cells,76461
 odawara_pdcch,timed_endpoints,77482
-odawara_pdcch,wire_length_um,635172
+odawara_pdcch,wire_length_um,633341
 odawara_pdcch_1500,bench_cycles_per_re,3
 odawara_pdcch_1500,cell_area_um2,14429.7
 odawara_pdcch_1500,core_area_um2,31884.7
