@@ -15,34 +15,34 @@ Release
 -------
 
 ==================  ===================================================
-release             1.7, the label of all four configurations
-commit              89ac10b
-previous release    1.6, commit 1e23919
-record              Releases, Release 1.7
+release             1.8, the label of all four configurations
+commit              3a6bc5d
+previous release    1.7, commit 89ac10b
+record              Releases, Release 1.8
 ==================  ===================================================
 
 Each configuration was rebuilt, judged by ``make signoff`` (signoff
 runs) and ``signoff run --release`` (release runs) and handed off in one
-clean clone of the commit, where the manifests were written later without
-a rebuild. Ports, pins, clocks, constraints and function are the previous
-release's, and every layout and view is new. The previous views of the
-1,350 MHz grade and the compact derivative were written again from that
-release's routed databases for the port-arc comparison.
+clean clone of the commit. Ports, pins, clocks, constraints and function
+are the previous release's. The 1,350 MHz grade has a new layout, whose
+hold repair no longer pads, and new views. The other three
+configurations' netlists and DEFs equal release 1.7's. Every hand-off
+now holds the scan chain view.
 
 =============================================  ==============================================================
 1,350 MHz grade                                value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +10.98 ps at func SS, +9.14 ps at func FF (signoff-19)
-mean ``core_clk`` arrival at the registers     277.7 ps at SS, 167.9 ps at FF (own clock check, signoff-19)
-power on the bench's workload, TT              80.63 mW, at most 94.7 mW (signoff-19)
+worst setup and hold, every mode and corner    +9.66 ps at func SS, +5.33 ps at func FF (signoff-23)
+mean ``core_clk`` arrival at the registers     277.6 ps at SS, 167.8 ps at FF (own clock check, signoff-23)
+power on the bench's workload, TT              80.38 mW, at most 94.7 mW (signoff-23)
 leakage, TT                                    open, in section Open items
-static IR drop, worst rail                     1.69%, at most 3% (signoff-19)
-``scan_en`` tree at SS                         last pin at 359.2 ps, worst slew 88.9 ps (signoff-19)
+static IR drop, worst rail                     1.68%, at most 3% (signoff-23)
+``scan_en`` tree at SS                         last pin at 363.8 ps, worst slew 90.4 ps (signoff-23)
 LLR beats of a CCE with another behind it      54 in 58 cycles, gaps of at most 1 cycle (``make beat-spacing``)
-largest port-arc change against the previous   ``re_ready`` output -98.6 ps (earlier), ``scan_out[15]`` +74.9 ps
-release at 40 ps and 5 fF, SS                  (``runs/views_1.6_1.7-1350_slow.txt``)
-SHA-256 of GDS, LEF, netlist, slow and fast    ``fb219eb398ffab87``, ``63f63b047ec39a85``, ``5d0370d0752d51fe``,
-views, first 16 digits (``MANIFEST.sha256``)   ``58223f6a194ca03b``, ``27c8a78e04f25c08``
+largest port-arc change against the previous   ``re_data[55]`` setup -45.3 ps (less), ``scan_in[0]`` setup -42.5 ps
+release at 40 ps and 5 fF, SS                  (less) (``runs/views_1.7_1.8-1350_slow.txt``)
+SHA-256 of GDS, LEF, netlist, slow and fast    ``7f8b98c64dfd201f``, ``49073637be4418fa``, ``d28aaf631def78cf``,
+views, first 16 digits (``MANIFEST.sha256``)   ``197e60253fe0f283``, ``85b35ed5aa6c9d8b``
 =============================================  ==============================================================
 
 Hand-off views
@@ -65,6 +65,7 @@ file                                           content
 ``odawara_pdcch_func.sdc``, ``..._shift.sdc``  constraints of each mode as plain SDC, every reference resolved
 ``stage_balance.txt``, ``fanout.txt``          stage timing, register fanouts and both equivalence verdicts
 ``pins.txt``                                   the abstract's size and pins compared with the footprint's pin table
+``scan_chains.txt``                            the 16 scan chains in shift order with each flop's polarity (Scan chains)
 ``MANIFEST.sha256``                            SHA-256 of every file above, for ``sha256sum -c`` in the folder
 =============================================  ==================================================================
 
@@ -75,6 +76,11 @@ The SDC files are read back, must give exactly the project's constraints,
 and stand alone. Not delivered are the SRAM layouts (the GDS holds each
 SRAM as an empty cell for the chip's merge to fill), a test protocol file
 and a typical timing view.
+
+Note that the GDS header holds the time at which the GDS was written, and
+``fanout.txt`` the equivalence tool's time stamps, so a rebuild of the same
+layout gives other digests for these two files. The netlist, the
+parasitics, the LEF, the views and the constraints repeat exactly.
 
 Outline and keep-out
 --------------------
@@ -342,14 +348,13 @@ already meets the margin.
 =============================================  ==============================================================
 1,500 MHz grade                                value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +10.57 ps at func SS, +6.30 ps at func FF (signoff-21)
-mean ``core_clk`` arrival at the registers     282.9 ps at SS, 169.6 ps at FF (own clock check, signoff-21)
-power and leakage on the bench's workload, TT  87.10 mW, at most 94.7 mW, and 1.565 mW, at most 1.75 mW (signoff-21)
-static IR drop, worst rail                     1.86%, at most 3% (signoff-21)
-``scan_en`` tree at SS                         last pin at 348.2 ps, worst slew 91.9 ps (signoff-21)
-largest port-arc change against the previous   ``re_data[6]`` setup -118.4 ps (less), ``scan_out[15]`` +122.9 ps
-release at 40 ps and 5 fF, SS                  (``runs/views_1.6_1.7-1500_slow.txt``)
-SHA-256 of GDS, LEF, netlist, slow and fast    ``8591c4500361e6a2``, ``75f388bee484dbed``, ``25ffb19874f330d1``,
+worst setup and hold, every mode and corner    +10.57 ps at func SS, +6.30 ps at func FF (signoff-25)
+mean ``core_clk`` arrival at the registers     282.9 ps at SS, 169.6 ps at FF (own clock check, signoff-25)
+power and leakage on the bench's workload, TT  87.10 mW, at most 94.7 mW, and 1.565 mW, at most 1.75 mW (signoff-25)
+static IR drop, worst rail                     1.86%, at most 3% (signoff-25)
+``scan_en`` tree at SS                         last pin at 348.2 ps, worst slew 91.9 ps (signoff-25)
+port arcs against the previous release         none changed: both views equal release 1.7's
+SHA-256 of GDS, LEF, netlist, slow and fast    ``e5e2293715218f10``, ``75f388bee484dbed``, ``25ffb19874f330d1``,
 views, first 16 digits (``MANIFEST.sha256``)   ``bb17d0ffa6830b8e``, ``61bd9ef52a613739``
 =============================================  ==============================================================
 
@@ -376,15 +381,14 @@ move. A top balanced to the block must use the derivative's own views.
 =============================================  ==============================================================
 compact derivative                             value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +11.92 ps at func SS, +6.59 ps at func FF (signoff-20)
-mean ``core_clk`` arrival at the registers     281.7 ps at SS, 166.8 ps at FF (own clock check, signoff-20)
-power on the bench's workload, TT              79.54 mW, at most 80.3 mW (signoff-20)
+worst setup and hold, every mode and corner    +11.92 ps at func SS, +6.59 ps at func FF (signoff-24)
+mean ``core_clk`` arrival at the registers     281.7 ps at SS, 166.8 ps at FF (own clock check, signoff-24)
+power on the bench's workload, TT              79.54 mW, at most 80.3 mW (signoff-24)
 leakage, TT                                    open, in section Open items
-static IR drop, worst rail                     1.81%, at most 3% (signoff-20)
-``scan_en`` tree at SS                         last pin at 352.5 ps, worst slew 164.1 ps (signoff-20)
-largest port-arc change against the previous   ``apb_pready`` output +65.7 ps, ``scan_out[7]`` -182.4 ps
-release at 40 ps and 5 fF, SS                  (``runs/views_1.6_1.7-compact_slow.txt``)
-SHA-256 of GDS, LEF, netlist, slow and fast    ``1fd84b898691a258``, ``eee2160237099fce``, ``c5d4b249cfef38ad``,
+static IR drop, worst rail                     1.81%, at most 3% (signoff-24)
+``scan_en`` tree at SS                         last pin at 352.5 ps, worst slew 164.1 ps (signoff-24)
+port arcs against the previous release         none changed: both views equal release 1.7's
+SHA-256 of GDS, LEF, netlist, slow and fast    ``4ab0be21d7110b0f``, ``eee2160237099fce``, ``c5d4b249cfef38ad``,
 views, first 16 digits (``MANIFEST.sha256``)   ``4a022462126e03c9``, ``96bfbdc04febcb99``
 =============================================  ==============================================================
 
@@ -416,16 +420,15 @@ whatever their size.
 =============================================  ==============================================================
 wide-memory derivative                         value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +6.92 ps at func SS, +6.29 ps at func FF (signoff-22)
-mean ``core_clk`` arrival at the registers     280.4 ps at SS, 168.2 ps at FF (own clock check, signoff-22)
+worst setup and hold, every mode and corner    +6.92 ps at func SS, +6.29 ps at func FF (signoff-26)
+mean ``core_clk`` arrival at the registers     280.4 ps at SS, 168.2 ps at FF (own clock check, signoff-26)
 power and leakage on the bench's workload, TT  77.46 mW, at most 80.3 mW, and 0.710 mW, at most 0.9309 mW, of
-                                               which the SRAMs 0.644 mW, an estimate (signoff-22)
-static IR drop, worst rail                     1.61%, at most 3% (signoff-22)
-``scan_en`` tree at SS                         last pin at 354.2 ps, worst slew 99.4 ps (signoff-22)
+                                               which the SRAMs 0.644 mW, an estimate (signoff-26)
+static IR drop, worst rail                     1.61%, at most 3% (signoff-26)
+``scan_en`` tree at SS                         last pin at 354.2 ps, worst slew 99.4 ps (signoff-26)
 LLR beats of a CCE with another behind it      54 in 71 cycles, gaps of at most 1 cycle (``make beat-spacing``)
-largest port-arc change against the previous   ``re_data[10]`` setup -53.3 ps (less), ``scan_out[15]`` -198.9 ps
-release at 40 ps and 5 fF, SS                  (``runs/views_1.6_1.7-wide_slow.txt``)
-SHA-256 of GDS, LEF, netlist, slow and fast    ``87d6eb907e81af20``, ``fdb54326769364ee``, ``59f66384e542c245``,
+port arcs against the previous release         none changed: both views equal release 1.7's
+SHA-256 of GDS, LEF, netlist, slow and fast    ``1fbb6186afa566e9``, ``fdb54326769364ee``, ``59f66384e542c245``,
 views, first 16 digits (``MANIFEST.sha256``)   ``4c7a7814002dfab3``, ``3c3f73a8cf1b6eb7``
 =============================================  ==============================================================
 
@@ -433,20 +436,20 @@ Open items
 ----------
 
 No configuration is signed off. Sign-off ends SIGNOFF OPEN in each with
-only the rows below open (signoff-19 to signoff-22), and the release runs
-end SIGNOFF FAIL on those rows alone (release-13 to release-16).
+only the rows below open (signoff-23 to signoff-26), and the release runs
+end SIGNOFF FAIL on those rows alone (release-17 to release-20).
 ``signoff/pending`` gives each row with its three attempts.
 
 ============  ===================  ================================  ===================
 row           configuration        figure (run)                      goal
 ============  ===================  ================================  ===================
-mutant draw   1,350 MHz grade      25 of 30 caught (signoff-19)      at least 26 of 30
-mutant draw   1,500 MHz grade      25 of 30 caught (signoff-21)      at least 26 of 30
-mutant draw   compact derivative   25 of 30 caught (signoff-20)      at least 26 of 30
-mutant draw   wide-memory          24 of 30 caught (signoff-22)      at least 26 of 30
-leakage, TT   1,350 MHz grade      1.497 mW (signoff-19)             at most 0.9309 mW
-leakage, TT   compact derivative   1.491 mW (signoff-20)             at most 0.9309 mW
-cell area     compact derivative   14,350.1 um2 (signoff-20)         at most 14,150 um2
+mutant draw   1,350 MHz grade      25 of 30 caught (signoff-23)      at least 26 of 30
+mutant draw   1,500 MHz grade      25 of 30 caught (signoff-25)      at least 26 of 30
+mutant draw   compact derivative   25 of 30 caught (signoff-24)      at least 26 of 30
+mutant draw   wide-memory          24 of 30 caught (signoff-26)      at least 26 of 30
+leakage, TT   1,350 MHz grade      1.497 mW (signoff-23)             at most 0.9309 mW
+leakage, TT   compact derivative   1.491 mW (signoff-24)             at most 0.9309 mW
+cell area     compact derivative   14,350.1 um2 (signoff-24)         at most 14,150 um2
 ============  ===================  ================================  ===================
 
 * No surviving mutant changes a port. Two hold a clock gate open, and
@@ -474,4 +477,5 @@ release  commit    change at the ports
 1.4      b41c9ec   none, and the 1,500 MHz grade added with views of its own
 1.5      e558ba8   the compact derivative added on a footprint of its own
 1.6      1e23919   the wide-memory derivative added, its CCE's beats over up to 71 cycles
+1.7      89ac10b   none, new layouts of all four configurations with new views and scan orders
 =======  ========  ===================================================================
