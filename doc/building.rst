@@ -127,6 +127,15 @@ and the installed ``signoff`` command, which is the project's sign-off.
        inputs, LL holding register, scan, other) with their area and hold
        slack at FF; every leaf of the scan-enable tree with its loads,
        wire and slew at SS
+   * - ``make scan-shift``, ``make scan-shift-selftests``
+     - the final netlist's chains loaded, read flop by flop and unloaded
+       against the chain view; the same on a view with two flops
+       exchanged, one with a flop left out, a netlist that skips a flop
+       and a layout with an open SI pin, each of which must fail
+   * - ``python3 scripts/required_results.py NAME=BUILD ...``
+     - the two required results (stage balance, register fanout with
+       copies and both equivalence verdicts) from each build folder's
+       routed checks
    * - ``make swap-margin MARGIN_RUN=DIR``
      - the flow's timing of the final layout against a sign-off run's,
        end by end, from which the threshold swap's margins are derived
