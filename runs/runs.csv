@@ -124,3 +124,4 @@ signoff-25,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,
 release-19,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,0,10.57,6.30,,,0,14430,87.10,1.5647,"release 1.8: signoff run signoff/odawara_pdcch_1500.toml --release on the build of signoff-25: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 931 s"
 signoff-26,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.8 label: make MEMORY=wide signoff SIGNOFF_FLAGS=--record in a clean clone of 3a6bc5d, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone (24 of 30); goals 4 of 4; own routed checks 13 of 13; 1098 s; IR 1.61%; DEF d9cdcfa404a718c1"
 release-20,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.8: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-26: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1012 s"
+ci-24,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 3a6bc5d (release 1.8) with an empty HOME: room check 15 cores, 47 GB, 82 GB free; 20 passed 0 failed in 2036 s; peak 24.0 GB; build 15 GB, 69 GB free at the end; DEFs equal the label (f87410ed50a1c904, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
