@@ -254,6 +254,7 @@ module odawara_pdcch
   // APB REGISTER FILE AND CROSSINGS
   logic             apb_pready_q;
   logic             commit_req;
+  logic             commit_busy;
   pdcch_cfg_t [1:0] hold_cfg;
   logic [1:0]       hold_mask;
   logic             commit_ack;
@@ -274,6 +275,7 @@ module odawara_pdcch
     .apb_pready  (apb_pready_q),
     .apb_pslverr (apb_pslverr),
     .commit_req  (commit_req),
+    .commit_busy (commit_busy),
     .hold_cfg    (hold_cfg),
     .hold_mask   (hold_mask),
     .commit_ack  (commit_ack),
@@ -286,7 +288,9 @@ module odawara_pdcch
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .scan_en     (scan_en),
+    .apb_rst_n   (apb_rst_sync_n),
     .commit_req  (commit_req),
+    .commit_busy (commit_busy),
     .hold_cfg    (hold_cfg),
     .hold_mask   (hold_mask),
     .commit_ack  (commit_ack),

@@ -18,6 +18,7 @@ module pdcch_apb_regs
 
   // COMMIT CROSSING
   output logic             commit_req,
+  output logic             commit_busy,
   output pdcch_cfg_t [1:0] hold_cfg,
   output logic [1:0]       hold_mask,
   input  logic             commit_ack,    // core_clk
@@ -75,6 +76,7 @@ module pdcch_apb_regs
 
   assign busy = busy_q || ack_sync;
   assign sending = busy_q ? hold_mask : 2'b00;
+  assign commit_busy = busy_q;
 
   // ACCESS CHECK
   // The refusal and the read data are judged in the setup phase, and again

@@ -9,7 +9,9 @@ module pdcch_cfg_sync
   input  logic             scan_en,
 
   // COMMIT CROSSING
+  input  logic             apb_rst_n,     // apb_clk, synchronized APB reset
   input  logic             commit_req,    // apb_clk
+  input  logic             commit_busy,   // apb_clk
   input  pdcch_cfg_t [1:0] hold_cfg,
   input  logic [1:0]       hold_mask,
   output logic             commit_ack,
@@ -30,12 +32,26 @@ module pdcch_cfg_sync
 
   // SYNCHRONIZERS
   logic req_sync;
+  logic busy_sync;
+  logic apb_live;
   logic ack_sync;
 
   pdcch_sync u_sync_req (
     .clk (clk),
     .d   (commit_req),
     .q   (req_sync)
+  );
+
+  pdcch_sync u_sync_busy (
+    .clk (clk),
+    .d   (commit_busy),
+    .q   (busy_sync)
+  );
+
+  pdcch_sync u_sync_apb_rst (
+    .clk (clk),
+    .d   (apb_rst_n),
+    .q   (apb_live)
   );
 
   pdcch_sync u_sync_ack (
@@ -46,18 +62,55 @@ module pdcch_cfg_sync
 
   // CONTEXT LOAD
   // The holding register is stable from before the request rises until the
-  // acknowledge is seen, so it is sampled here without a synchronizer. Both
-  // contexts load at every commit, because the holding register of a context
-  // that was not sent still holds the value last committed for it.
+  // APB side ends the commit, so it is sampled here without a synchronizer,
+  // at the edge where the request is first seen. Both contexts load at every
+  // commit, because the holding register of a context that was not sent
+  // still holds the value last committed for it.
+  //
+  // The core's half of the handshake and its record of the commit under way
+  // are out of the core reset's reach, so that a core reset neither ends nor
+  // repeats a commit. The acknowledge follows the synchronized request, in
+  // reset too. A commit is taken from the load until the core sees the APB
+  // side end it. The contexts of every commit taken while the core is in
+  // reset are kept, and loaded when the core leaves reset; an APB reset
+  // clears that record, so such a commit is then not made. While a commit
+  // is taken or kept in reset, the context copy loads only at a load, so it
+  // never samples a holding register that a later commit is changing.
   logic             load;
+  logic             taken;
+  logic [1:0]       taken_mask;
+  logic [1:0]       kept_mask;
   logic             ctx_clk;
   pdcch_cfg_t [1:0] ctx_q;
 
   assign load = req_sync && !commit_ack;
 
+  always_ff @(posedge clk) begin
+    commit_ack <= req_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      taken <= 1'b1;
+      taken_mask <= hold_mask;
+    end else if (!req_sync && !commit_ack && !busy_sync) begin
+      taken <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n || !apb_live) begin
+      kept_mask <= 2'b00;
+    end else if (load) begin
+      kept_mask <= kept_mask | hold_mask;
+    end else if (taken) begin
+      kept_mask <= kept_mask | taken_mask;
+    end
+  end
+
   pdcch_clock_gate u_gate_ctx (
     .clk         (clk),
-    .enable      (load || !rst_n),
+    .enable      (load || (!rst_n && !taken && kept_mask == 2'b00)),
     .test_enable (scan_en),
     .gated_clk   (ctx_clk)
   );
@@ -70,13 +123,11 @@ module pdcch_cfg_sync
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      commit_ack <= 1'b0;
       ctx_loaded <= 2'b00;
     end else if (load) begin
-      commit_ack <= 1'b1;
-      ctx_loaded <= ctx_loaded | hold_mask;
-    end else if (commit_ack && !req_sync) begin
-      commit_ack <= 1'b0;
+      ctx_loaded <= ctx_loaded | kept_mask | hold_mask;
+    end else begin
+      ctx_loaded <= ctx_loaded | kept_mask;
     end
   end
 

@@ -57,6 +57,11 @@ reason = "commit request and status acknowledge, levels of a four-phase handshak
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_apb_regs.busy_q", "u_apb_reset_sync.rst_out_n"]
+reason = "the APB side's commit under way and its synchronized reset, levels that keep the core's record of a commit across a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cfg_sync.commit_ack", "u_cfg_sync.stat_req"]
 reason = "commit acknowledge and status request, levels of a four-phase handshake into apb_clk"
 

@@ -1328,11 +1328,18 @@ module odawara_pdcch_tb;
     real offset_ns;
     real phase_ns;
     real end_ns;
+    real under_way_ns;
+    logic [31:0] status;
     bit use_b;
     int steps = 0;
+    int kept = 0;
     sweep_setup();
     phase_ns = fraction_ns(period_ns);
     end_ns = (busy_cycles + 2) * APB_PERIOD_NS;
+    // A reset this soon after the COMMIT meets the commit before busy clears,
+    // so the commit must complete when the core leaves reset, with no new
+    // COMMIT. The margin covers the poll step and the crossing's phase.
+    under_way_ns = (busy_cycles - 4) * APB_PERIOD_NS;
     for (offset_ns = -1.5 * APB_PERIOD_NS + phase_ns; offset_ns < end_ns; offset_ns += period_ns) begin
       use_b = (steps % 2 == 0);
       steps++;
@@ -1342,23 +1349,47 @@ module odawara_pdcch_tb;
         core_reset_pulse(2.0 * APB_PERIOD_NS - APB_SKEW_NS + offset_ns, CORE_RESET_CYCLES);
       join_none
       apb_write(ADDR_COMMIT, 32'h1, 1'b0);
+
+      // STATUS back to back from the COMMIT, through the reset, at either
+      // phase of the two-cycle access.
+      if (steps % 2 == 0) apb_step();
+      for (int reads = 0; reads < 200; reads++) begin
+        apb_read(ADDR_STATUS, status);
+        if (status[0] === 1'b0) break;
+        if (status[2:1] !== 2'b01) begin
+          fail($sformatf("core reset %0.3f ns after the commit: STATUS %08h, busy without context 0 being sent",
+                         offset_ns, status));
+        end
+      end
+      if (status[0] !== 1'b0) fail("STATUS.busy still set after 200 reads (commit under way at a core reset)");
       wait (core_reset_active == 1'b0);
       apb_step();
       tracker_clear(0);
-      apb_wait_idle("commit under way at a core reset");
-      apb_write(ADDR_COMMIT, 32'h3, 1'b0);
-      apb_wait_idle("commit after a core reset");
+      if (offset_ns < under_way_ns) begin
+        for (int cycles = 0; cycles < 100 && re_ready !== 1'b1; cycles++) core_step();
+        if (re_ready !== 1'b1) begin
+          fail($sformatf("core reset %0.3f ns after the commit: the commit under way was not loaded when the core left reset (re_ready %b)",
+                         offset_ns, re_ready));
+          apb_write(ADDR_COMMIT, 32'h1, 1'b0);
+          apb_wait_idle("commit after a lost one");
+        end else begin
+          kept++;
+        end
+      end else begin
+        apb_write(ADDR_COMMIT, 32'h3, 1'b0);
+        apb_wait_idle("commit after a core reset");
+      end
       apb_release();
       capture_count = 0;
       send_cce(use_b ? 1 : 0, 0);
       wait_captures(1);
       if (!capture_matches(0, use_b ? 1 : 0)) begin
-        fail($sformatf("core reset %0.3f ns after the commit: context 0 is not %s after the new commit",
+        fail($sformatf("core reset %0.3f ns after the commit: context 0 is not %s after the reset",
                        offset_ns, use_b ? "B" : "A"));
       end
     end
-    $display("bench: core reset swept over %0d offsets, from %0.3f ns to %0.3f ns of the commit",
-             steps, -1.5 * APB_PERIOD_NS + phase_ns, offset_ns - period_ns);
+    $display("bench: core reset swept over %0d offsets, from %0.3f ns to %0.3f ns of the commit, %0d commits under way kept",
+             steps, -1.5 * APB_PERIOD_NS + phase_ns, offset_ns - period_ns, kept);
   endtask
 
   task automatic sweep_apb();

@@ -237,6 +237,7 @@ module pdcch_gate_tb;
   bit status_push;
   bit status_pop;
   bit commit_ack_before;
+  bit commit_record_before = 1'b1;  // unknown before the first sample
   bit stat_req_before;
 
   always @(negedge bench.core_clk) begin
@@ -274,6 +275,7 @@ module pdcch_gate_tb;
     status_push = bench.dut.u_reg_buffer.bs_valid === 1'b1 && bench.dut.u_reg_buffer.bs_ready === 1'b1;
     status_pop = bench.dut.u_reg_buffer.status_pop === 1'b1;
     commit_ack_before = bench.dut.u_cfg_sync.commit_ack === 1'b1;
+    commit_record_before = bench.dut.u_cfg_sync.taken !== 1'b0 || bench.dut.u_cfg_sync.kept_mask !== 2'b00;
     stat_req_before = bench.dut.u_cfg_sync.stat_req === 1'b1;
   end
 
@@ -374,7 +376,8 @@ module pdcch_gate_tb;
   // EDGE CHECK
   // The synchronized reset holds from the fall of core_rst_n until the
   // second edge after its rise. Every gate is open then, except that of the
-  // core status snapshot, and scan_en opens every gate.
+  // core status snapshot, and that of the context copy while a commit is
+  // taken or kept; scan_en opens every gate.
   bit started = 1'b0;
   int release_edges = 2;
   int desc_next = 0;
@@ -606,8 +609,11 @@ module pdcch_gate_tb;
 `endif
 
       // configuration crossing
-      judge(CONTEXT, 0, bench.dut.u_cfg_sync.ctx_clk === 1'b1, open || (!commit_ack_before && commit_ack_after),
-            open);
+      // While a commit is taken or kept in reset, the context copy loads
+      // only at a load.
+      judge(CONTEXT, 0, bench.dut.u_cfg_sync.ctx_clk === 1'b1,
+            scan || (in_reset && !commit_record_before) || (!commit_ack_before && commit_ack_after),
+            scan || (in_reset && !commit_record_before));
       judge(CORE_SNAPSHOT, 0, bench.dut.u_cfg_sync.snap_clk === 1'b1,
             scan || (!in_reset && !stat_req_before && stat_req_after
                      && core_edges - snapshot_from >= SNAPSHOT_GAP), scan);

@@ -55,6 +55,7 @@ module pdcch_apb_regs_tb;
   logic             pready;
   logic             pslverr;
   logic             commit_req;
+  logic             commit_busy;
   pdcch_cfg_t [1:0] hold_cfg;
   logic [1:0]       hold_mask;
   logic             commit_ack;
@@ -81,6 +82,7 @@ module pdcch_apb_regs_tb;
     .apb_pready  (pready_reg),
     .apb_pslverr (pslverr),
     .commit_req  (commit_req),
+    .commit_busy (commit_busy),
     .hold_cfg    (hold_cfg),
     .hold_mask   (hold_mask),
     .commit_ack  (commit_ack),
@@ -93,7 +95,9 @@ module pdcch_apb_regs_tb;
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .apb_rst_n   (apb_rst_n),
     .commit_req  (commit_req),
+    .commit_busy (commit_busy),
     .hold_cfg    (hold_cfg),
     .hold_mask   (hold_mask),
     .commit_ack  (commit_ack),
@@ -220,8 +224,22 @@ module pdcch_apb_regs_tb;
     apb_rst_in_n = 1'b1;
   endtask
 
+  // The commit's state where a core reset asserts: under way while the APB
+  // side's busy_q is set, ended once it has been clear for more than four
+  // core edges (the crossing of busy_q into the core takes two or three).
+  int busy_low_edges = 0;
+  bit reset_under_way = 1'b0;
+  bit reset_after_end = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (u_apb.busy_q === 1'b1) busy_low_edges <= 0;
+    else if (busy_low_edges < 1000) busy_low_edges <= busy_low_edges + 1;
+  end
+
   task automatic core_reset_pulse();
     #($urandom_range(700) * 1ps);
+    reset_under_way = u_apb.busy_q === 1'b1;
+    reset_after_end = u_apb.busy_q === 1'b0 && busy_low_edges > 4;
     core_rst_in_n = 1'b0;
     repeat (16) @(posedge core_clk);
     #0.1;
@@ -412,8 +430,18 @@ module pdcch_apb_regs_tb;
                   $display("BENCH FAIL: op %0d context %0d lost by an APB reset", i, k);
                   errors++;
                 end
+                if (a == 2 && reset_under_way) begin
+                  $display("BENCH FAIL: op %0d context %0d: a core reset in the commit at %0d left it unloaded",
+                           i, k, data);
+                  errors++;
+                end
               end else if (ctx_cfg[k] == configs[index_b]) begin
                 outcome_new++;
+                if (a == 2 && reset_after_end) begin
+                  $display("BENCH FAIL: op %0d context %0d still loaded after a core reset that came after the commit at %0d",
+                           i, k, data);
+                  errors++;
+                end
               end else if (ctx_cfg[k] == configs[index_a] && !a[1] && a != 6) begin
                 outcome_old++;
               end else begin
