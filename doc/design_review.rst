@@ -61,9 +61,15 @@ the unit test or the flow run that covers it.
        reset.
      - serious
      - Four-phase level handshake, a loaded flag per context in the core,
-       ``re_ready`` low until the named context is loaded.
-     - ``reset_alone``, ``sweep_core`` and ``sweep_apb`` runs; APB unit
-       test (427 reset-during-commit trials a seed).
+       ``re_ready`` low until the named context is loaded. The core's half
+       of the commit handshake and its record of the commit under way are
+       outside the core reset, which keeps the contexts of a commit under
+       way and loads them when the core leaves reset.
+     - ``reset_alone``, ``sweep_core`` (``STATUS`` read through the reset,
+       the commit under way loaded without a new ``COMMIT``) and
+       ``sweep_apb`` runs, in every configuration's sign-off bench
+       (signoff-27 to signoff-30); APB unit test (427 reset-during-commit
+       trials a seed).
    * - L2
      - A CCE cut short never completes its bundle, so the REG buffer
        fills and ``re_ready`` stays low.
@@ -347,7 +353,7 @@ on release 1.5 (F1 to F3) were closed in the same release.
        read.
      - minor
      - A CCE holds the array for 216 cycles, reads have three cycles of
-       four, and a CCE's beats spread over about 72 cycles instead of 58
+       four, and a CCE's beats spread over up to 72 cycles instead of 59
        while the next CCE is written, which the integration notes state.
      - Microarchitecture and integration notes.
    * - R6
@@ -427,12 +433,12 @@ label rebuilt and judged all four configurations from one clean clone.
      - covered by
    * - G1
      - The wide-memory derivative's LLR beat spacing (about 72 cycles a
-       CCE against 58) was an estimate from the output FIFO's loop.
+       CCE) was an estimate from the output FIFO's loop.
      - minor
-     - Measured: 54 beats in 71 cycles against 58 in the grade, gaps of
+     - 54 beats in up to 72 cycles against 59 in the grade, gaps of
        one cycle at most, one CCE every 216 cycles in both; the
        integration notes give the figures and what the decoder must
-       take.
+       take, and ``make beat-spacing`` holds the RTL to that limit.
      - ``make beat-spacing`` (in CI), with a two-cycle gap and a silent
        port planted, each of which fails it.
    * - G2

@@ -38,7 +38,7 @@ power on the bench's workload, TT              80.38 mW, at most 94.7 mW (signof
 leakage, TT                                    open, in section Open items
 static IR drop, worst rail                     1.68%, at most 3% (signoff-23)
 ``scan_en`` tree at SS                         last pin at 363.8 ps, worst slew 90.4 ps (signoff-23)
-LLR beats of a CCE with another behind it      54 in 58 cycles, gaps of at most 1 cycle (``make beat-spacing``)
+LLR beats of a CCE with another behind it      54 in at most 59 cycles, a one-cycle gap at most every 11 beats
 largest port-arc change against the previous   ``re_data[55]`` setup -45.3 ps (less), ``scan_in[0]`` setup -42.5 ps
 release at 40 ps and 5 fF, SS                  (less) (``runs/views_1.7_1.8-1350_slow.txt``)
 SHA-256 of GDS, LEF, netlist, slow and fast    ``7f8b98c64dfd201f``, ``49073637be4418fa``, ``d28aaf631def78cf``,
@@ -160,6 +160,7 @@ clock pin (25 fF) is a sink of the register tree behind a clock gate.
 * ``scan_en`` is held at 0 in function and 1 in shift, so no mode times
   a change of it, and it may change only while both clocks run at the
   shift period or are stopped.
+* Both clocks run in function mode.
 * Each asynchronous reset's assertion path is bounded to one period of
   its clock in function and to 10 ns in shift, with no hold check.
 
@@ -218,12 +219,16 @@ not cleared, and every word is written before it is read.
 * ``core_rst_n`` needs at least 16 ``core_clk`` cycles. From the cycle it
   asserts, ``re_ready``, ``llr_valid``, ``cls_valid`` and ``cls_error`` are
   low. It clears the core, its queues and loaded flags, so every context
-  must be committed again, while the APB side keeps its state.
+  that no commit under way sends must be committed again, while the APB
+  side keeps its state.
 * ``apb_rst_n`` needs at least 4 ``apb_clk`` cycles. From the first edge
   in reset ``apb_pready`` is low and ``apb_pslverr`` and ``apb_prdata``
   are 0. It clears the staged contexts, the APB side of the commit and
-  the status snapshot, while the core goes on detecting. A commit under
-  way across either reset completes or is not made.
+  the status snapshot, while the core goes on detecting.
+
+A commit under way across a core reset completes when the core leaves
+reset; across an APB reset it is completed with the values that were
+sent, or not made.
 
 Scan chains
 -----------
@@ -426,7 +431,7 @@ power and leakage on the bench's workload, TT  77.46 mW, at most 80.3 mW, and 0.
                                                which the SRAMs 0.644 mW, an estimate (signoff-26)
 static IR drop, worst rail                     1.61%, at most 3% (signoff-26)
 ``scan_en`` tree at SS                         last pin at 354.2 ps, worst slew 99.4 ps (signoff-26)
-LLR beats of a CCE with another behind it      54 in 71 cycles, gaps of at most 1 cycle (``make beat-spacing``)
+LLR beats of a CCE with another behind it      54 in at most 72 cycles, a one-cycle gap for each LL write
 port arcs against the previous release         none changed: both views equal release 1.7's
 SHA-256 of GDS, LEF, netlist, slow and fast    ``1fbb6186afa566e9``, ``fdb54326769364ee``, ``59f66384e542c245``,
 views, first 16 digits (``MANIFEST.sha256``)   ``4c7a7814002dfab3``, ``3c3f73a8cf1b6eb7``
@@ -476,6 +481,6 @@ release  commit    change at the ports
 1.3      da80328   none, a new layout for power with new views and a new scan order
 1.4      b41c9ec   none, and the 1,500 MHz grade added with views of its own
 1.5      e558ba8   the compact derivative added on a footprint of its own
-1.6      1e23919   the wide-memory derivative added, its CCE's beats over up to 71 cycles
+1.6      1e23919   the wide-memory derivative added, its CCE's beats over up to 72 cycles
 1.7      89ac10b   none, new layouts of all four configurations with new views and scan orders
 =======  ========  ===================================================================

@@ -151,6 +151,7 @@ registers through one gate of the synchronized reset, so ``re_ready`` may
 be high with ``re_valid`` low. Once ``llr_valid`` is high it stays high,
 with ``llr_data``, ``llr_last``, ``cls_class``, ``cls_margin`` and
 ``cls_valid`` stable, until the beat is taken or ``core_rst_n`` asserts.
+``re_valid`` may fall before the RE is taken.
 ``cls_error`` is never high in a cycle where ``llr_valid`` is high.
 
 The range of each LLR on ``llr_data`` depends on the release:
@@ -169,9 +170,11 @@ APB
 ---
 
 The APB port follows AMBA APB with ``apb_pready`` and
-``apb_pslverr``. It has no wait states: an access ends in the first
-cycle of its access phase. Reads of unmapped addresses return 0 and
-writes to them are ignored; neither is an error.
+``apb_pslverr``. It has no wait states outside the first cycles after
+``apb_rst_n`` (Reset): an access ends in the first cycle of its access
+phase. Reads of unmapped addresses return 0 and writes to them are
+ignored; neither is an error. So are writes to ``ID``, ``STATUS``,
+``COUNT0`` and ``COUNT1``.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +195,8 @@ writes to them are ignored; neither is an error.
      - ``STATUS``
      - RO
      - bit 0 ``busy`` (a commit is crossing), bits 2:1 the contexts
-       being sent, bits 4:3 the contexts committed since APB reset
+       being sent, bits 4:3 the contexts committed since APB reset,
+       set by the ``COMMIT`` write that sends the context
    * - 0x010
      - ``COUNT0``
      - RO
@@ -232,8 +236,11 @@ staged value, with unused bits 0. Every staged register resets to 0,
 except ``MODE``, which resets to 0x000000F0 (every class enabled), so a
 context committed before any ``MODE`` write still has a winner. The counters are 16-bit, wrap, and are
 cleared by ``core_rst_n``; they are read from a snapshot that the core
-sends back about every 64 ``apb_clk`` cycles, and the snapshot reads 0
-after ``apb_rst_n`` until the first one arrives.
+sends back, and the snapshot reads 0 after ``apb_rst_n`` until the first
+one arrives. While both clocks run, an event reaches the snapshot at most
+771 ``core_clk`` cycles plus 6 ``apb_clk`` cycles after the cycle in
+which it is counted (63 ``apb_clk`` cycles at 741 ps and 10 ns), and a
+read whose setup phase follows returns it.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -256,9 +263,15 @@ loads the holding register into its own copy of the context, sets the
 context's loaded flag and raises an acknowledge, which the APB side
 samples through two flops. The APB side then lowers the request, the core
 lowers the acknowledge, and ``busy`` clears once the APB side sees it low.
-A commit takes about eight ``apb_clk`` cycles. The holding register is not
-cleared by ``apb_rst_n``, so a reset of the APB side during a commit
-never changes the data that the core may still be loading.
+``busy`` clears within 6 ``apb_clk`` and 6 ``core_clk`` cycles of the
+``apb_clk`` edge that completes the ``COMMIT`` access, while both clocks
+run, whether or not the core is in reset; at 741 ps and 10 ns it clears
+at the sixth ``apb_clk`` edge after that edge. The core's half of the
+handshake is not cleared by ``core_rst_n``: the core acknowledges in
+reset as it does outside it, and sets the loaded flags of a commit under
+way when it leaves reset (specification, Resets). The holding register
+is not cleared by ``apb_rst_n``, so a reset of the APB side during a
+commit never changes the data that the core may still be loading.
 
 A loaded context applies to CCEs whose ``cce_first`` is accepted after
 the core has loaded it. A CCE in flight keeps the configuration it began
@@ -297,13 +310,16 @@ Reset
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - ``apb_pready`` low; ``apb_pslverr`` and ``apb_prdata`` 0 from the
-       first ``apb_clk`` edge in reset
+       first ``apb_clk`` edge in reset. ``apb_pready`` rises at the third
+       ``apb_clk`` edge after ``apb_rst_n`` rises; an access begun
+       earlier waits for it
 
 A port accepts no transfer while the logic behind it is in reset. After
 ``core_rst_n`` is released, ``re_ready`` rises once the synchronizer has
 released the core and either context is loaded. An RE with
 ``cce_first`` that names a context not loaded yet is taken and waits in
 the input stage, with ``re_ready`` low, until that context loads.
+``re_ready`` falls after at most one more RE, which waits with it.
 
 Revisions
 ---------
@@ -321,9 +337,14 @@ Revisions
      - metal-only change on the base layers of release 1.1
      - LLRs on ``llr_data`` from -127 to +127, with every other port,
        the timing and the handshakes as in release 1.1
-   * - 1.3 to 1.7
+   * - 1.3 to 1.8
      - release 1.2's function in new layouts, speed grades and derivatives
      - none; in the wide-memory derivative (release 1.6 on) a CCE's 54
-       beats take up to 71 cycles with single-cycle gaps while the next
-       CCE is written, against 58 in the grades, with the handshake
+       beats take up to 72 cycles with single-cycle gaps while the next
+       CCE is written, against 59 in the grades, with the handshake
        unchanged (integration notes)
+   * - 1.9
+     - release 1.8 with the commit crossing mended, in new layouts
+     - a commit under way when ``core_rst_n`` asserts completes when the
+       core leaves reset (Commit); before, such a commit could be lost
+       while ``STATUS`` showed it committed

@@ -242,6 +242,15 @@ APB register file (``pdcch_apb_regs``)
 * The core side (``pdcch_cfg_sync``, on ``core_clk``) samples the
   request, loads ``ctx_cfg`` and ``ctx_loaded`` and acknowledges; it
   also keeps the status counters and sends their snapshot back.
+* The core's half of the commit handshake is outside the core reset.
+  The acknowledge follows the synchronized request. A commit is taken
+  (``taken``, with its contexts in ``taken_mask``) from the load until
+  the core sees the APB side's ``busy_q`` fall through its own
+  synchronizer. While the core is in reset, ``kept_mask`` gathers the
+  contexts of every commit taken, and the core sets their loaded flags
+  when it leaves reset. The APB side's synchronized reset also crosses
+  and clears ``kept_mask``, so that an APB reset leaves such a commit
+  not made and the record is known after power-up.
 
 Broadcast bus
 -------------
@@ -359,9 +368,8 @@ A CCE holds the array for 216 cycles at full rate (54 REs, four cycles
 a slot), and its 54 LL writes take one cycle in four, so the output still
 has three cycles in four for its 54 reads. Every write now holds back the
 read of any RE, where the grade held back only the read of the written
-bank, so a CCE's 54 beats leave over 71 cycles instead of 58 while the
-next CCE is written (measured by ``make beat-spacing``, integration
-notes). The ports allow any gap between beats. The 256x256's pins stand
+bank, so a CCE's 54 beats leave over up to 72 cycles instead of 59
+while the next CCE is written (integration notes). The ports allow any gap between beats. The 256x256's pins stand
 0.144 um apart on the 0.048 um M4 grid, which leaves two free tracks
 between neighbours. Its SRAM leakage is 0.128 mW lower, and with release
 1.5's 0.076 mW of standard cells it leaves 0.21 mW of margin under the

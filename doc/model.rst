@@ -117,7 +117,9 @@ The model has no clock, so we fixed the following.
 * The RE that carries a wrong ``dmrs`` bit aborts its CCE and is not
   counted as dropped. The REs after it are dropped and counted.
 * A bundle counts as a fallback once its last DMRS RE (``p = 9`` of its
-  last REG) has been taken, even if the CCE is aborted later.
+  last REG) has been taken, even if the CCE is aborted later. An RE with
+  a wrong ``dmrs`` bit is not used, so a bundle whose last DMRS RE
+  carries one is not counted as a fallback.
 * A CCE that names a context which was never loaded raises an error in
   the model, because the block would wait for it forever.
 * A write to ``COMMIT`` while ``busy`` is set is refused whatever its

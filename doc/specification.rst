@@ -392,8 +392,10 @@ the block sends 54 beats, beat ``r`` holding the winner's ``LLR0`` in
 ``llr_last`` marks beat 53. ``cls_class`` (the winner ``c``) and
 ``cls_margin`` hold for all 54 beats, and ``cls_valid`` is high with the
 first beat, in every cycle in which that beat is offered. For an aborted
-CCE, ``cls_error`` is high for one cycle, after the previous CCE's last
-beat was taken and before the next CCE's first beat is offered.
+CCE, ``cls_error`` is high for one cycle, and the pulses of consecutive
+aborted CCEs are separated by at least one low cycle. The pulse comes
+after the previous CCE's last beat was taken and before the next CCE's
+first beat is offered.
 
 In release 1.2 each LLR passes an output clamp on its way to
 ``llr_data``, so that every LLR on the port lies in [-127, +127]. An LLR
@@ -437,17 +439,23 @@ asserts at once and is released through a two-flop synchronizer of its
 own clock.
 
 * A ``core_rst_n`` pulse must last at least 16 ``core_clk`` cycles. It
-  clears every core register, the descriptor and output queues and both
-  loaded flags, and drops ``re_ready``, ``llr_valid`` and ``cls_valid``
-  in the cycle it asserts. After it, each context must be committed
-  again before CCEs that name it are accepted. The APB side is not
-  affected; a commit under way completes when the core leaves reset.
+  clears every core register but the core's half of the commit
+  handshake and the status snapshot, clears the descriptor and output
+  queues and both loaded flags, and drops ``re_ready``, ``llr_valid``
+  and ``cls_valid`` in the cycle it asserts. After it, each context
+  that no commit under way sends must be committed again before CCEs
+  that name it are accepted. The APB side is not affected.
 * An ``apb_rst_n`` pulse must last at least 4 ``apb_clk`` cycles. It
   clears the staged contexts, the commit handshake on the APB side and
   the APB status snapshot, and drops ``apb_pready``. The core keeps its
-  loaded contexts and goes on detecting. A commit under way is either
-  completed by the core with the values that were sent, or not made;
-  it is never torn.
+  loaded contexts and goes on detecting.
+
+A commit under way across a core reset completes when the core leaves
+reset; across an APB reset it is completed with the values that were
+sent, or not made. It is never torn. A commit is under way from its
+``COMMIT`` access until ``busy`` clears, as the core sees ``busy``
+through a two-flop synchronizer, so a core reset that asserts up to
+three ``core_clk`` cycles after ``busy`` clears may still complete it.
 
 SRAM contents are not cleared. Every SRAM word is written before it is
 read, so results never depend on the contents at power-up or after a
@@ -474,9 +482,12 @@ which no result may use. The clock is therefore stopped:
 
 While the core's synchronized reset is asserted, from the fall of
 ``core_rst_n`` to the second ``core_clk`` edge after its rise, every
-core gate is open, so that gated registers load known values. The one
-exception is the status snapshot that crosses to the APB side, whose
-gate stays closed because the APB side may be reading it. On the APB
+core gate is open, so that gated registers load known values. There
+are two exceptions. The gate of the status snapshot that crosses to the
+APB side stays closed, because the APB side may be reading it. The gate
+of the core's copy of the contexts opens only at a load while a commit
+is under way or kept through the reset, so that the copy never samples
+a holding register that a later commit is changing. On the APB
 side every gate is open during its own synchronized reset, except those
 of the commit holding registers and their mask, which keep their value
 through an APB reset. ``scan_en`` opens every gate.

@@ -162,9 +162,15 @@ the reset from 15 ns before the ``COMMIT`` write completes to two
 ``apb_clk`` cycles after ``STATUS.busy`` is seen to clear, with a phase
 inside the cycle drawn from the seed.
 
-* After each core reset, the commit under way must complete (``busy``
-  clears), a new commit of both contexts is made, and the CCE of the
-  value just committed must match.
+* Around each core reset, ``STATUS`` is read back to back from the
+  ``COMMIT`` write, at either phase of the two-cycle access, until
+  ``busy`` reads 0, and a read with ``busy`` set and context 0 not being
+  sent fails. A reset that asserts at least four ``apb_clk`` cycles
+  before ``busy`` clears in a commit without reset finds the commit
+  under way: context 0 must then load when the core leaves reset, with
+  no new ``COMMIT``, so ``re_ready`` must rise within 100 ``core_clk``
+  cycles. After a later reset a new commit of both contexts is made.
+  Either way the CCE that follows must match the value committed.
 * After each APB reset, the first access is a ``STATUS`` read, which must
   show no context sent or committed. The bench then sends CCE 0 and CCE 1
   with context 0, and CCE 1 with context 1. Exactly one of the first two
@@ -209,8 +215,9 @@ The limits follow from the LL writes, which come at most one in four
 cycles and hold back a read for one cycle: every write in the
 derivative, and only a read of the written bank in the grade. Two
 planted faults must fail it: ``llr_ready`` low for two cycles inside a
-CCE, and a port that goes silent. The figures are in the integration
-notes. The bench reads one signal inside the block, the classifier's
+CCE, and a port that goes silent. It checks these limits; the spacing
+figures in the integration notes follow from the LL write pattern and
+are not its measurement. The bench reads one signal inside the block, the classifier's
 LL write, for a count that it reports and does not check.
 
 Simulators
@@ -399,7 +406,8 @@ gate, and compares it with the rule. A clock pulse that the rule does
 not allow is a fault, and so is a gate that stays closed at an edge of
 its synchronized reset or at an edge with ``scan_en`` high. The core
 status snapshot, the commit holding registers and their mask must
-instead stay closed in reset. Every fault is an ``$error``, so the run
+instead stay closed in reset, and the core's copy of the contexts opens
+in reset only at a load while a commit is taken or kept. Every fault is an ``$error``, so the run
 fails, and ``+gate_report`` prints the pulse and fault counts by group.
 ``+gate_selftest`` holds the enable of array stage 0 on, and the run
 must then fail.
@@ -793,6 +801,9 @@ Open points
   top-level bench. A gate that is clocked more often than the rule allows
   changes no port, and the bench sees only the ports. The gate check
   below covers it outside sign-off, so it cannot count in the mutant draw.
-* The reset of the core during a commit is followed by a new commit, as
-  the specification asks, so the load that the commit under way makes
-  after the reset is checked only through ``busy`` clearing.
+* A core reset that asserts in the last four ``apb_clk`` cycles before
+  ``busy`` clears is followed by a new commit, so the bench does not
+  tell there whether the commit under way was loaded. The APB unit test
+  (``tests/unit/apb``, run by hand and not in CI) covers that span: it
+  requires the load for a core reset that asserts while the APB side's
+  commit is still under way.
