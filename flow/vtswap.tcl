@@ -57,6 +57,11 @@ write_spef $out/vtswap.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/vtswap.spef
 }
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints find when they are read. The rules read them again on the
+# extracted wires, so the figures that the rules compare with are taken
+# on the same reading.
+read_sdc constraints/func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
