@@ -21,7 +21,9 @@ Repository
        four-state reset check
    * - ``eco/``
      - tools for a metal-only change: the route comparison of two DEFs
-       and the slack report of touched endpoints
+       and the slack report of touched endpoints; ``eco/release_1.2``
+       keeps release 1.2's metal-only change as it ran at commit 06ee8c6,
+       outside the build and CI
    * - ``constraints/``
      - the SDC of each mode, ``func`` and ``shift``
    * - ``flow/``
