@@ -67,7 +67,8 @@ RE that it hands over. From them it counts decided and aborted CCEs and
 dropped REs, and it counts fallback bundles from DMRS sequences
 (TS 38.211, 5.2.1 and 7.4.1.3) and fit determinants that it computes itself. After each case it
 polls ``COUNT0`` and ``COUNT1`` until they agree, because the counters
-come from a snapshot that is sent about every 64 ``apb_clk`` cycles. The
+come from a snapshot that reaches the APB side up to 771 ``core_clk``
+plus 6 ``apb_clk`` cycles after a count (interface notes, APB). The
 same tracker checks that the model's expected output has a decided or
 an aborted CCE where the input checks say so.
 
