@@ -91,9 +91,9 @@ netlist keeps them and only the planned utilization moves.
 
 The floorplan check takes its target from the configuration
 (``START_UTILIZATION`` in ``flow/config.mk``) and holds the die to the
-frozen outline. The starts it read on the release 1.8 label are 63.54%
-(1,350 MHz, signoff-23), 62.78% (1,500 MHz, signoff-25), 70.03% (compact,
-signoff-24) and 63.69% (wide-memory, signoff-26). Scan flops, repair,
+frozen outline. The starts it read in release 1.9 are 63.58%
+(1,350 MHz, signoff-27), 62.95% (1,500 MHz, signoff-29), 70.07% (compact,
+signoff-28) and 63.72% (wide-memory, signoff-30). Scan flops, repair,
 the broadcast copies, the clock tree and hold buffers then add about 7
 points by the routed database.
 
@@ -396,9 +396,9 @@ form a mesh whose M9 straps are the block's supply pins.
 
 The static drop must stay within 3% on each rail, with the limits' SRAM
 powers (2 mW for each 64 bits of word). Sign-off judges it at the typical
-corner, where 3% of 0.7 V is 21 mV. On the release 1.8 label the worst
-rail reads 1.68% (1,350 MHz, signoff-23), 1.86% (1,500 MHz, signoff-25),
-1.81% (compact, signoff-24) and 1.61% (wide-memory, signoff-26).
+corner, where 3% of 0.7 V is 21 mV. In release 1.9 the worst rail reads
+1.66% (1,350 MHz, signoff-27), 1.88% (1,500 MHz, signoff-29), 1.70%
+(compact, signoff-28) and 1.41% (wide-memory, signoff-30).
 
 Clock tree
 ----------
@@ -464,10 +464,10 @@ once the broadcast copies exist (``flow/scan_enable_tree.tcl``).
 The setup check from ``scan_en`` is cut in the clock tree and later
 stages, because the crossing bound would leave its tree too little time
 to reach the APB flops. ``make scan-enable-check`` measures the tree at
-SS on every routed layout against the kit's 320 ps slew limit. On the
-release 1.8 label the latest SE arrival and the worst slew are 363.8 and
-90.4 ps (1,350 MHz), 348.2 and 91.9 ps (1,500 MHz), 352.5 and 164.1 ps
-(compact) and 354.2 and 99.4 ps (wide-memory).
+SS on every routed layout against the kit's 320 ps slew limit. In
+release 1.9 the latest SE arrival and the worst slew are 319.2 and
+92.0 ps (1,350 MHz), 370.2 and 86.5 ps (1,500 MHz), 366.5 and 169.3 ps
+(compact) and 335.5 and 93.1 ps (wide-memory).
 
 Hold repair
 -----------
@@ -1009,7 +1009,7 @@ Status of the figures
    * - outlines, SRAM positions, pin spans, grid pitches
      - derived from the flow's settings and the kit's LEF
    * - start utilization, static drop, scan-enable arrival and slew
-     - release 1.8 label, signoff-23 to signoff-26
+     - release 1.9, signoff-27 to signoff-30
    * - clock tree of the 1,350 MHz grade
      - release 1.7 label clone, clock tree stage
    * - flop delays and setup

@@ -452,3 +452,142 @@ own routed checks, chain view and hand-off were run on it
 (``make check-selftests``, ``make scan-shift``, ``make handoff``, all
 passing). The label of release 1.8 judges the same rule from a clean
 clone.
+
+The commit crossing mended (release 1.9)
+----------------------------------------
+
+The locked top-level bench's ``sweep_core`` run reads ``STATUS`` back to
+back from a ``COMMIT`` through a core reset and requires the commit
+under way to load when the core leaves reset. Release 1.8's RTL failed
+it with 34 failures (30 commits lost, 4 reads of ``busy`` with no
+context being sent): the core reset cleared the core's acknowledge and
+loaded flags while the APB side of the commit ran on. The mend keeps
+the core's half of the handshake and a record of the commit under way
+outside the core reset (specification, Resets; microarchitecture notes,
+APB register file). It adds 9 flops and two synchronizers to the
+synthesized netlist (18,648 to 18,657 flops in the grades) and changes
+no port, pin, clock, constraint or outline. The bench passes in every
+configuration, with 74 of 155 reset offsets keeping the commit under way
+in the 1,350 MHz grade.
+
+All four configurations were laid out again from synthesis with the
+mended RTL (commit 15a7d4b), side by side in the working tree with
+``build/`` linked to an empty folder. The 1,350 MHz grade's flow
+stopped in the threshold swap:
+
+::
+
+   VTSWAP before: setup 17.46 ps at slow with 0 ends under 10.0 ps, hold 8.10 ps at fast with 0 ends under 8.0 ps, 0 limit violators
+   Error: vtswap.tcl, 741 rules still fail with the whole of batch 1 taken back
+
+With the batch taken back, two hold ends still broke the 8 ps floor:
+``scan_in[13]`` to ``u_input.g_pin[0].data[120]`` SI (5.46 ps) and its
+neighbour data[127] (6.45 ps). A session that read the constraints,
+then the extracted wires, and then the constraints again gave 8.89 ps
+and 5.46 ps on that one path: the port budgets count from the register
+whose clock arrival is nearest the mean, which the constraints pick
+when they are read. The stage took its "before" figures on the reading
+made before the extraction (reference
+``u_dmrs_estimator.u_accumulator.a1_yi[11]``, 153.79 ps at FF), while
+its rules read the constraints again on the extracted wires (reference
+``u_metric_array.g_lane[5].u_lane.y2_cy_q[5]``, 150.35 ps). The stage
+now reads the constraints again after the extraction, before its
+figures (commit 39dd839). All four configurations' threshold swaps ran
+again with it, and their final stages after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - before the swap, flow timing
+     - swapped
+     - hold recovery on global routes
+   * - 1,350 MHz
+     - setup 17.46 ps, hold 5.46 ps (2 ends under 8 ps)
+     - 13,377 cells
+     - 71 of 2,733 hold buffers
+   * - compact
+     - setup 15.77 ps, hold 8.21 ps
+     - 13,211 cells
+     - 57 of 2,958 hold buffers
+   * - 1,500 MHz
+     - setup 17.84 ps, hold 8.31 ps
+     - 15,448 cells
+     - none (the grade has no recovery)
+   * - wide-memory
+     - setup 13.24 ps (6 ps margin), hold 5.05 ps (1 end under 8 ps)
+     - 15,279 cells
+     - 663 of 3,944 hold buffers
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran on each layout, one
+after the other (signoff-27 to signoff-30). Each ended SIGNOFF OPEN with
+only the listed rows open, and the own routed checks passed in each (12
+of 12, wide-memory 13 of 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,350 MHz (signoff-27)
+     - compact (signoff-28)
+     - 1,500 MHz (signoff-29)
+     - wide-memory (signoff-30)
+   * - worst setup, func SS
+     - +11.62 ps (release 1.8: +9.66)
+     - +6.34 ps (+11.92)
+     - +11.43 ps (+10.57)
+     - +4.86 ps (+6.92)
+   * - worst hold, func and shift FF
+     - +6.54 ps (+5.33)
+     - +7.25 ps (+6.59)
+     - +5.92 ps (+6.30)
+     - +2.48 ps (+6.29)
+   * - ``power_mw``
+     - 79.66 (80.38)
+     - 78.96 (79.54)
+     - 87.38 (87.10)
+     - 78.34 (77.46)
+   * - ``leakage_power_mw``
+     - 1.486 (1.497)
+     - 1.485 (1.491)
+     - 1.550 (1.565)
+     - 0.710 (0.710)
+   * - cell area, placed cells
+     - 14,443.6 um2, 86,246
+     - 14,364.1 um2, 85,979
+     - 14,390.4 um2, 85,991
+     - 14,629.8 um2, 87,628
+   * - static IR drop
+     - 1.66%
+     - 1.70%
+     - 1.88%
+     - 1.41%
+   * - sign-off time
+     - 1,374 s
+     - 1,498 s
+     - 1,240 s
+     - 1,249 s
+
+The worst ends:
+
+::
+
+   signoff-27 setup u_metric_array.g_lane[10].u_lane.f_q[7] to .metric[16]; hold u_classifier.u_llr.g_field[3].field_q[14] to u_classifier.u_ll1.u_ram/wd_in[62]
+   signoff-28 setup u_dmrs_estimator.u_accumulator.antenna[1] to .a1_yq[15]; hold u_metric_array.g_lane[31].u_lane.metric[0] to g_lane[28].u_lane.f_q[7]/SI
+   signoff-29 setup u_metric_array.g_lane[20].u_lane.y1_sum_q[0] to .y1_q[11]; hold u_dmrs_estimator.u_solver.est_word[62] to g_store[0].u_sram.u_ram/wd_in[62]
+   signoff-30 setup u_metric_array.g_lane[20].u_lane.f_cy_q[13] to .f_q[21]; hold u_classifier.u_output.cur_ll_slot[4] to u_classifier.u_ll_store.u_ll.u_ram/addr_in[5]
+
+No end is negative in any mode or corner. The wide-memory derivative's
+setup (+4.86 ps) and hold (+2.48 ps) are the lowest of the four. Its
+hold end is an SRAM address pin, whose typical-only view makes it an
+estimate, and its setup end lies under the 6 ps margin that its swap
+keeps in the flow's timing (floorplan notes, Wide-memory derivative),
+so sign-off reads that path 1.1 ps lower than the flow's margin. The
+layouts were kept: every end meets its bar, and the change was one of
+function, not of closure. The mutant draws caught the same 25 of 30
+(wide-memory 24 of 30) with the same survivors as release 1.8.
+
+Release 1.8 was rebuilt in a clean clone of 3a6bc5d on this machine for
+the view comparison: its four DEFs and final netlists have the label's
+SHA-256 (f87410ed50a1c904, d3bc32c414a90b67, 6d91cc7970b0ec10,
+d9cdcfa404a718c1).

@@ -125,3 +125,7 @@ release-19,1500,release.rst,sign-off,74361,18648,86702,220.32x144.72,69.9,10.57,
 signoff-26,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.8 label: make MEMORY=wide signoff SIGNOFF_FLAGS=--record in a clean clone of 3a6bc5d, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone (24 of 30); goals 4 of 4; own routed checks 13 of 13; 1098 s; IR 1.61%; DEF d9cdcfa404a718c1"
 release-20,wide,release.rst,sign-off,76479,18840,87903,220.32x144.72,70.4,6.92,0,6.92,6.29,,,0,14621,77.46,0.7098,"release 1.8: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-26: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1012 s"
 ci-24,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 3a6bc5d (release 1.8) with an empty HOME: room check 15 cores, 47 GB, 82 GB free; 20 passed 0 failed in 2036 s; peak 24.0 GB; build 15 GB, 69 GB free at the end; DEFs equal the label (f87410ed50a1c904, d3bc32c414a90b67, 6d91cc7970b0ec10, d9cdcfa404a718c1)"
+signoff-27,1350,closure.rst,sign-off,76344,18657,86246,220.32x144.72,69.9,11.62,0,11.62,6.54,,,0,14444,79.66,1.4860,"release 1.9, the commit crossing mended: make signoff SIGNOFF_FLAGS=--record in the working tree at 39dd839 (RTL of 15a7d4b) with build/ linked to an empty folder, one run at a time: SIGNOFF OPEN, 26 passed, open mutants and the leakage goal; own routed checks 12 of 12; 1374 s; IR 1.66%; DEF efadb50bbeed80e7"
+signoff-28,compact,closure.rst,sign-off,76344,18657,85979,209.52x138.24,76.7,6.34,0,6.34,7.25,,,0,14364,78.96,1.4848,"release 1.9, the commit crossing mended: make FOOTPRINT=compact signoff SIGNOFF_FLAGS=--record in the working tree at 39dd839 (RTL of 15a7d4b) with build/ linked to an empty folder, one run at a time: SIGNOFF OPEN, 26 passed, open mutants, the leakage and cell-area goals; own routed checks 12 of 12; 1498 s; IR 1.70%; DEF 64b04df9c5e0d0bd"
+signoff-29,1500,closure.rst,sign-off,74746,18657,85991,220.32x144.72,69.7,11.43,0,11.43,5.92,,,0,14390,87.38,1.5497,"release 1.9, the commit crossing mended: make GRADE=1500 signoff SIGNOFF_FLAGS=--record in the working tree at 39dd839 (RTL of 15a7d4b) with build/ linked to an empty folder, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone; goals 4 of 4; own routed checks 12 of 12; 1240 s; IR 1.88%; DEF c84e9af4cb04a0d6"
+signoff-30,wide,closure.rst,sign-off,76513,18849,87628,220.32x144.72,70.5,4.86,0,4.86,2.48,,,0,14630,78.34,0.7104,"release 1.9, the commit crossing mended: make MEMORY=wide signoff SIGNOFF_FLAGS=--record in the working tree at 39dd839 (RTL of 15a7d4b) with build/ linked to an empty folder, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone (24 of 30); goals 4 of 4; own routed checks 13 of 13; 1249 s; IR 1.41%; DEF 48d9045389cffda8"
