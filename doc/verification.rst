@@ -411,7 +411,9 @@ instead stay closed in reset, and the core's copy of the contexts opens
 in reset only at a load while a commit is taken or kept. Every fault is an ``$error``, so the run
 fails, and ``+gate_report`` prints the pulse and fault counts by group.
 ``+gate_selftest`` holds the enable of array stage 0 on, and the run
-must then fail.
+must then fail. The context copy's rule in reset was seen to fail on a
+copy of the RTL whose context gate opens throughout the reset (1,625
+faults in the ``sweep_core`` run).
 
 The events come from the unit boundaries, or from the ports between the
 sub-units of a unit. Each array and classifier stage takes its slot
