@@ -15,34 +15,35 @@ Release
 -------
 
 ==================  ===================================================
-release             1.8, the label of all four configurations
-commit              3a6bc5d
-previous release    1.7, commit 89ac10b
-record              Releases, Release 1.8
+release             1.9, all four configurations
+commit              220b694
+previous release    1.8, commit 3a6bc5d
+record              Releases, Release 1.9
 ==================  ===================================================
 
-Each configuration was rebuilt, judged by ``make signoff`` (signoff
-runs) and ``signoff run --release`` (release runs) and handed off in one
-clean clone of the commit. Ports, pins, clocks, constraints and function
-are the previous release's. The 1,350 MHz grade has a new layout, whose
-hold repair no longer pads, and new views. The other three
-configurations' netlists and DEFs equal release 1.7's. Every hand-off
-now holds the scan chain view.
+Each configuration was laid out from synthesis, judged by ``make
+signoff`` (signoff runs) and ``signoff run --release`` (release runs)
+and handed off from one build folder that started empty, with the RTL
+and flow of the commit. Ports, pins, clocks and constraints are the
+previous release's. The function differs in one rule: a commit under way
+when ``core_rst_n`` asserts completes when the core leaves reset
+(section Resets). All four configurations have new layouts, netlists,
+views and scan orders.
 
 =============================================  ==============================================================
 1,350 MHz grade                                value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +9.66 ps at func SS, +5.33 ps at func FF (signoff-23)
-mean ``core_clk`` arrival at the registers     277.6 ps at SS, 167.8 ps at FF (own clock check, signoff-23)
-power on the bench's workload, TT              80.38 mW, at most 94.7 mW (signoff-23)
+worst setup and hold, every mode and corner    +11.62 ps at func SS, +6.54 ps at func FF (signoff-27)
+mean ``core_clk`` arrival at the registers     286.5 ps at SS, 174.3 ps at FF (own clock check, signoff-27)
+power on the bench's workload, TT              79.66 mW, at most 94.7 mW (signoff-27)
 leakage, TT                                    open, in section Open items
-static IR drop, worst rail                     1.68%, at most 3% (signoff-23)
-``scan_en`` tree at SS                         last pin at 363.8 ps, worst slew 90.4 ps (signoff-23)
+static IR drop, worst rail                     1.66%, at most 3% (signoff-27)
+``scan_en`` tree at SS                         last pin at 319.2 ps, worst slew 92.0 ps (signoff-27)
 LLR beats of a CCE with another behind it      54 in at most 59 cycles, a one-cycle gap at most every 11 beats
-largest port-arc change against the previous   ``re_data[55]`` setup -45.3 ps (less), ``scan_in[0]`` setup -42.5 ps
-release at 40 ps and 5 fF, SS                  (less) (``runs/views_1.7_1.8-1350_slow.txt``)
-SHA-256 of GDS, LEF, netlist, slow and fast    ``7f8b98c64dfd201f``, ``49073637be4418fa``, ``d28aaf631def78cf``,
-views, first 16 digits (``MANIFEST.sha256``)   ``197e60253fe0f283``, ``85b35ed5aa6c9d8b``
+largest port-arc change against the previous   ``scan_out[15]`` clock to output -180.9 ps (less), ``apb_paddr[3]``
+release at 40 ps and 5 fF, SS                  setup -103.0 ps (less) (``runs/views_1.8_1.9-1350_slow.txt``)
+SHA-256 of GDS, LEF, netlist, slow and fast    ``af6b8a4253d60ac6``, ``3371e1ced9beab3f``, ``937772295ab9efab``,
+views, first 16 digits (``MANIFEST.sha256``)   ``cd27e849555ff3ec``, ``8adee1c977d5f3ec``
 =============================================  ==============================================================
 
 Hand-off views
@@ -353,14 +354,15 @@ already meets the margin.
 =============================================  ==============================================================
 1,500 MHz grade                                value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +10.57 ps at func SS, +6.30 ps at func FF (signoff-25)
-mean ``core_clk`` arrival at the registers     282.9 ps at SS, 169.6 ps at FF (own clock check, signoff-25)
-power and leakage on the bench's workload, TT  87.10 mW, at most 94.7 mW, and 1.565 mW, at most 1.75 mW (signoff-25)
-static IR drop, worst rail                     1.86%, at most 3% (signoff-25)
-``scan_en`` tree at SS                         last pin at 348.2 ps, worst slew 91.9 ps (signoff-25)
-port arcs against the previous release         none changed: both views equal release 1.7's
-SHA-256 of GDS, LEF, netlist, slow and fast    ``e5e2293715218f10``, ``75f388bee484dbed``, ``25ffb19874f330d1``,
-views, first 16 digits (``MANIFEST.sha256``)   ``bb17d0ffa6830b8e``, ``61bd9ef52a613739``
+worst setup and hold, every mode and corner    +11.43 ps at func SS, +5.92 ps at func FF (signoff-29)
+mean ``core_clk`` arrival at the registers     281.4 ps at SS, 171.0 ps at FF (own clock check, signoff-29)
+power and leakage on the bench's workload, TT  87.38 mW, at most 94.7 mW, and 1.550 mW, at most 1.75 mW (signoff-29)
+static IR drop, worst rail                     1.88%, at most 3% (signoff-29)
+``scan_en`` tree at SS                         last pin at 370.2 ps, worst slew 86.5 ps (signoff-29)
+largest port-arc change against the previous   ``scan_out[15]`` clock to output -152.7 ps (less), ``llr_data[5]``
+release at 40 ps and 5 fF, SS                  clock to output -103.3 ps (less) (``runs/views_1.8_1.9-1500_slow.txt``)
+SHA-256 of GDS, LEF, netlist, slow and fast    ``0eff2994e8ff1c76``, ``aa14c27f805e2ed7``, ``f6d8e57f542b4249``,
+views, first 16 digits (``MANIFEST.sha256``)   ``d59ffc4ae2602881``, ``e46f284508662cfe``
 =============================================  ==============================================================
 
 Compact derivative
@@ -386,15 +388,16 @@ move. A top balanced to the block must use the derivative's own views.
 =============================================  ==============================================================
 compact derivative                             value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +11.92 ps at func SS, +6.59 ps at func FF (signoff-24)
-mean ``core_clk`` arrival at the registers     281.7 ps at SS, 166.8 ps at FF (own clock check, signoff-24)
-power on the bench's workload, TT              79.54 mW, at most 80.3 mW (signoff-24)
+worst setup and hold, every mode and corner    +6.34 ps at func SS, +7.25 ps at func FF (signoff-28)
+mean ``core_clk`` arrival at the registers     260.1 ps at SS, 155.8 ps at FF (own clock check, signoff-28)
+power on the bench's workload, TT              78.96 mW, at most 80.3 mW (signoff-28)
 leakage, TT                                    open, in section Open items
-static IR drop, worst rail                     1.81%, at most 3% (signoff-24)
-``scan_en`` tree at SS                         last pin at 352.5 ps, worst slew 164.1 ps (signoff-24)
-port arcs against the previous release         none changed: both views equal release 1.7's
-SHA-256 of GDS, LEF, netlist, slow and fast    ``4ab0be21d7110b0f``, ``eee2160237099fce``, ``c5d4b249cfef38ad``,
-views, first 16 digits (``MANIFEST.sha256``)   ``4a022462126e03c9``, ``96bfbdc04febcb99``
+static IR drop, worst rail                     1.70%, at most 3% (signoff-28)
+``scan_en`` tree at SS                         last pin at 366.5 ps, worst slew 169.3 ps (signoff-28)
+largest port-arc change against the previous   ``apb_paddr[5]`` setup -138.6 ps (less), ``apb_pready`` clock to
+release at 40 ps and 5 fF, SS                  output -107.0 ps (less) (``runs/views_1.8_1.9-compact_slow.txt``)
+SHA-256 of GDS, LEF, netlist, slow and fast    ``eb76bf3ce229b5e3``, ``f2287fb517687dd2``, ``c9f25a70dd47a923``,
+views, first 16 digits (``MANIFEST.sha256``)   ``13ca61cacef1ec9c``, ``03e5752c0cb6dd87``
 =============================================  ==============================================================
 
 Wide-memory derivative
@@ -425,36 +428,37 @@ whatever their size.
 =============================================  ==============================================================
 wide-memory derivative                         value (run)
 =============================================  ==============================================================
-worst setup and hold, every mode and corner    +6.92 ps at func SS, +6.29 ps at func FF (signoff-26)
-mean ``core_clk`` arrival at the registers     280.4 ps at SS, 168.2 ps at FF (own clock check, signoff-26)
-power and leakage on the bench's workload, TT  77.46 mW, at most 80.3 mW, and 0.710 mW, at most 0.9309 mW, of
-                                               which the SRAMs 0.644 mW, an estimate (signoff-26)
-static IR drop, worst rail                     1.61%, at most 3% (signoff-26)
-``scan_en`` tree at SS                         last pin at 354.2 ps, worst slew 99.4 ps (signoff-26)
+worst setup and hold, every mode and corner    +4.86 ps at func SS, +2.48 ps at func FF (signoff-30)
+mean ``core_clk`` arrival at the registers     297.8 ps at SS, 177.3 ps at FF (own clock check, signoff-30)
+power and leakage on the bench's workload, TT  78.34 mW, at most 80.3 mW, and 0.710 mW, at most 0.9309 mW, of
+                                               which the SRAMs 0.644 mW, an estimate (signoff-30)
+static IR drop, worst rail                     1.41%, at most 3% (signoff-30)
+``scan_en`` tree at SS                         last pin at 335.5 ps, worst slew 93.1 ps (signoff-30)
 LLR beats of a CCE with another behind it      54 in at most 72 cycles, a one-cycle gap for each LL write
-port arcs against the previous release         none changed: both views equal release 1.7's
-SHA-256 of GDS, LEF, netlist, slow and fast    ``1fbb6186afa566e9``, ``fdb54326769364ee``, ``59f66384e542c245``,
-views, first 16 digits (``MANIFEST.sha256``)   ``4c7a7814002dfab3``, ``3c3f73a8cf1b6eb7``
+largest port-arc change against the previous   ``re_ready`` clock to output -66.1 ps (less), ``llr_valid`` clock to
+release at 40 ps and 5 fF, SS                  output -48.1 ps (less) (``runs/views_1.8_1.9-wide_slow.txt``)
+SHA-256 of GDS, LEF, netlist, slow and fast    ``47038f2b88a1bcb2``, ``652f2e9771c1f2aa``, ``449b995b11075fd5``,
+views, first 16 digits (``MANIFEST.sha256``)   ``dcfa09cfde93d684``, ``3333cb350cb47560``
 =============================================  ==============================================================
 
 Open items
 ----------
 
 No configuration is signed off. Sign-off ends SIGNOFF OPEN in each with
-only the rows below open (signoff-23 to signoff-26), and the release runs
-end SIGNOFF FAIL on those rows alone (release-17 to release-20).
+only the rows below open (signoff-27 to signoff-30), and the release runs
+end SIGNOFF FAIL on those rows alone (release-21 to release-24).
 ``signoff/pending`` gives each row with its three attempts.
 
 ============  ===================  ================================  ===================
 row           configuration        figure (run)                      goal
 ============  ===================  ================================  ===================
-mutant draw   1,350 MHz grade      25 of 30 caught (signoff-23)      at least 26 of 30
-mutant draw   1,500 MHz grade      25 of 30 caught (signoff-25)      at least 26 of 30
-mutant draw   compact derivative   25 of 30 caught (signoff-24)      at least 26 of 30
-mutant draw   wide-memory          24 of 30 caught (signoff-26)      at least 26 of 30
-leakage, TT   1,350 MHz grade      1.497 mW (signoff-23)             at most 0.9309 mW
-leakage, TT   compact derivative   1.491 mW (signoff-24)             at most 0.9309 mW
-cell area     compact derivative   14,350.1 um2 (signoff-24)         at most 14,150 um2
+mutant draw   1,350 MHz grade      25 of 30 caught (signoff-27)      at least 26 of 30
+mutant draw   1,500 MHz grade      25 of 30 caught (signoff-29)      at least 26 of 30
+mutant draw   compact derivative   25 of 30 caught (signoff-28)      at least 26 of 30
+mutant draw   wide-memory          24 of 30 caught (signoff-30)      at least 26 of 30
+leakage, TT   1,350 MHz grade      1.486 mW (signoff-27)             at most 0.9309 mW
+leakage, TT   compact derivative   1.485 mW (signoff-28)             at most 0.9309 mW
+cell area     compact derivative   14,364.1 um2 (signoff-28)         at most 14,150 um2
 ============  ===================  ================================  ===================
 
 * No surviving mutant changes a port. Two hold a clock gate open, and
@@ -483,4 +487,5 @@ release  commit    change at the ports
 1.5      e558ba8   the compact derivative added on a footprint of its own
 1.6      1e23919   the wide-memory derivative added, its CCE's beats over up to 72 cycles
 1.7      89ac10b   none, new layouts of all four configurations with new views and scan orders
+1.8      3a6bc5d   none, a new layout of the 1,350 MHz grade and the scan chain view in every hand-off
 =======  ========  ===================================================================

@@ -129,3 +129,7 @@ signoff-27,1350,closure.rst,sign-off,76344,18657,86246,220.32x144.72,69.9,11.62,
 signoff-28,compact,closure.rst,sign-off,76344,18657,85979,209.52x138.24,76.7,6.34,0,6.34,7.25,,,0,14364,78.96,1.4848,"release 1.9, the commit crossing mended: make FOOTPRINT=compact signoff SIGNOFF_FLAGS=--record in the working tree at 39dd839 (RTL of 15a7d4b) with build/ linked to an empty folder, one run at a time: SIGNOFF OPEN, 26 passed, open mutants, the leakage and cell-area goals; own routed checks 12 of 12; 1498 s; IR 1.70%; DEF 64b04df9c5e0d0bd"
 signoff-29,1500,closure.rst,sign-off,74746,18657,85991,220.32x144.72,69.7,11.43,0,11.43,5.92,,,0,14390,87.38,1.5497,"release 1.9, the commit crossing mended: make GRADE=1500 signoff SIGNOFF_FLAGS=--record in the working tree at 39dd839 (RTL of 15a7d4b) with build/ linked to an empty folder, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone; goals 4 of 4; own routed checks 12 of 12; 1240 s; IR 1.88%; DEF c84e9af4cb04a0d6"
 signoff-30,wide,closure.rst,sign-off,76513,18849,87628,220.32x144.72,70.5,4.86,0,4.86,2.48,,,0,14630,78.34,0.7104,"release 1.9, the commit crossing mended: make MEMORY=wide signoff SIGNOFF_FLAGS=--record in the working tree at 39dd839 (RTL of 15a7d4b) with build/ linked to an empty folder, one run at a time: SIGNOFF OPEN, 27 passed, open mutants alone (24 of 30); goals 4 of 4; own routed checks 13 of 13; 1249 s; IR 1.41%; DEF 48d9045389cffda8"
+release-21,1350,release.rst,sign-off,76344,18657,86246,220.32x144.72,69.9,11.62,0,11.62,6.54,,,0,14444,79.66,1.4860,"release 1.9: signoff run signoff/odawara_pdcch.toml --release on the build of signoff-27: SIGNOFF FAIL, 27 passed, failed mutants and goals (leakage); record 16 of 16; 1287 s"
+release-22,compact,release.rst,sign-off,76344,18657,85979,209.52x138.24,76.7,6.34,0,6.34,7.25,,,0,14364,78.96,1.4848,"release 1.9: signoff run signoff/odawara_pdcch_compact.toml --release on the build of signoff-28: SIGNOFF FAIL, 27 passed, failed mutants and goals (leakage, cell area); record 16 of 16; 1249 s"
+release-23,1500,release.rst,sign-off,74746,18657,85991,220.32x144.72,69.7,11.43,0,11.43,5.92,,,0,14390,87.38,1.5497,"release 1.9: signoff run signoff/odawara_pdcch_1500.toml --release on the build of signoff-29: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1221 s"
+release-24,wide,release.rst,sign-off,76513,18849,87628,220.32x144.72,70.5,4.86,0,4.86,2.48,,,0,14630,78.34,0.7104,"release 1.9: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-30: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1229 s"
