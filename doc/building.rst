@@ -110,6 +110,9 @@ and the installed ``signoff`` command, which is the project's sign-off.
        back-to-back CCEs, on the 1,350 MHz grade's RTL and on the
        wide-memory derivative's, held to their limits, with two planted
        faults that must fail it
+   * - ``python3 scripts/beat_bound.py``
+     - the longest CCE of LLR beats for each pattern of LL writes in the
+       grades (microarchitecture notes, LLR beat spacing), not run in CI
    * - ``make bench-four-state``
      - the nine bench runs in four states from unknown state, with no
        two-state start

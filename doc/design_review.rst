@@ -353,7 +353,7 @@ on release 1.5 (F1 to F3) were closed in the same release.
        read.
      - minor
      - A CCE holds the array for 216 cycles, reads have three cycles of
-       four, and a CCE's beats spread over up to 72 cycles instead of 59
+       four, and a CCE's beats spread over up to 72 cycles instead of 60
        while the next CCE is written, which the integration notes state.
      - Microarchitecture and integration notes.
    * - R6
@@ -435,7 +435,7 @@ label rebuilt and judged all four configurations from one clean clone.
      - The wide-memory derivative's LLR beat spacing (about 72 cycles a
        CCE) was an estimate from the output FIFO's loop.
      - minor
-     - 54 beats in up to 72 cycles against 59 in the grade, gaps of
+     - 54 beats in up to 72 cycles against 60 in the grade, gaps of
        one cycle at most, one CCE every 216 cycles in both; the
        integration notes give the figures and what the decoder must
        take, and ``make beat-spacing`` holds the RTL to that limit.

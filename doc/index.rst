@@ -19,7 +19,8 @@ below in the order in which a new reader needs them.
      - ports, APB registers, order where requests meet, reset table
    * - Microarchitecture
      - ``microarchitecture.rst``
-     - units, signals between them, pipeline edges, broadcast bus
+     - units, signals between them, pipeline edges, broadcast bus, LLR
+       beat spacing
    * - Floorplan and clocking
      - ``floorplan.rst``
      - outline, keep-out, SRAM and pin placement, power grid, clock and

@@ -39,7 +39,7 @@ power on the bench's workload, TT              79.66 mW, at most 94.7 mW (signof
 leakage, TT                                    open, in section Open items
 static IR drop, worst rail                     1.66%, at most 3% (signoff-27)
 ``scan_en`` tree at SS                         last pin at 319.2 ps, worst slew 92.0 ps (signoff-27)
-LLR beats of a CCE with another behind it      54 in at most 59 cycles, a one-cycle gap at most every 11 beats
+LLR beats of a CCE with another behind it      54 in at most 60 cycles, gaps of one cycle
 largest port-arc change against the previous   ``scan_out[15]`` clock to output -180.9 ps (less), ``apb_paddr[3]``
 release at 40 ps and 5 fF, SS                  setup -103.0 ps (less) (``runs/views_1.8_1.9-1350_slow.txt``)
 SHA-256 of GDS, LEF, netlist, slow and fast    ``af6b8a4253d60ac6``, ``3371e1ced9beab3f``, ``937772295ab9efab``,
@@ -201,10 +201,11 @@ Both streams use valid and ready (interface notes, Ports), and
 ``llr_ready`` may be held low as long as the decoder needs. A decided CCE
 leaves as 54 beats, the first with ``cls_valid`` high and beat 53 with
 ``llr_last``, and the array takes a CCE every 216 cycles. While the next
-CCE is written, each LL write holds back the output's read for one cycle.
-A polar decoder behind the port must therefore take 54 beats within 60
-cycles, with ``llr_valid`` low for single cycles only, or hold
-``llr_ready`` low. ``make beat-spacing`` holds the RTL to that limit over
+CCE is written, an LL write can hold back the output's read for one
+cycle, which the microarchitecture notes (LLR beat spacing) bound to 60
+cycles for a CCE. A polar decoder behind the port must therefore take 54
+beats within 60 cycles, with ``llr_valid`` low for single cycles only, or
+hold ``llr_ready`` low. ``make beat-spacing`` holds the RTL to that limit over
 203 decided CCEs of 15 cases with the input full, and CI runs it with a
 two-cycle gap and a silent port planted to see it fail.
 

@@ -341,7 +341,7 @@ Revisions
      - release 1.2's function in new layouts, speed grades and derivatives
      - none; in the wide-memory derivative (release 1.6 on) a CCE's 54
        beats take up to 72 cycles with single-cycle gaps while the next
-       CCE is written, against 59 in the grades, with the handshake
+       CCE is written, against 60 in the grades, with the handshake
        unchanged (integration notes)
    * - 1.9
      - release 1.8 with the commit crossing mended, in new layouts

@@ -304,6 +304,71 @@ high. The REG's first RE (``reg_first``) may be read no earlier than
 pulse and rises when the REG whose terms were loaded has had its first
 RE read, so one REG's terms can be loaded while the previous REG streams.
 
+LLR beat spacing
+----------------
+
+The output stage reads a decided CCE's 54 REs from the LL store, one a
+cycle, while the classifier writes the REs of later CCEs. RE ``r`` goes
+to bank ``r mod 4``, and a write holds back a read of its own bank for
+one cycle, after which the read is tried again. Writes are at least four
+cycles apart, so with ``llr_ready`` high every gap on the port is one
+cycle long, and a CCE's 54 beats take 54 cycles plus one for each held
+read.
+
+While the writer runs at one RE a slot, the reader moves four REs less
+its held cycles between two writes, and the writer one bank. A read that
+one write holds back is held again three writes later, 12 cycles and 11
+beats on, and not in between. A CCE then has at most five gaps, which
+gives 59 cycles.
+
+The pattern starts again at a new phase wherever a write comes more than
+four cycles after the previous one or its bank does not step forward by
+one. In the scheduler that happens at three places only:
+
+* A bundle's first RE waits for the bundle's status and for its first
+  REG's terms, and a CCE's first RE also for an LL place. At a CCE's
+  first RE the bank steps back from 1 (RE 53) to 0.
+* The first RE after a marker slot comes eight cycles or more after the
+  last write, in any bank.
+* The last two data REs of a bundle (``p`` = 10 and 11 of its last REG)
+  follow its last DMRS RE, so they can reach the REG buffer after the
+  bundle's status and wait for the input.
+
+No other RE waits. The input stage passes REs in order, so every other
+RE of a bundle is in the REG buffer before the bundle's status, and a
+REG's terms are loaded while the previous REG's nine REs stream (Estimate
+load). Bundle starts are at least 18 REs, 72 cycles, apart, and the
+last two REs of a bundle are 16 REs after its start, so one CCE's reads
+meet at most one restart, or a bundle's late end followed by the next
+bundle's start.
+
+After a restart, the next held read can come four cycles after the last
+one (a CCE's first RE with the bank stepping back) or six (any restart)
+instead of 12. That adds one gap at most, for 60 cycles. When a bundle's
+last two REs wait for the input, the next bundle's status needs its own
+last DMRS RE, at least 22 REs later at the input, which takes one RE a
+cycle at most, and its first REG's terms need eight more cycles. The
+writer therefore stops for more than 20 cycles after them, and the CCE
+stays within 60 cycles. It would reach 61 only if the next write came
+within 10 cycles.
+
+``scripts/beat_bound.py`` enumerates these write patterns at every
+phase and bank and prints the longest CCE for each:
+
+==================================================================  ============
+LL writes                                                           longest CCE
+==================================================================  ============
+one every four cycles on consecutive banks                          59 cycles
+one restart (bundle start, next CCE, after a marker)                60 cycles
+a bundle's last two REs late, next write 11 or more cycles later    60 cycles
+a bundle's last two REs late, next write within 10 cycles           61 cycles
+==================================================================  ============
+
+The last row cannot occur in this RTL. A CCE's 54 beats therefore take
+at most 60 cycles with gaps of one cycle. Where the writer passes from
+one CCE to the next, two gaps can be three beats apart, and after any
+other restart five.
+
 Wide-memory derivative
 ----------------------
 
@@ -368,7 +433,7 @@ A CCE holds the array for 216 cycles at full rate (54 REs, four cycles
 a slot), and its 54 LL writes take one cycle in four, so the output still
 has three cycles in four for its 54 reads. Every write now holds back the
 read of any RE, where the grade held back only the read of the written
-bank, so a CCE's 54 beats leave over up to 72 cycles instead of 59
+bank, so a CCE's 54 beats leave over up to 72 cycles instead of 60
 while the next CCE is written (integration notes). The ports allow any gap between beats. The 256x256's pins stand
 0.144 um apart on the 0.048 um M4 grid, which leaves two free tracks
 between neighbours. Its SRAM leakage is 0.128 mW lower, and with release

@@ -212,9 +212,8 @@ cases with 203 decided CCEs on the 1,350 MHz grade's RTL and on the
 wide-memory derivative's, and fails on a CCE of other than 54 beats, on
 a gap of more than one cycle, on a CCE over 60 cycles (grade) or 72
 cycles (derivative), and on a CCE count other than the case index's.
-The limits follow from the LL writes, which come at most one in four
-cycles and hold back a read for one cycle: every write in the
-derivative, and only a read of the written bank in the grade. Two
+The microarchitecture notes derive both limits (LLR beat spacing, LL
+store organization). Two
 planted faults must fail it: ``llr_ready`` low for two cycles inside a
 CCE, and a port that goes silent. It checks these limits; the spacing
 figures in the integration notes follow from the LL write pattern and

@@ -18,14 +18,8 @@ BEATS_FAULTS = ready_gap:has.a.gap.of silent:decided.CCEs.seen
 BEATS_FILES = $(RTL_FILES) $(BENCH_MODELS) tb/odawara_pdcch_tb.sv tests/beats/pdcch_beats_tb.sv
 
 # LIMITS
-# LL writes come at most one in four cycles, and a write holds back the
-# output's read for one cycle, so no CCE has a gap of more than one cycle.
-# In the wide-memory derivative every write holds the read, so 54 beats
-# take at most 72 cycles. In the grade a write holds only a read of its
-# own bank. While the array runs without a pause, writes come every four
-# cycles on consecutive banks, so a read is held at most once in three
-# writes, and once more where the writes pass into the next CCE's place.
-# That gives at most 60 cycles.
+# Derived in the microarchitecture notes (LLR beat spacing, LL store
+# organization).
 BEATS_SPAN_LIMIT.narrow := 60
 BEATS_SPAN_LIMIT.wide := 72
 BEATS_GAP_LIMIT := 1
