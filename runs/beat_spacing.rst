@@ -74,6 +74,10 @@ What was run and what was not
 * No RTL, constraint or layout changed, and no layout or sign-off run was
   made. ``make beat-spacing`` still holds the grade to 60 cycles and the
   wide-memory derivative to 72.
+* CI (ci-26) ran ``.ci/run`` in a clean clone of 04b6283 with an empty
+  ``HOME``. It passed 20 of 20 steps in 2,907 s, with a peak of 22.8 GB,
+  and its four DEFs equal release 1.9's, as they must with no RTL or flow
+  change.
 * ``scripts/beat_bound.py`` is not run in CI. It takes the scheduler's
   restart points as given, so a change in the scheduler needs the
   derivation to be read again.

@@ -134,3 +134,4 @@ release-22,compact,release.rst,sign-off,76344,18657,85979,209.52x138.24,76.7,6.3
 release-23,1500,release.rst,sign-off,74746,18657,85991,220.32x144.72,69.7,11.43,0,11.43,5.92,,,0,14390,87.38,1.5497,"release 1.9: signoff run signoff/odawara_pdcch_1500.toml --release on the build of signoff-29: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1221 s"
 release-24,wide,release.rst,sign-off,76513,18849,87628,220.32x144.72,70.5,4.86,0,4.86,2.48,,,0,14630,78.34,0.7104,"release 1.9: signoff run signoff/odawara_pdcch_wide.toml --release on the build of signoff-30: SIGNOFF FAIL, 28 passed, failed mutants alone; goals 4 of 4; record 16 of 16; 1229 s"
 ci-25,all four,release.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 094ee34 (release 1.9 records) with an empty HOME: room check 15 cores, 47 GB, 78 GB free; 20 passed 0 failed in 2192 s; peak 24.1 GB; build 14 GB, 65 GB free at the end; DEFs equal the release builds (efadb50bbeed80e7, 64b04df9c5e0d0bd, c84e9af4cb04a0d6, 48d9045389cffda8)"
+ci-26,all four,beat_spacing.rst,CI,,,,,,,,,,,,,,,,".ci/run in a clean clone of 04b6283 (beat-spacing documents) with an empty HOME: room check 15 cores, 47 GB, 87 GB free; 20 passed 0 failed in 2907 s; peak 22.8 GB; build 14 GB; DEFs equal release 1.9 (efadb50bbeed80e7, 64b04df9c5e0d0bd, c84e9af4cb04a0d6, 48d9045389cffda8)"
